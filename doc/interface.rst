@@ -1,0 +1,287 @@
+Neiva-WSE interface
+===================
+
+This is what is seen at the ports and registers of ``neiva_wse``, and at the
+ports of the partition ``wse_stripe``. Every number that a testbench needs is
+given here once.
+
+Top-level ports
+---------------
+
+================= ===== ======= ==================================================
+Port              Dir   Clock   Meaning
+================= ===== ======= ==================================================
+``clk``           in            core clock, 115 MHz
+``rst_n``         in    async   core reset, active low
+``reg_clk``       in            register port clock, 25 MHz, asynchronous to clk
+``reg_rst_n``     in    async   register port reset, active low
+``pix_tvalid``    in    clk     pixel stream, AXI4-Stream
+``pix_tready``    out   clk
+``pix_tdata[63:0]`` in  clk     eight heights, column 8k+j in bits [8j+7:8j]
+``pix_tlast``     in    clk     last beat of a tile
+``lab_tvalid``    out   clk     label stream, AXI4-Stream
+``lab_tready``    in    clk
+``lab_tdata[127:0]`` out clk    eight labels, column 8k+j in bits [16j+15:16j]
+``lab_tlast``     out   clk     last beat of a tile
+``csr_req``       in    reg_clk register request
+``csr_write``     in    reg_clk 1 for a write
+``csr_addr[7:0]`` in    reg_clk byte address of a 32-bit register
+``csr_wdata[31:0]`` in  reg_clk write data
+``csr_ack``       out   reg_clk register acknowledge
+``csr_rdata[31:0]`` out reg_clk read data, valid while ``csr_ack`` is high
+``mbist_en``      in    clk     memory BIST mode, static while it runs
+``mbist_done``    out   clk     BIST of all 18 memories finished
+``mbist_fail``    out   clk     some memory failed, valid with ``mbist_done``
+``test_mode``     in    static  scan test mode
+``scan_en``       in    clk     scan shift enable
+``scan_in[7:0]``  in    clk     scan chain inputs
+``scan_out[7:0]`` out   clk     scan chain outputs
+================= ===== ======= ==================================================
+
+Pixel stream
+~~~~~~~~~~~~
+
+A tile is sent in raster order, 16 beats a row: beat ``b`` carries row
+``b / 16``, columns ``8 * (b mod 16)`` to ``8 * (b mod 16) + 7``. A 128-row
+tile has 2,048 beats and a 32-row tile 512. ``pix_tlast`` is expected on the
+last beat. A tile always ends after its expected number of beats. If
+``pix_tlast`` is high on another beat, or low on the last one, the length
+error bit is set and nothing else changes.
+
+``pix_tready`` is high only while the engine can take the current tile's
+beats. It is low during reset, during the seed, plateau and jump phases,
+while ``mbist_en`` is high and for two cycles after it falls. The next tile
+can be sent as soon as the previous one has finished its jump phase, while
+that tile's labels are being sent.
+
+Label stream
+~~~~~~~~~~~~
+
+Labels leave in the order of the pixels, with the same beat layout and 16-bit
+labels. ``lab_tlast`` marks the last beat of a tile (2,048 or 512 beats).
+The stream obeys ``lab_tready`` on every beat.
+
+Register port
+~~~~~~~~~~~~~
+
+A transfer is a four-phase handshake on ``reg_clk``. The host drives
+``csr_addr``, ``csr_write`` and ``csr_wdata`` and raises ``csr_req``. The
+engine raises ``csr_ack`` when the transfer is done, with ``csr_rdata`` valid
+for a read (0 for a write). The host lowers ``csr_req``, and the engine
+lowers ``csr_ack``. The host holds its signals stable while ``csr_req`` is
+high and raises it again only after ``csr_ack`` has fallen. Unused addresses
+read 0 and ignore writes, and are acknowledged like the others.
+
+Registers
+---------
+
+Addresses are byte addresses. Reset values apply after ``rst_n`` unless the
+table says otherwise.
+
+======= =============== ====== ========== ============================================================
+Address Name            Access Reset      Fields
+======= =============== ====== ========== ============================================================
+0x00    ``ID``          RO     0x57530100 identification
+0x04    ``CONFIG``      RW     0          [0] line scan (32-row tiles), [1] marker bank of the next tile
+0x08    ``MARKER_ADDR`` RW     0          [8] bank, [7:0] entry; the entry increments after each ``MARKER_DATA`` write, 255 wraps to 0
+0x0C    ``MARKER_DATA`` WO     --         [13:7] seed row, [6:0] seed column; reads 0
+0x10    ``SEED_COUNT0`` RW     0          [8:0] number of seeds in bank 0, 0 to 256; larger values act as 256
+0x14    ``SEED_COUNT1`` RW     0          [8:0] number of seeds in bank 1
+0x18    ``STATUS``      RO     0          [0] a tile is in flight, [1] BIST done, [2] BIST failed
+0x1C    ``ERROR``       RW1C   0          [0] tile length error, [1] jump pass limit reached, [2] transfer cut by a core reset
+0x20    ``BIST_RESULT`` RO     0          [17:0] fail bit per memory, see below
+0x24    ``TILE_COUNT``  RO     0          tiles whose last label beat was sent, wraps
+0x28    ``PASS_COUNT``  RO     0          [7:0] plateau passes and [15:8] jump passes of the last tile to finish its jump phase
+0x2C    ``SCRATCH``     RW     0          32 bits, no effect
+======= =============== ====== ========== ============================================================
+
+``CONFIG`` and the seed count are taken at a tile's first pixel beat and
+carried with that tile, so a write during a tile affects the next one.
+``ERROR`` bit 2 is kept in the register port's own domain: ``reg_rst_n``
+clears it and ``rst_n`` does not. ``BIST_RESULT`` bit ``4s + m`` is memory
+``m`` of stripe ``s`` (0 ``u_mem_height0``, 1 ``u_mem_height1``, 2
+``u_mem_pointer0``, 3 ``u_mem_pointer1``), bit 16 is ``u_marker_bank0`` and
+bit 17 ``u_marker_bank1``. It keeps its value until the next BIST starts.
+
+Marker table
+~~~~~~~~~~~~
+
+Software writes a seed list into one bank through ``MARKER_ADDR`` and
+``MARKER_DATA`` and its length into ``SEED_COUNTn``, then selects the bank in
+``CONFIG`` for the tile that follows. Seed ``i`` of the selected bank gets
+label ``i + 1``. The tile's seed phase reads entries 0 to count - 1 of its
+bank as they are when the phase starts. A ``MARKER_DATA`` write that arrives
+while that bank is being read waits until the seed phase ends, and is then
+acknowledged. Software uses the two banks in turn to write the next list
+while a tile runs. A seed whose row lies outside a 32-row tile is ignored.
+
+Cases where requests meet
+-------------------------
+
+================================== =========================================================
+Case                               Outcome
+================================== =========================================================
+Two seeds on one pixel             the later seed's label
+Write to ``CONFIG`` during a tile  takes effect at the next tile's first beat
+``SEED_COUNTn`` during a tile      taken at the next tile's first beat that selects bank n
+``MARKER_DATA`` to a bank in use   waits for the end of the seed phase, then written
+Tile height change                 each tile keeps the height taken at its first beat;
+                                   a 128-row and a 32-row tile can follow each other directly
+Write to a read-only register      ignored, acknowledged
+================================== =========================================================
+
+Resets
+~~~~~~
+
+``rst_n`` alone resets the whole ``clk`` domain, the partitions and the
+``clk`` side of the register port. A tile in flight is dropped, and memory
+contents are kept but not used. ``pix_tready`` and ``lab_tvalid`` are low in
+reset, and ``pix_tready`` stays low until every partition is out of reset
+(at most 16 cycles after ``rst_n`` rises). A pixel beat in the first cycle
+that ``pix_tready`` is high starts a new tile. A register transfer that
+``rst_n`` cuts ends with ``csr_ack``, has no effect, returns 0 and sets
+``ERROR`` bit 2. After ``rst_n`` the engine takes a new transfer only once
+``csr_req`` has been seen low.
+
+``reg_rst_n`` alone resets the ``reg_clk`` side of the register port.
+``csr_ack`` is low in reset and no request is taken. A transfer in flight is
+dropped: if its write had already reached the ``clk`` side it has taken
+effect, otherwise it has not. Tiles are not affected. The first request after
+``reg_rst_n`` rises is served normally.
+
+Memory BIST
+~~~~~~~~~~~
+
+Raising ``mbist_en`` drops any tile in flight and runs March C- on all 18
+memories: the four stripes' memories in four groups of one memory from each
+stripe, then the two marker banks. ``mbist_done`` rises when all groups have
+finished, with ``mbist_fail`` set if any memory failed, and both stay until
+``mbist_en`` falls. ``pix_tready`` and marker writes are held until two
+cycles after ``mbist_en`` falls. BIST overwrites every memory, so software
+writes the seed lists again before the next tile. ``STATUS`` bits 1 and 2
+copy ``mbist_done`` and ``mbist_fail``.
+
+Scan
+~~~~
+
+In ``test_mode`` the ``reg_clk`` domain runs on ``clk``, so shift uses one
+clock. ``scan_en`` selects shift. There are 8 chains, ``scan_in[n]`` to
+``scan_out[n]``, inserted after synthesis; in the RTL ``scan_out`` is 0.
+
+Partition ports
+---------------
+
+All partition ports are on the partition's ``clk`` and registered inside the
+partition. Inputs are taken into a register at the pin, and outputs leave
+from a register. Latencies below count clock edges between the pins.
+
+============================ ===== =========================================================
+Port                         Dir   Meaning
+============================ ===== =========================================================
+``clk``                      in    partition clock, gated at the top
+``rst_n``                    in    synchronous reset, active low, from the top
+``stripe_id[1:0]``           in    stripe number, tied at the top
+``test_mode``, ``scan_en``   in    scan controls
+``scan_in[7:0]``             in    scan chain inputs
+``scan_out[7:0]``            out   scan chain outputs
+``mbist_en``                 in    memory BIST mode
+``ld_valid``                 in    write one pixel beat into this stripe
+``ld_addr[8:0]``             in    ``local_row * 16 + beat_in_row``
+``ld_data[63:0]``            in    eight heights as on ``pix_tdata``
+``out_req_valid``            in    read one label beat
+``out_req_addr[8:0]``        in    ``local_row * 16 + beat_in_row``
+``out_rsp_valid``            out   4 cycles after ``out_req_valid``
+``out_rsp_data[127:0]``      out   eight pointer entries, column 8k+j in bits [16j+15:16j]
+``seed_valid``               in    write one seed into this stripe
+``seed_row[4:0]``            in    local row
+``seed_col[6:0]``            in    column
+``seed_label[8:0]``          in    label ``i + 1``
+``seq_start``                in    one-cycle pulse: start a pass
+``seq_op``                   in    0 plateau pass, 1 jump pass
+``seq_first``                in    with a plateau start: this is pass 1
+``seq_residue[1:0]``         in    with a plateau start: (k - 2) mod 3 for pass k > 1
+``seq_halo_up``              in    with a start: an upper neighbour takes part
+``seq_halo_dn``              in    with a start: a lower neighbour takes part
+``seq_done``                 out   one-cycle pulse: the pass and all its writes are done
+``seq_more``                 out   with ``seq_done``: plateau, some pixel was reached;
+                                   jump, some entry written is still a pointer
+``halo_up_out_valid``        out   one word of row 0 for the upper neighbour
+``halo_up_out_data[63:0]``   out   height word, words 0 to 31 in order
+``halo_dn_out_valid``        out   one word of row 31 for the lower neighbour
+``halo_dn_out_data[63:0]``   out
+``halo_up_in_valid``         in    one word of row -1 (the upper neighbour's row 31)
+``halo_up_in_data[63:0]``    in
+``halo_dn_in_valid``         in    one word of row 32 (the lower neighbour's row 0)
+``halo_dn_in_data[63:0]``    in
+``xbar_req_valid``           out   read of a pointer entry in another stripe
+``xbar_req_addr[13:0]``      out   tile pixel index of the entry
+``xbar_req_tag[3:0]``        out   returned with the response
+``xbar_req_credit``          in    one-cycle pulse: one request credit returned
+``xbar_rsp_valid``           in    response to a read this stripe made
+``xbar_rsp_tag[3:0]``        in
+``xbar_rsp_data[15:0]``      in    pointer entry
+``remote_req_valid``         in    read of an entry of this stripe for another stripe
+``remote_req_addr[11:0]``    in    ``local_row * 128 + column``
+``remote_req_src[1:0]``      in    the reading stripe
+``remote_req_tag[3:0]``      in
+``remote_rsp_valid``         out   exactly 4 cycles after ``remote_req_valid``
+``remote_rsp_data[15:0]``    out   pointer entry
+``remote_rsp_src[1:0]``      out   copied from the request
+``remote_rsp_tag[3:0]``      out   copied from the request
+``bist_valid``               in    one BIST operation
+``bist_sel[1:0]``            in    memory: 0 height0, 1 height1, 2 pointer0, 3 pointer1
+``bist_write``               in    1 write, 0 read and compare
+``bist_addr[8:0]``           in
+``bist_data``                in    pattern bit, repeated over the word
+``bist_fail[3:0]``           out   sticky fail bit per memory, cleared when ``mbist_en`` rises
+============================ ===== =========================================================
+
+Load, output and seeds
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top sends ``ld_valid`` only to the stripe that holds the beat's row, and
+``seed_valid`` only to the stripe that holds the seed's row. A load beat
+writes words 2k and 2k+1 with ``d = 0``. A seed writes its pixel's distance
+byte (class 2) and its pointer entry (terminal, ``seed_label``) through the
+bit masks. Load, output and seeds are never refused, and the top sends none
+of them during a pass.
+
+Passes
+~~~~~~
+
+The sequencer sends the same ``seq_start`` to every active stripe in one
+cycle, and waits for ``seq_done`` from each before the next pass. A stripe
+that is not active gets no start. ``seq_halo_up`` and ``seq_halo_dn`` are 0
+at the tile's edges and in line-scan mode.
+
+Halo rows
+~~~~~~~~~
+
+In every plateau pass a stripe sends its row 31 down at the start of the
+pass and its row 0 up at the end of its read of row 31, 32 words each, in
+column order. The top's exchange registers deliver them to the neighbour a
+fixed number of cycles later. Since every stripe runs the same schedule, a
+word never arrives before its receiver needs it, and the receiver waits for
+it. A stripe whose ``seq_halo_up`` (or ``seq_halo_dn``) is 0 treats the
+neighbours above (below) as absent and sends nothing that way.
+
+Crossbar
+~~~~~~~~
+
+A stripe starts with 6 request credits after reset, spends one on each
+``xbar_req_valid`` and regains one on each ``xbar_req_credit``. Requests to
+one target are served round-robin. Without contention a request at the
+initiator's pin reaches the target's ``remote_req`` pins 2 cycles later, the
+target answers 4 cycles after that, and the response reaches the
+initiator's ``xbar_rsp`` pins 2 cycles later: 8 cycles pin to pin, and 9
+cycles from the initiator's port register to its response register.
+Responses are never refused. A target serves at most one remote read a
+cycle, ahead of its own use of the pointer memories.
+
+BIST port
+~~~~~~~~~
+
+A read compares the memory word with the pattern bit repeated over the word,
+and sets the memory's fail bit on a mismatch. The collar switches the
+memory to its BIST port with an idle cycle before the first operation and
+after ``mbist_en`` falls.
