@@ -283,5 +283,10 @@ BIST port
 
 A read compares the memory word with the pattern bit repeated over the word,
 and sets the memory's fail bit on a mismatch. The collar switches the
-memory to its BIST port with an idle cycle before the first operation and
-after ``mbist_en`` falls.
+memories to their BIST ports 2 cycles after ``mbist_en`` rises at the pin
+and back 3 cycles after it falls, which leaves an idle cycle on each side.
+The top therefore sends the first ``bist_valid`` at least 3 cycles after it
+raises ``mbist_en`` at the pin, sends none after it lowers it, and sends no
+load, seed or output access until 4 cycles after it lowers it. The jump
+unit serves remote reads whenever a jump pass has started and no plateau pass
+has, also after its own pass is done, so its clock stays on for that time.

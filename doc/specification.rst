@@ -87,9 +87,11 @@ neighbour that was reached earlier in the same pass (residue (k - 1) mod 3)
 never matches. The result therefore does not depend on the order in which
 pixels or stripes are visited, and plateaus of any length work.
 
-A pass *reaches* a pixel when it changes its class. The phase ends after the
-first pass that reaches no pixel. A plateau whose far edge is at distance 5
-from its lower edge takes 7 passes.
+A pass *reaches* a pixel when it changes its class. Pass 2 always runs,
+since seeds are distance 0 before pass 1 reaches anything, and the phase
+ends after the first pass from pass 2 on that reaches no pixel. A plateau
+whose far edge is at distance 5 from its lower edge takes 7 passes, and a
+flat tile takes 2.
 
 Arrows
 ~~~~~~
@@ -200,3 +202,172 @@ already terminal is passed in one cycle.
 
 A 32-row tile (line-scan mode) uses stripe 0 alone. The other stripes and
 the crossbar are clock gated, and stripe 0 has no neighbour rows.
+
+Units
+-----
+
+============================ ==========================================================
+Unit                         Job
+============================ ==========================================================
+``stripe_window``            two row buffers (rows r-1 and r), halo insertion, the
+                             3 x 6 pixel window around each word
+``stripe_arrow``             arrow lanes (``LANES``, 4)
+``stripe_plateau``           plateau lanes and the pass's change flag
+``stripe_halo``              sends row 31 down and row 0 up in every plateau pass
+``stripe_jump``              pointer jumping with a 16-entry reorder buffer
+``stripe_xbar_port``         initiator and target crossbar ports, registered at the pins
+``stripe_io``                load, output and seed ports
+``stripe_control``           pass sequencing, status and unit clock enables
+``stripe_bist``              BIST collar of the four memories
+``wse_loader``               pixel stream, tile length check, load bus, halo exchange
+``wse_xbar``                 4 x 4 crossbar for remote pointer reads
+``wse_marker_table``         the two marker banks and the seed broadcast
+``wse_labeler``              output reads, terminal entry to label, label stream
+``wse_mbist``                March C- controller for all 18 memories
+``wse_csr``                  register port and registers
+``wse_sequencer``            phases, passes, barriers and partition clock enables
+============================ ==========================================================
+
+``LANES`` is 4. The row buffers bound it: four lanes use the height pair at
+one read and one write a cycle, eight would need two of each, which two
+single-port memories cannot give, and two lanes miss the cycle budget.
+
+Remote reads
+------------
+
+A pointer read to another stripe passes nine registers: the initiator's port
+register, the crossbar's input and output registers, the target's port
+register, the memory, the register beside the memory, the target's response
+register (after the pixel select), the crossbar's response input and output
+registers, and the initiator's response register. Without contention that is
+9 cycles from the first to the last. Each wire hop between a partition pin
+and the crossbar at the middle of the spine is at most about 2.9 mm, about
+1 ns at the slow corner.
+
+Clocks, resets and modes
+------------------------
+
+=============== ============================= ================================
+Mode            Clocks                        Settings
+=============== ============================= ================================
+``func``        ``clk`` 8.695 ns, ``reg_clk`` ``test_mode`` and ``scan_en`` low
+                40 ns, asynchronous
+``scan_shift``  every clock 40 ns             ``test_mode`` and ``scan_en``
+                                              high, ``reg_clk``'s domain on
+                                              ``clk``
+``mbist``       ``clk`` 8.695 ns, ``reg_clk`` ``mbist_en`` high and static
+                40 ns
+=============== ============================= ================================
+
+The register port crosses between the domains by a four-phase handshake with
+two-flop synchronizers. The behaviour of each reset alone is in the interface
+description. Line-scan mode is a register setting within ``func``.
+
+Floorplan
+---------
+
+The partition is about 1,415 x 1,415 um. Its four memories take 0.60 mm2
+and its 16,000 cells about 0.48 mm2 after scan and repair (the row buffers
+are 0.26 mm2 of that), so utilization, counted with the macros, is
+(0.60 + 0.48) / 2.00 = 54%.
+
+* The memories stand in one column at the east side, all R0, the pointer
+  pair nearest the south edge. Each has about 140 um of logic below its pin
+  edge for its output register and the BIST collar, so the column takes
+  4 x (191 + 140) = 1,325 um of the height.
+* The datapath fills the west part, about 600 um wide.
+* Every signal pin is on the south edge under the datapath, so no memory
+  blocks Metal1 to Metal4 beside a port.
+
+The die is about 5,820 x 1,655 um, a ratio of 3.5. The four partitions stand
+in one row along the north, stripe 0 at the west, with 40 um channels:
+4 x 1,415 + 3 x 40 + 2 x 20 = 5,820 um. The top's logic is a spine about
+200 um high along the south edge: 1,415 + 200 + 2 x 20 = 1,655 um.
+
+* West to east, the spine holds the stream and register port logic (pins on
+  the west edge within the spine's height, the clock pin at the southwest
+  corner), the load and return buses, the halo exchange under each channel,
+  the crossbar at the middle, BIST and the sequencer, and the two marker
+  banks under the memory columns of stripes 2 and 3, where no partition pin
+  is.
+* Partitions route on Metal1 to TopMetal1. Top-level signals use up to
+  TopMetal1, and TopMetal2 carries power only.
+
+Clock tree
+----------
+
+A placed trunk runs from the southwest corner along the spine to its middle
+and splits as an H-tree to the four partition clock pins, so all four see
+the same length, about 5.5 mm. Trunk wires use Metal5 and TopMetal1 at
+double width and spacing. Each partition has its partition-level clock gate
+at its trunk tap, enabled by the sequencer.
+
+========================== ========= =============
+Budget at the slow corner  Plan      Requirement
+========================== ========= =============
+Top trunk and gate         2.0 ns
+Partition tree             2.0 ns
+Insertion delay            4.0 ns    at most 5.1 ns
+Skew, partition pins to
+top registers              0.25 ns
+Skew inside a partition    0.3 ns
+Skew                       0.55 ns   at most 0.7 ns
+========================== ========= =============
+
+Power grid and IR drop
+----------------------
+
+TopMetal2 carries power only. The supply enters at five TopMetal2 taps a
+rail in all, alternating between the north and south edges, and these taps
+are the top's VDD and VSS pins. The top has TopMetal2 straps across the die
+and TopMetal1 stripes in the spine and channels. The partition's grid is
+Metal5 and TopMetal1, with Metal5 straps across its memories' Metal4 supply
+pins, and its supply pins are its TopMetal1 stripes.
+
+Static drop is linear in current, so 2% at 1.25 times the jump-phase power
+is 1.6% at that power. We split it as 0.9% for the top (taps to partition
+pins) and 0.7% for the partition (pins to cells). The plateau passes are
+estimated to draw about twice the power of the jump phase, so each level is
+judged at the heaviest full-load window of the workload run
+(``ir_window_start_ns`` to ``ir_window_end_ns``), which meets the
+requirement with room.
+
+Power
+-----
+
+Clock gating has three levels: the partition gate at the top, a gate per
+unit, and register-group gates that synthesis infers from register enables.
+The ungated flops are the sequencer, the register port and the gate-enable
+flops, well under the 8% that the 92% target leaves. Full load is sustained
+128-row tiles, one-partition load is sustained 32-row tiles, and idle is
+clocks running with no tile. Idle standard-cell power must stay at most 15%
+of full load, and one-partition total power, memories included, at most
+40%.
+
+Test
+----
+
+Full scan with 8 chains at the top. Each chain runs through the top's own
+segment and one chain of each partition in turn, so the chains balance by
+construction, within 10%. A lockup latch ends each partition chain. Memory
+BIST runs March C- on all 18 memories in five groups: one memory from each
+stripe at a time, so no partition draws more than in the plateau passes,
+then the two marker banks.
+
+Budgets
+-------
+
+=========================== ====================== ==================
+Item                        Plan                   Requirement
+=========================== ====================== ==================
+Partition cells             16,000 at 4 lanes      about 16,000
+Top's own cells             12,000                 about 12,000
+Tile cycles                 about 43,000           at most 46,000
+Remote read                 9 cycles               within 9
+Clock insertion             4.0 ns                 at most 5.1 ns
+Skew                        0.55 ns                at most 0.7 ns
+IR, heaviest window         0.9% top, 0.7% stripe  2% at 1.25 x jump
+Partition utilization       54%                    54%
+Channels                    40 um                  at most 40 um
+Flops behind clock gates    over 92%               at least 92%
+=========================== ====================== ==================

@@ -1,0 +1,79 @@
+{
+  "top": "wse_stripe",
+  "files": [
+    "rtl/wse_sram_512x64.v",
+    "rtl/wse_clock_gate.v",
+    "rtl/wse_reset_sync.v",
+    "rtl/stripe_window.v",
+    "rtl/stripe_arrow.v",
+    "rtl/stripe_plateau.v",
+    "rtl/stripe_halo.v",
+    "rtl/stripe_jump.v",
+    "rtl/stripe_xbar_port.v",
+    "rtl/stripe_io.v",
+    "rtl/stripe_control.v",
+    "rtl/stripe_bist.v",
+    "rtl/wse_stripe.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "neiva_wse_tb",
+    "files": [
+      "rtl/wse_sram_256x32.v",
+      "rtl/wse_sync.v",
+      "rtl/wse_clock_mux.v",
+      "rtl/wse_loader.v",
+      "rtl/wse_xbar.v",
+      "rtl/wse_marker_table.v",
+      "rtl/wse_labeler.v",
+      "rtl/wse_mbist.v",
+      "rtl/wse_csr.v",
+      "rtl/wse_sequencer.v",
+      "rtl/neiva_wse.v",
+      "tb/neiva_wse_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_stripe0",
+    "plusargs": [
+      "+test=workload",
+      "+test=linescan",
+      "+test=idle"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/wse_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/wse_stripe/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_tile_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

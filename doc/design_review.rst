@@ -1,0 +1,111 @@
+Design review
+=============
+
+The plan was reviewed three times before design work, from the requirements
+and the plan alone: ordinary operation, limits and mode changes, and budgets.
+Each finding was worked through as a concrete case and the plan now carries
+the fix. The last column names the test or run that covers it. A run that is
+not yet in place is marked as open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A seed on a slope, for example (40, 10) on a ramp. Pass 1 recodes it
+       as a source and the arrow write replaces its terminal entry, so label
+       1 appears nowhere.
+     - serious
+     - A seed is a root whatever its neighbours. Its class stays 2 and arrow
+       writes are masked for it.
+     - bench run ``seeds`` (case ``slope_seed``), model test of the ramp
+   * - R2
+     - Window read and write in one height memory at every row wrap, when the
+       bank was (row + column) mod 2: about 124 stall cycles a pass.
+     - minor
+     - Bank by word column mod 2, the write trailing the read by an odd
+       number of words.
+     - assertion in ``wse_stripe`` (one access a memory a cycle),
+       ``tile_cycles`` of the run ``workload``
+   * - R3
+     - A reused marker bank keeps entries of an older, longer list, so
+       phantom markers label the new tile.
+     - minor
+     - A seed count per bank, written by software. The broadcast stops at it.
+     - bench run ``seeds`` (``seeds_long`` then ``seeds_short``)
+   * - R4
+     - ``rst_n`` alone in mid-jump. The partition gates reset to off before
+       the partitions' reset is clocked in, so stale reorder buffers and
+       credits stay and the next barrier never closes.
+     - serious
+     - Reset forces every clock enable on, the top holds the partitions in
+       reset for 16 cycles, and ``pix_tready`` stays low until then.
+     - bench run ``reset_core``; four-state reset simulation (open)
+   * - R5
+     - A 128-row tile followed by a 32-row tile. One live height register
+       serves both tiles in flight, so the older tile is cut after 512 label
+       beats.
+     - serious
+     - The height is taken at each tile's first beat and carried with the
+       tile. Enables are the OR of the loading and the outputting tile's.
+     - bench run ``mixed_height``
+   * - R6
+     - ``rst_n`` pulses after the ``clk`` side has written a marker and
+       raised its acknowledge, before ``reg_clk`` sees it. The write repeats,
+       or the handshake deadlocks.
+     - serious
+     - ``rst_n`` is synchronized into ``reg_clk``. A transfer that it cuts
+       ends with ``csr_ack``, has no effect and sets ``ERROR`` bit 2. After
+       reset the ``clk`` side waits for ``csr_req`` low.
+     - bench runs ``reset_core`` (three handshake windows) and ``reset_reg``
+   * - R7
+     - ``mbist_en`` falls and a marker write reaches a memory in the next
+       cycle. BIST entered mid-tile leaves pointers that point to themselves,
+       so jumping never ends. A separate BIST clock net could glitch.
+     - serious
+     - A_BIST_CLK on the gated A_CLK. The collars switch A_BIST_EN with an
+       idle cycle on each side. ``mbist_en`` drops the tile and holds the
+       ports until two cycles after it falls. Jump passes stop at 16 with an
+       error bit.
+     - bench run ``mbist``; timing in the mode ``mbist``
+   * - R8
+     - A serpentine plateau longer than 254 steps. An 8-bit distance
+       saturates and the far pixels become roots with label 0.
+     - serious
+     - Distance kept as a class and a residue modulo 3 with the
+       breadth-first rule.
+     - bench run ``residue``; model test of a 300-step plateau
+   * - R9
+     - Remote read, memory stage: 6.5 ns clock-to-output leaves about 1.4 ns
+       for wire and selects, negative for memories far from the pins.
+     - serious
+     - Every memory output is registered beside the macro, selects come one
+       stage later, the pointer pair sits nearest the pins. Still 9 cycles.
+     - placed timing at the slow corner; crossbar latency test
+   * - R10
+     - IR signed off at the jump-phase power, while the plateau passes draw
+       about twice as much, and BIST of one whole partition about 2.8 times.
+     - serious
+     - IR and power use the heaviest full-load window
+       (``ir_window_start_ns``, ``ir_window_end_ns``). BIST groups take one
+       memory from each stripe.
+     - power script on the final netlist and sign-off drop at both levels
+       (open)
+   * - R11
+     - The two row buffers are 4,096 scan flops (0.26 mm2), so the partition
+       cells do not fit the first outline at 54%.
+     - minor
+     - Partition about 1,415 x 1,415 um, die about 5,820 x 1,655 um.
+     - first synthesis area; utilization check
+   * - R12
+     - Two marker banks side by side (833 um) do not fit east of stripe 3's
+       pins, so a bank blocks Metal1 to Metal4 beside its pins.
+     - minor
+     - One bank under the memory column of stripe 2 and one under that of
+       stripe 3, partition pins kept to the datapath's span.
+     - floorplan check in CI (pin sides, keep-outs)
