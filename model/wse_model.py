@@ -1,9 +1,4 @@
-"""Reference model of the Neiva-WSE watershed segmentation.
-
-``segment`` follows the algorithm pass by pass as the engine runs it.
-``segment_direct`` computes the same results from breadth-first distances,
-steepest-descent arrows and path following, and serves as its cross-check.
-"""
+#!/usr/bin/env python3
 
 import sys
 from collections import deque
@@ -178,7 +173,8 @@ def plateau_phase(heights, rows, seeds, order="engine"):
             if number > 1 and not changed and entry != entries[pixel]:
                 raise AssertionError(f"pass {number} rewrote pixel {pixel} with another entry")
             entries[pixel] = entry
-        if not reached:
+        # Pass 2 runs even when pass 1 reaches nothing, because seeds are already at distance 0.
+        if not reached and number > 1:
             return distance, entries, number, largest
 
 
@@ -242,17 +238,14 @@ def segment_direct(heights, rows, seeds):
     for pixel in range(pixel_count):
         if kind[pixel] != CLASS_SEED and min(heights[other] for other in table[pixel]) < heights[pixel]:
             kind[pixel] = CLASS_SOURCE
-    has_source = CLASS_SOURCE in kind
 
-    # breadth-first distance over equal heights; a first pass that reaches
-    # nothing ends the phase, so seeds alone never spread
+    # breadth-first distance over equal heights
     depth = [None] * pixel_count
     queue = deque()
     for pixel in range(pixel_count):
         if kind[pixel] != CLASS_UNREACHED:
             depth[pixel] = 0
-            if has_source:
-                queue.append(pixel)
+            queue.append(pixel)
     while queue:
         pixel = queue.popleft()
         for other in table[pixel]:
@@ -261,7 +254,7 @@ def segment_direct(heights, rows, seeds):
                 kind[other] = CLASS_PLATEAU
                 queue.append(other)
     largest = max((value for value in depth if value is not None), default=0)
-    plateau_passes = largest + 2 if has_source else 1
+    plateau_passes = largest + 2
 
     # arrows
     successor = [None] * pixel_count
