@@ -44,7 +44,8 @@ not yet in place is marked as open.
        credits stay and the next barrier never closes.
      - serious
      - Reset forces every clock enable on, the top holds the partitions in
-       reset for 16 cycles, and ``pix_tready`` stays low until then.
+       reset for their pipeline depth, and ``pix_tready`` stays low until
+       every stripe is out of reset.
      - bench run ``reset_core``; four-state reset simulation (open)
    * - R5
      - A 128-row tile followed by a 32-row tile. One live height register

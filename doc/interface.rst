@@ -8,35 +8,35 @@ given here once.
 Top-level ports
 ---------------
 
-================= ===== ======= ==================================================
-Port              Dir   Clock   Meaning
-================= ===== ======= ==================================================
-``clk``           in            core clock, 115 MHz
-``rst_n``         in    async   core reset, active low
-``reg_clk``       in            register port clock, 25 MHz, asynchronous to clk
-``reg_rst_n``     in    async   register port reset, active low
-``pix_tvalid``    in    clk     pixel stream, AXI4-Stream
-``pix_tready``    out   clk
-``pix_tdata[63:0]`` in  clk     eight heights, column 8k+j in bits [8j+7:8j]
-``pix_tlast``     in    clk     last beat of a tile
-``lab_tvalid``    out   clk     label stream, AXI4-Stream
-``lab_tready``    in    clk
-``lab_tdata[127:0]`` out clk    eight labels, column 8k+j in bits [16j+15:16j]
-``lab_tlast``     out   clk     last beat of a tile
-``csr_req``       in    reg_clk register request
-``csr_write``     in    reg_clk 1 for a write
-``csr_addr[7:0]`` in    reg_clk byte address of a 32-bit register
-``csr_wdata[31:0]`` in  reg_clk write data
-``csr_ack``       out   reg_clk register acknowledge
-``csr_rdata[31:0]`` out reg_clk read data, valid while ``csr_ack`` is high
-``mbist_en``      in    clk     memory BIST mode, static while it runs
-``mbist_done``    out   clk     BIST of all 18 memories finished
-``mbist_fail``    out   clk     some memory failed, valid with ``mbist_done``
-``test_mode``     in    static  scan test mode
-``scan_en``       in    clk     scan shift enable
-``scan_in[7:0]``  in    clk     scan chain inputs
-``scan_out[7:0]`` out   clk     scan chain outputs
-================= ===== ======= ==================================================
+==================== === ======= ================================================
+Port                 Dir Clock   Meaning
+==================== === ======= ================================================
+``clk``              in          core clock, 115 MHz
+``rst_n``            in  async   core reset, active low
+``reg_clk``          in          register port clock, 25 MHz, asynchronous to clk
+``reg_rst_n``        in  async   register port reset, active low
+``pix_tvalid``       in  clk     pixel stream, AXI4-Stream
+``pix_tready``       out clk
+``pix_tdata[63:0]``  in  clk     eight heights, column 8k+j in bits [8j+7:8j]
+``pix_tlast``        in  clk     last beat of a tile
+``lab_tvalid``       out clk     label stream, AXI4-Stream
+``lab_tready``       in  clk
+``lab_tdata[127:0]`` out clk     eight labels, column 8k+j in bits [16j+15:16j]
+``lab_tlast``        out clk     last beat of a tile
+``csr_req``          in  reg_clk register request
+``csr_write``        in  reg_clk 1 for a write
+``csr_addr[7:0]``    in  reg_clk byte address of a 32-bit register
+``csr_wdata[31:0]``  in  reg_clk write data
+``csr_ack``          out reg_clk register acknowledge
+``csr_rdata[31:0]``  out reg_clk read data, valid while ``csr_ack`` is high
+``mbist_en``         in  clk     memory BIST mode, static while it runs
+``mbist_done``       out clk     BIST of all 18 memories finished
+``mbist_fail``       out clk     some memory failed, valid with ``mbist_done``
+``test_mode``        in  static  scan test mode
+``scan_en``          in  clk     scan shift enable
+``scan_in[7:0]``     in  clk     scan chain inputs
+``scan_out[7:0]``    out clk     scan chain outputs
+==================== === ======= ================================================
 
 Pixel stream
 ~~~~~~~~~~~~
@@ -138,10 +138,13 @@ Resets
 contents are kept but not used. ``pix_tready`` and ``lab_tvalid`` are low in
 reset, and ``pix_tready`` stays low until every partition is out of reset
 (at most 16 cycles after ``rst_n`` rises). A pixel beat in the first cycle
-that ``pix_tready`` is high starts a new tile. A register transfer that
-``rst_n`` cuts ends with ``csr_ack``, has no effect, returns 0 and sets
-``ERROR`` bit 2. After ``rst_n`` the engine takes a new transfer only once
-``csr_req`` has been seen low.
+that ``pix_tready`` is high starts a new tile. A register transfer is cut by
+``rst_n`` when ``csr_req`` is high and ``csr_ack`` has not yet risen. It
+then ends with ``csr_ack``, has no effect, returns 0 and sets ``ERROR`` bit
+2. A transfer whose ``csr_ack`` had risen has taken effect and closes
+normally. After ``rst_n`` the engine takes a new transfer only once
+``csr_req`` has been seen low, and a request raised while the core is still
+in reset waits and is then served.
 
 ``reg_rst_n`` alone resets the ``reg_clk`` side of the register port.
 ``csr_ack`` is low in reset and no request is taken. A transfer in flight is
@@ -152,12 +155,14 @@ effect, otherwise it has not. Tiles are not affected. The first request after
 Memory BIST
 ~~~~~~~~~~~
 
-Raising ``mbist_en`` drops any tile in flight and runs March C- on all 18
+Raising ``mbist_en`` drops any tile in flight, including a label stream in
+progress, which ends without ``lab_tlast``, and runs March C- on all 18
 memories: the four stripes' memories in four groups of one memory from each
 stripe, then the two marker banks. ``mbist_done`` rises when all groups have
 finished, with ``mbist_fail`` set if any memory failed, and both stay until
-``mbist_en`` falls. ``pix_tready`` and marker writes are held until two
-cycles after ``mbist_en`` falls. BIST overwrites every memory, so software
+``mbist_en`` falls. ``pix_tready`` falls at most 2 cycles after
+``mbist_en`` rises, and ``pix_tready`` and marker writes are held until at
+least two cycles after it falls. BIST overwrites every memory, so software
 writes the seed lists again before the next tile. ``STATUS`` bits 1 and 2
 copy ``mbist_done`` and ``mbist_fail``.
 

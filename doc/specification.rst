@@ -152,16 +152,16 @@ four adjacent pixels of one row, pixel ``j`` of the word in bits
 [16j+15:16j]. Word ``w`` (0 to 31) of local row ``r`` lives in memory
 ``w mod 2`` of its pair, at address ``r * 16 + w / 2``.
 
-================= ================================ ==========================
-Instance          Macro                            Word
-================= ================================ ==========================
-``u_mem_height0``  RM_IHPSG13_1P_512x64_c2_bm_bist 4 x {h[7:0], d[7:0]}
-``u_mem_height1``  RM_IHPSG13_1P_512x64_c2_bm_bist 4 x {h[7:0], d[7:0]}
-``u_mem_pointer0`` RM_IHPSG13_1P_512x64_c2_bm_bist 4 pointer entries
-``u_mem_pointer1`` RM_IHPSG13_1P_512x64_c2_bm_bist 4 pointer entries
-``u_marker_bank0`` RM_IHPSG13_1P_256x32_c2_bm_bist seed {row[13:7], col[6:0]}
-``u_marker_bank1`` RM_IHPSG13_1P_256x32_c2_bm_bist seed {row[13:7], col[6:0]}
-================= ================================ ==========================
+=================================== ================================ ===============================
+Instance                            Macro                            Word
+=================================== ================================ ===============================
+``u_mem_height0``                   RM_IHPSG13_1P_512x64_c2_bm_bist  4 x {h[7:0], d[7:0]}
+``u_mem_height1``                   RM_IHPSG13_1P_512x64_c2_bm_bist  4 x {h[7:0], d[7:0]}
+``u_mem_pointer0``                  RM_IHPSG13_1P_512x64_c2_bm_bist  4 pointer entries
+``u_mem_pointer1``                  RM_IHPSG13_1P_512x64_c2_bm_bist  4 pointer entries
+``u_marker_table/u_marker_bank0``   RM_IHPSG13_1P_256x32_c2_bm_bist  seed {row[13:7], column[6:0]}
+``u_marker_table/u_marker_bank1``   RM_IHPSG13_1P_256x32_c2_bm_bist  seed {row[13:7], column[6:0]}
+=================================== ================================ ===============================
 
 The first four stand in every stripe, the marker banks at the top. In a
 height word, pixel ``j`` has ``h`` in bits [16j+15:16j+8] and ``d`` in bits

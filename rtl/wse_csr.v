@@ -1,0 +1,406 @@
+// Register port: four-phase handshake on reg_clk, register file on clk.
+module wse_csr (
+  // CORE DOMAIN
+  input  wire        clk,
+  input  wire        rst_n,
+
+  // REGISTER PORT DOMAIN
+  input  wire        register_clk,
+  input  wire        register_rst_n,
+  input  wire        core_reset_register_n,   // rst_n synchronized to register_clk
+  input  wire        csr_req,
+  input  wire        csr_write,
+  input  wire [7:0]  csr_addr,
+  input  wire [31:0] csr_wdata,
+  output reg         csr_ack,
+  output reg  [31:0] csr_rdata,
+
+  // CONFIGURATION
+  output reg         config_line_scan,
+  output reg         config_bank,
+  output reg  [8:0]  seed_count0,
+  output reg  [8:0]  seed_count1,
+
+  // MARKER WRITES
+  output reg         marker_write_request,
+  output wire        marker_write_bank,
+  output wire [7:0]  marker_write_entry,
+  output wire [13:0] marker_write_data,
+  input  wire        marker_write_ack,
+
+  // STATUS AND EVENTS
+  input  wire        tile_in_flight,
+  input  wire        mbist_done,
+  input  wire        mbist_fail,
+  input  wire [17:0] bist_result,
+  input  wire        length_error,
+  input  wire        jump_error,
+  input  wire        tile_sent,
+  input  wire        pass_count_update,
+  input  wire [7:0]  plateau_passes,
+  input  wire [7:0]  jump_passes
+);
+
+  localparam [7:0] ADDRESS_ID          = 8'h00;
+  localparam [7:0] ADDRESS_CONFIG      = 8'h04;
+  localparam [7:0] ADDRESS_MARKER_ADDR = 8'h08;
+  localparam [7:0] ADDRESS_MARKER_DATA = 8'h0C;
+  localparam [7:0] ADDRESS_SEED_COUNT0 = 8'h10;
+  localparam [7:0] ADDRESS_SEED_COUNT1 = 8'h14;
+  localparam [7:0] ADDRESS_STATUS      = 8'h18;
+  localparam [7:0] ADDRESS_ERROR       = 8'h1C;
+  localparam [7:0] ADDRESS_BIST_RESULT = 8'h20;
+  localparam [7:0] ADDRESS_TILE_COUNT  = 8'h24;
+  localparam [7:0] ADDRESS_PASS_COUNT  = 8'h28;
+  localparam [7:0] ADDRESS_SCRATCH     = 8'h2C;
+
+  localparam [31:0] IDENTIFICATION = 32'h5753_0100;
+
+  // ---------------------------------------------------------------------------
+  // REGISTER PORT SIDE
+  // ---------------------------------------------------------------------------
+
+  localparam [2:0] PORT_IDLE    = 3'd0;
+  localparam [2:0] PORT_REQUEST = 3'd1;
+  localparam [2:0] PORT_CHECK1  = 3'd2;
+  localparam [2:0] PORT_CHECK2  = 3'd3;
+  localparam [2:0] PORT_ACK     = 3'd4;
+
+  reg        request_in;
+  reg        write_in;
+  reg [7:0]  address_in;
+  reg [31:0] wdata_in;
+
+  reg [2:0]  port_state;
+  reg        cross_request;              // to the core side, data held in the port registers
+  reg [31:0] port_capture;
+  reg        error_cut;                  // ERROR bit 2
+
+  wire       cross_ack_seen;
+  wire       core_ready;
+
+  reg        cross_ack;                  // core side
+  reg [31:0] cross_rdata;                // core side, stable while cross_ack is high
+
+  wire error_access = (address_in == ADDRESS_ERROR);
+
+  // Port registers
+  always @(posedge register_clk or negedge register_rst_n) begin
+    if (!register_rst_n) begin
+      request_in <= 1'b0;
+      write_in   <= 1'b0;
+      address_in <= 8'h00;
+      wdata_in   <= 32'h0000_0000;
+    end else begin
+      request_in <= csr_req;
+      write_in   <= csr_write;
+      address_in <= csr_addr;
+      wdata_in   <= csr_wdata;
+    end
+  end
+
+  // After reset the acknowledge is assumed high until its true level has crossed, so a
+  // transfer left over from before the reset can never be taken for a new one.
+  wse_sync #(.RESET_VALUE(1'b1)) u_ack_sync (
+    .clk      (register_clk),
+    .rst_n    (register_rst_n),
+    .data_in  (cross_ack),
+    .data_out (cross_ack_seen)
+  );
+
+  wse_sync #(.RESET_VALUE(1'b0)) u_core_ready_sync (
+    .clk      (register_clk),
+    .rst_n    (register_rst_n),
+    .data_in  (core_reset_register_n),
+    .data_out (core_ready)
+  );
+
+  // Handshake
+  // The read data is captured one cycle after the acknowledge is seen and kept only if the core
+  // is still out of reset two cycles later. A core reset clears cross_rdata together with
+  // cross_ack, and both crossings take two stages, so a capture that could hold cleared data is
+  // always turned into a cut transfer.
+  always @(posedge register_clk or negedge register_rst_n) begin
+    if (!register_rst_n) begin
+      port_state    <= PORT_IDLE;
+      cross_request <= 1'b0;
+      port_capture  <= 32'h0000_0000;
+      csr_ack       <= 1'b0;
+      csr_rdata     <= 32'h0000_0000;
+      error_cut     <= 1'b0;
+    end else begin
+      case (port_state)
+        PORT_IDLE: begin
+          if (request_in && !cross_ack_seen && core_ready) begin
+            cross_request <= 1'b1;
+            port_state    <= PORT_REQUEST;
+          end
+        end
+
+        PORT_REQUEST: begin
+          if (!core_ready) begin
+            cross_request <= 1'b0;
+            csr_ack       <= 1'b1;
+            csr_rdata     <= 32'h0000_0000;
+            error_cut     <= 1'b1;
+            port_state    <= PORT_ACK;
+          end else if (cross_ack_seen) begin
+            port_capture <= cross_rdata;
+            port_state   <= PORT_CHECK1;
+          end
+        end
+
+        PORT_CHECK1: begin
+          if (!core_ready) begin
+            cross_request <= 1'b0;
+            csr_ack       <= 1'b1;
+            csr_rdata     <= 32'h0000_0000;
+            error_cut     <= 1'b1;
+            port_state    <= PORT_ACK;
+          end else begin
+            port_state <= PORT_CHECK2;
+          end
+        end
+
+        PORT_CHECK2: begin
+          cross_request <= 1'b0;
+          csr_ack       <= 1'b1;
+          port_state    <= PORT_ACK;
+          if (!core_ready) begin
+            csr_rdata <= 32'h0000_0000;
+            error_cut <= 1'b1;
+          end else if (write_in) begin
+            csr_rdata <= 32'h0000_0000;
+            if (error_access && wdata_in[2]) begin
+              error_cut <= 1'b0;
+            end
+          end else begin
+            csr_rdata <= {port_capture[31:3], port_capture[2] | (error_access & error_cut), port_capture[1:0]};
+          end
+        end
+
+        default: begin
+          if (!request_in) begin
+            csr_ack    <= 1'b0;
+            csr_rdata  <= 32'h0000_0000;
+            port_state <= PORT_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // CORE SIDE
+  // ---------------------------------------------------------------------------
+
+  localparam [2:0] CORE_WAIT_LOW = 3'd0;
+  localparam [2:0] CORE_IDLE     = 3'd1;
+  localparam [2:0] CORE_CONFIRM1 = 3'd2;
+  localparam [2:0] CORE_CONFIRM2 = 3'd3;
+  localparam [2:0] CORE_EXECUTE  = 3'd4;
+  localparam [2:0] CORE_MARKER   = 3'd5;
+  localparam [2:0] CORE_ACK      = 3'd6;
+
+  wire       request_seen;
+
+  reg [2:0]  core_state;
+  reg        transfer_write;
+  reg [7:0]  transfer_address;
+  reg [31:0] transfer_wdata;
+
+  reg        marker_bank;
+  reg [7:0]  marker_entry;
+  reg [1:0]  error_bits;
+  reg [31:0] tile_count;
+  reg [15:0] pass_count;
+  reg [31:0] scratch;
+
+  // Held high in reset, so a request still raised from before the reset is not served until
+  // it has been seen low.
+  wse_sync #(.RESET_VALUE(1'b1)) u_request_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  (cross_request),
+    .data_out (request_seen)
+  );
+
+  // Read data
+  reg [31:0] read_value;
+
+  always @(*) begin
+    case (transfer_address)
+      ADDRESS_ID:          read_value = IDENTIFICATION;
+      ADDRESS_CONFIG:      read_value = {30'd0, config_bank, config_line_scan};
+      ADDRESS_MARKER_ADDR: read_value = {23'd0, marker_bank, marker_entry};
+      ADDRESS_SEED_COUNT0: read_value = {23'd0, seed_count0};
+      ADDRESS_SEED_COUNT1: read_value = {23'd0, seed_count1};
+      ADDRESS_STATUS:      read_value = {29'd0, mbist_fail, mbist_done, tile_in_flight};
+      ADDRESS_ERROR:       read_value = {30'd0, error_bits};
+      ADDRESS_BIST_RESULT: read_value = {14'd0, bist_result};
+      ADDRESS_TILE_COUNT:  read_value = tile_count;
+      ADDRESS_PASS_COUNT:  read_value = {16'd0, pass_count};
+      ADDRESS_SCRATCH:     read_value = scratch;
+      default:             read_value = 32'h0000_0000;
+    endcase
+  end
+
+  // Transfer
+  // A request is captured when first seen and executed only if it is still seen two cycles
+  // later. A register port reset lowers the request and clears the port registers at once,
+  // and the confirmation keeps a capture taken across that edge from being used.
+  wire transfer_executes = (core_state == CORE_EXECUTE);
+  wire register_write    = transfer_executes & transfer_write;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_state           <= CORE_WAIT_LOW;
+      transfer_write       <= 1'b0;
+      transfer_address     <= 8'h00;
+      transfer_wdata       <= 32'h0000_0000;
+      cross_ack            <= 1'b0;
+      cross_rdata          <= 32'h0000_0000;
+      marker_write_request <= 1'b0;
+    end else begin
+      case (core_state)
+        CORE_WAIT_LOW: begin
+          if (!request_seen) begin
+            core_state <= CORE_IDLE;
+          end
+        end
+
+        CORE_IDLE: begin
+          if (request_seen) begin
+            transfer_write   <= write_in;
+            transfer_address <= address_in;
+            transfer_wdata   <= wdata_in;
+            core_state       <= CORE_CONFIRM1;
+          end
+        end
+
+        CORE_CONFIRM1: begin
+          core_state <= request_seen ? CORE_CONFIRM2 : CORE_IDLE;
+        end
+
+        CORE_CONFIRM2: begin
+          core_state <= request_seen ? CORE_EXECUTE : CORE_IDLE;
+        end
+
+        CORE_EXECUTE: begin
+          if (!transfer_write) begin
+            cross_rdata <= read_value;
+            cross_ack   <= 1'b1;
+            core_state  <= CORE_ACK;
+          end else if (transfer_address == ADDRESS_MARKER_DATA) begin
+            if (!marker_write_ack) begin
+              marker_write_request <= 1'b1;
+              core_state           <= CORE_MARKER;
+            end
+          end else begin
+            cross_rdata <= 32'h0000_0000;
+            cross_ack   <= 1'b1;
+            core_state  <= CORE_ACK;
+          end
+        end
+
+        CORE_MARKER: begin
+          if (marker_write_ack) begin
+            marker_write_request <= 1'b0;
+            cross_rdata          <= 32'h0000_0000;
+            cross_ack            <= 1'b1;
+            core_state           <= CORE_ACK;
+          end
+        end
+
+        default: begin
+          if (!request_seen) begin
+            cross_ack  <= 1'b0;
+            core_state <= CORE_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Configuration registers
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      config_line_scan <= 1'b0;
+      config_bank      <= 1'b0;
+    end else if (register_write && transfer_address == ADDRESS_CONFIG) begin
+      config_line_scan <= transfer_wdata[0];
+      config_bank      <= transfer_wdata[1];
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seed_count0 <= 9'd0;
+    end else if (register_write && transfer_address == ADDRESS_SEED_COUNT0) begin
+      seed_count0 <= transfer_wdata[8:0];
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seed_count1 <= 9'd0;
+    end else if (register_write && transfer_address == ADDRESS_SEED_COUNT1) begin
+      seed_count1 <= transfer_wdata[8:0];
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scratch <= 32'h0000_0000;
+    end else if (register_write && transfer_address == ADDRESS_SCRATCH) begin
+      scratch <= transfer_wdata;
+    end
+  end
+
+  // Marker address, the entry steps on every accepted data write
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      marker_bank  <= 1'b0;
+      marker_entry <= 8'd0;
+    end else if (register_write && transfer_address == ADDRESS_MARKER_ADDR) begin
+      marker_bank  <= transfer_wdata[8];
+      marker_entry <= transfer_wdata[7:0];
+    end else if (core_state == CORE_MARKER && marker_write_ack) begin
+      marker_entry <= marker_entry + 8'd1;
+    end
+  end
+
+  assign marker_write_bank  = marker_bank;
+  assign marker_write_entry = marker_entry;
+  assign marker_write_data  = transfer_wdata[13:0];
+
+  // Error bits, a new event wins over a clear in the same cycle
+  wire [1:0] error_clear = (register_write && transfer_address == ADDRESS_ERROR) ? transfer_wdata[1:0] : 2'b00;
+  wire [1:0] error_set   = {jump_error, length_error};
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_bits <= 2'b00;
+    end else if (error_set != 2'b00 || error_clear != 2'b00) begin
+      error_bits <= (error_bits & ~error_clear) | error_set;
+    end
+  end
+
+  // Counters
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tile_count <= 32'd0;
+    end else if (tile_sent) begin
+      tile_count <= tile_count + 32'd1;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_count <= 16'd0;
+    end else if (pass_count_update) begin
+      pass_count <= {jump_passes, plateau_passes};
+    end
+  end
+
+endmodule

@@ -1,0 +1,258 @@
+// Pixel stream intake, load bus to the stripes and the halo exchange registers.
+module wse_loader (
+  input  wire         clk,
+  input  wire         rst_n,
+
+  // PIXEL STREAM
+  input  wire         pix_tvalid,
+  output reg          pix_tready,
+  input  wire [63:0]  pix_tdata,
+  input  wire         pix_tlast,
+
+  // CONTROL
+  input  wire         load_enable,         // level from the sequencer, cleared after load_done
+  input  wire         abort,
+  input  wire         config_line_scan,
+  input  wire         config_bank,
+  input  wire [8:0]   seed_count0,
+  input  wire [8:0]   seed_count1,
+  output reg          tile_start,          // pulse with the tile's own settings
+  output reg          tile_line_scan,
+  output reg          tile_bank,
+  output reg  [8:0]   tile_seed_count,
+  output reg          load_done,           // pulse once the last beat has left for its stripe
+  output reg          length_error,        // pulse
+  output wire [3:0]   load_stripes,        // stripes that need their clock for this load
+
+  // LOAD BUS, STRIPE s IN BITS OF INDEX s
+  output reg  [3:0]   ld_valid,
+  output wire [35:0]  ld_addr,
+  output wire [255:0] ld_data,
+
+  // HALO EXCHANGE
+  input  wire [3:0]   halo_up_out_valid,
+  input  wire [255:0] halo_up_out_data,
+  input  wire [3:0]   halo_dn_out_valid,
+  input  wire [255:0] halo_dn_out_data,
+  output wire [3:0]   halo_up_in_valid,
+  output wire [255:0] halo_up_in_data,
+  output wire [3:0]   halo_dn_in_valid,
+  output wire [255:0] halo_dn_in_data
+);
+
+  localparam [3:0] DONE_DELAY = 4'd6;
+
+  // ---------------------------------------------------------------------------
+  // PORT REGISTERS
+  // ---------------------------------------------------------------------------
+
+  reg        valid_in;
+  reg        ready_in;                   // pix_tready in the cycle valid_in was taken
+  reg [63:0] data_in;
+  reg        last_in;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_in <= 1'b0;
+      ready_in <= 1'b0;
+    end else begin
+      valid_in <= pix_tvalid;
+      ready_in <= pix_tready;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data_in <= 64'd0;
+      last_in <= 1'b0;
+    end else if (pix_tready) begin
+      data_in <= pix_tdata;
+      last_in <= pix_tlast;
+    end
+  end
+
+  wire beat = valid_in & ready_in & ~abort;
+
+  // ---------------------------------------------------------------------------
+  // TILE COUNT AND READY
+  // ---------------------------------------------------------------------------
+
+  reg [11:0] beat_count;                 // beats already passed on
+  reg        count_line_scan;            // height of the tile being counted
+
+  wire        first_beat       = (beat_count == 12'd0);
+  wire        line_scan_now    = first_beat ? config_line_scan : count_line_scan;
+  wire [11:0] tile_beats       = line_scan_now ? 12'd512 : 12'd2048;
+  wire        last_beat        = (beat_count == tile_beats - 12'd1);
+  wire [11:0] beats_through    = beat_count + {11'd0, beat};
+
+  // The ready for the next cycle is decided before this cycle's beat is seen, so it is dropped
+  // as soon as the beat that could arrive now would complete the tile.
+  wire        room_for_next    = (beats_through + {11'd0, pix_tready}) < tile_beats;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pix_tready <= 1'b0;
+    end else begin
+      pix_tready <= load_enable & ~abort & room_for_next;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_count      <= 12'd0;
+      count_line_scan <= 1'b0;
+    end else if (!load_enable || abort) begin
+      beat_count      <= 12'd0;
+      count_line_scan <= 1'b0;
+    end else if (beat) begin
+      beat_count <= beats_through;
+      if (first_beat) begin
+        count_line_scan <= config_line_scan;
+      end
+    end
+  end
+
+  // Tile settings
+  wire [8:0] selected_count = config_bank ? seed_count1 : seed_count0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tile_start <= 1'b0;
+    end else begin
+      tile_start <= beat & first_beat;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tile_line_scan  <= 1'b0;
+      tile_bank       <= 1'b0;
+      tile_seed_count <= 9'd0;
+    end else if (beat && first_beat) begin
+      tile_line_scan  <= config_line_scan;
+      tile_bank       <= config_bank;
+      tile_seed_count <= selected_count[8] ? 9'd256 : selected_count;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      length_error <= 1'b0;
+    end else begin
+      length_error <= beat & (last_in ^ last_beat);
+    end
+  end
+
+  // Done, a few cycles after the last beat so its write lands before any seed
+  reg [3:0] done_delay;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done_delay <= 4'd0;
+      load_done  <= 1'b0;
+    end else if (abort) begin
+      done_delay <= 4'd0;
+      load_done  <= 1'b0;
+    end else begin
+      load_done <= (done_delay == 4'd1);
+      if (beat && last_beat) begin
+        done_delay <= DONE_DELAY;
+      end else if (done_delay != 4'd0) begin
+        done_delay <= done_delay - 4'd1;
+      end
+    end
+  end
+
+  assign load_stripes = (valid_in || beat_count != 12'd0) ? (line_scan_now ? 4'b0001 : 4'b1111) : 4'b0000;
+
+  // ---------------------------------------------------------------------------
+  // LOAD BUS
+  // ---------------------------------------------------------------------------
+
+  // One register stage per stripe, placed beside it
+  wire [1:0] beat_stripe = line_scan_now ? 2'd0 : beat_count[10:9];
+
+  genvar stripe;
+
+  generate
+    for (stripe = 0; stripe < 4; stripe = stripe + 1) begin : g_load_stage
+      wire select = beat && (beat_stripe == stripe);
+      reg [8:0]  stage_addr;
+      reg [63:0] stage_data;
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          ld_valid[stripe] <= 1'b0;
+        end else begin
+          ld_valid[stripe] <= select;
+        end
+      end
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          stage_addr <= 9'd0;
+          stage_data <= 64'd0;
+        end else if (select) begin
+          stage_addr <= beat_count[8:0];
+          stage_data <= data_in;
+        end
+      end
+
+      assign ld_addr[9*stripe+8:9*stripe]      = stage_addr;
+      assign ld_data[64*stripe+63:64*stripe]   = stage_data;
+    end
+  endgenerate
+
+  // ---------------------------------------------------------------------------
+  // HALO EXCHANGE
+  // ---------------------------------------------------------------------------
+
+  // Stripe s row 31 goes down to stripe s+1, stripe s+1 row 0 goes up to stripe s, each
+  // through one register. The outer edges of stripes 0 and 3 have no neighbour.
+  generate
+    for (stripe = 0; stripe < 3; stripe = stripe + 1) begin : g_halo
+      reg        down_valid;
+      reg [63:0] down_data;
+      reg        up_valid;
+      reg [63:0] up_data;
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          down_valid <= 1'b0;
+          up_valid   <= 1'b0;
+        end else begin
+          down_valid <= halo_dn_out_valid[stripe];
+          up_valid   <= halo_up_out_valid[stripe+1];
+        end
+      end
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          down_data <= 64'd0;
+        end else if (halo_dn_out_valid[stripe]) begin
+          down_data <= halo_dn_out_data[64*stripe+63:64*stripe];
+        end
+      end
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          up_data <= 64'd0;
+        end else if (halo_up_out_valid[stripe+1]) begin
+          up_data <= halo_up_out_data[64*stripe+127:64*stripe+64];
+        end
+      end
+
+      assign halo_up_in_valid[stripe+1]                 = down_valid;
+      assign halo_up_in_data[64*stripe+127:64*stripe+64] = down_data;
+      assign halo_dn_in_valid[stripe]                   = up_valid;
+      assign halo_dn_in_data[64*stripe+63:64*stripe]    = up_data;
+    end
+  endgenerate
+
+  assign halo_up_in_valid[0]       = 1'b0;
+  assign halo_up_in_data[63:0]     = 64'd0;
+  assign halo_dn_in_valid[3]       = 1'b0;
+  assign halo_dn_in_data[255:192]  = 64'd0;
+
+endmodule
