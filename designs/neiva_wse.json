@@ -71,7 +71,8 @@
   "model": "model/wse_model.py",
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
-    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "wse_stripe"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

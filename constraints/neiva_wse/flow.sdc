@@ -1,0 +1,27 @@
+set constraints [file dirname [info script]]
+set core_period 8.695
+set register_period 40.0
+
+source $constraints/core_clock.sdc
+source $constraints/register_clock.sdc
+
+# No case analysis here. With test_mode and scan_en free, the shift paths and the clk branch of the register port's
+# clock mux are timed and repaired with the functional ones.
+source $constraints/environment.sdc
+source /opt/signoff/sdc.tcl
+set core_arrival [at_mean_arrival clk]
+set register_arrival [at_mean_arrival reg_clk]
+
+source $constraints/streams.sdc
+source $constraints/register_port.sdc
+source $constraints/memory_bist.sdc
+source $constraints/scan.sdc
+source $constraints/resets.sdc
+source $constraints/crossings.sdc
+
+# TEST CLOCK AT THE REGISTER PORT
+# clk reaches the register port only through the clock mux in test mode, where the tester times csr_* against clk
+# (the scan_shift mode checks that). Cut the pairing of csr_* with clk that the free mux adds here.
+set_false_path -from [get_ports {csr_req csr_write csr_addr[*] csr_wdata[*]}] -to [get_clocks clk]
+# Same for the register port's outputs.
+set_false_path -from [get_clocks clk] -to [get_ports {csr_ack csr_rdata[*]}]

@@ -1,0 +1,16 @@
+# PROPAGATED CLOCK
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# PORT DRIVERS AND LOADS
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The clock pin hangs directly on the partition's clock gate at the top.
+set_driving_cell -lib_cell sg13g2_slgcp_1 -from_pin CLK -pin GCLK [get_ports clk]
+set_load 0.010 [all_outputs]

@@ -1,0 +1,99 @@
+include = "signoff/neiva_wse.limits.toml"
+design = "designs/neiva_wse.json"
+
+[vars]
+stripe_views = "build/wse_stripe/views"    # -D stripe_views=FOLDER times the top against other views of the partition
+
+[files]
+synth = "build/neiva_wse/synth/neiva_wse.v"
+def = "build/neiva_wse/route/neiva_wse.def"
+gds = "build/neiva_wse/final/neiva_wse.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/neiva_wse/func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/neiva_wse/scan_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/neiva_wse/mbist.sdc"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "wse_stripe"
+lef = "$stripe_views/wse_stripe.lef"
+gds = "$stripe_views/wse_stripe.gds"
+lib = { slow = "$stripe_views/wse_stripe_slow_1p08V_125C.lib", typical = "$stripe_views/wse_stripe_typ_1p20V_25C.lib", fast = "$stripe_views/wse_stripe_fast_1p32V_m40C.lib" }
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func", "mbist"]
+reason = "each reset asserts at once and is released through a two-flop reset synchronizer in every domain it clears (rst_n on clk and on the register port's clock, reg_rst_n on the register port's clock), and scan shift holds both inactive"
+
+# REGISTER PORT HANDSHAKE
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.cross_request"]
+reason = "request level from the register port to clk through two stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.cross_ack"]
+reason = "acknowledge level from clk back to the register port through two stages"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.write_in", "u_csr.address_in", "u_csr.wdata_in"]
+reason = "the host holds the transfer stable while csr_req is high, and clk takes it only after the synchronized request has been seen for two more cycles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.cross_rdata"]
+reason = "read data is written before the acknowledge rises and held while it is high, and the register port takes it one cycle after the synchronized acknowledge"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = [
+    "lab_tdata[9]", "lab_tdata[10]", "lab_tdata[11]", "lab_tdata[12]", "lab_tdata[13]", "lab_tdata[14]", "lab_tdata[15]",
+    "lab_tdata[25]", "lab_tdata[26]", "lab_tdata[27]", "lab_tdata[28]", "lab_tdata[29]", "lab_tdata[30]", "lab_tdata[31]",
+    "lab_tdata[41]", "lab_tdata[42]", "lab_tdata[43]", "lab_tdata[44]", "lab_tdata[45]", "lab_tdata[46]", "lab_tdata[47]",
+    "lab_tdata[57]", "lab_tdata[58]", "lab_tdata[59]", "lab_tdata[60]", "lab_tdata[61]", "lab_tdata[62]", "lab_tdata[63]",
+    "lab_tdata[73]", "lab_tdata[74]", "lab_tdata[75]", "lab_tdata[76]", "lab_tdata[77]", "lab_tdata[78]", "lab_tdata[79]",
+    "lab_tdata[89]", "lab_tdata[90]", "lab_tdata[91]", "lab_tdata[92]", "lab_tdata[93]", "lab_tdata[94]", "lab_tdata[95]",
+    "lab_tdata[105]", "lab_tdata[106]", "lab_tdata[107]", "lab_tdata[108]", "lab_tdata[109]", "lab_tdata[110]", "lab_tdata[111]",
+    "lab_tdata[121]", "lab_tdata[122]", "lab_tdata[123]", "lab_tdata[124]", "lab_tdata[125]", "lab_tdata[126]", "lab_tdata[127]"
+]
+reason = "a label is at most 256, so bits [15:9] of each 16-bit label field are always 0"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after placement, while the RTL has the scan ports with scan_out tied low"
+
+# SUPPLY TAPS
+# Centres of the ten TopMetal2 tap pins that the top's floorplan places on the edge straps (die 6,215.52 x 1,769.04 um).
+# They move with the floorplan and must be read again from its DEF when the die changes.
+[power]
+sources.VDD = [
+    ["TopMetal2", 310.776, 1740.22], ["TopMetal2", 1553.88, 38.78], ["TopMetal2", 2796.984, 1740.22],
+    ["TopMetal2", 4040.088, 38.78], ["TopMetal2", 5283.192, 1740.22]
+]
+sources.VSS = [
+    ["TopMetal2", 932.328, 115.12], ["TopMetal2", 2175.432, 1710.22], ["TopMetal2", 3418.536, 115.12],
+    ["TopMetal2", 4661.64, 1710.22], ["TopMetal2", 5904.744, 115.12]
+]

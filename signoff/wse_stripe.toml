@@ -1,0 +1,64 @@
+include = "signoff/wse_stripe.limits.toml"
+design = "designs/wse_stripe.json"
+
+[files]
+synth = "build/wse_stripe/synth/wse_stripe.v"
+def = "build/wse_stripe/route/wse_stripe.def"
+gds = "build/wse_stripe/final/wse_stripe.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/wse_stripe/func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/wse_stripe/scan_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/wse_stripe/mbist.sdc"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# PORT BUDGETS
+# The top takes 60% of the period on functional ports and 25% on scan ports, as derived beside the partition's port
+# constraints.
+[[timing.port]]
+name = ["clk"]
+driver = "sg13g2_slgcp_1"       # the partition's clock gate at the top
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["rst_n", "stripe_id", "mbist_en", "ld_*", "out_*", "seed_*", "seq_*", "halo_*", "xbar_*", "remote_*", "bist_*"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = ["scan_*"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = [
+    "halo_*_in_data[2]", "halo_*_in_data[3]", "halo_*_in_data[4]", "halo_*_in_data[5]",
+    "halo_*_in_data[18]", "halo_*_in_data[19]", "halo_*_in_data[20]", "halo_*_in_data[21]",
+    "halo_*_in_data[34]", "halo_*_in_data[35]", "halo_*_in_data[36]", "halo_*_in_data[37]",
+    "halo_*_in_data[50]", "halo_*_in_data[51]", "halo_*_in_data[52]", "halo_*_in_data[53]"
+]
+reason = "bits [5:2] of every distance byte are always 0, so the halo words' copies of them are not stored"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after placement, while the RTL has the scan ports with scan_out tied low"
