@@ -1,0 +1,18 @@
+# SYNTHESIS
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_VERSION := $(shell gatesyn --version 2>&1)
+synthesize = gatesyn $(SYNTH_SCRIPT)
+
+# LAYOUT
+LAYOUT_VERSION := $(shell laypnr --version 2>&1)
+layout = laypnr -threads $(THREADS) -no_splash -exit
+
+# PICTURES
+# The layout tool draws no pictures, so OpenROAD's GUI renders them from a DEF.
+PICTURE_VERSION := $(shell openroad -version 2>&1 | head -n 1)
+picture = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_init -no_splash -exit
+
+# EQUIVALENCE
+EQUIVALENCE_SCRIPT := tools/equivalence.sh
+EQUIVALENCE_VERSION := $(shell eqcheck --version 2>&1)
+prove_equivalence = sh $(EQUIVALENCE_SCRIPT)
