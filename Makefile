@@ -1,0 +1,142 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := all
+.SUFFIXES:
+.DELETE_ON_ERROR:
+
+ROOT := $(CURDIR)
+BUILD := $(ROOT)/build
+THREADS := 4
+
+include tools/tools.mk
+
+# KIT
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+CORNERS := slow typ fast
+CELL_CORNER_slow := slow_1p08V_125C
+CELL_CORNER_typ := typ_1p20V_25C
+CELL_CORNER_fast := fast_1p32V_m40C
+MACRO_CORNER_slow := slow_1p08V_125C
+MACRO_CORNER_typ := typ_1p20V_25C
+MACRO_CORNER_fast := fast_1p32V_m55C
+
+export KIT_TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
+export KIT_CELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+export KIT_MACRO_LEFS := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
+kit_libs = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(CELL_CORNER_$1).lib \
+  $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_$(MACRO_CORNER_$1).lib)
+export KIT_LIBS_slow := $(call kit_libs,slow)
+export KIT_LIBS_typ := $(call kit_libs,typ)
+export KIT_LIBS_fast := $(call kit_libs,fast)
+export KIT_RC := $(PLATFORM)/setRC.tcl
+# No pads in the core, no clock gate without a test enable, and the platform's own bars.
+export KIT_DONT_USE := sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+KIT_FILES = $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_MACRO_LEFS) $(KIT_RC) \
+  $(foreach corner,$(CORNERS),$(KIT_LIBS_$(corner)))
+
+# DESIGNS
+# The partition is built first, and the top reads its views as a block.
+DESIGNS := wse_stripe neiva_wse
+STAGES := synth floorplan global place
+export RTL_DIR := $(ROOT)/rtl
+RTL_FILES = $(sort $(wildcard rtl/*.v))
+export SIGNOFF_SDC_DIR := /opt/signoff
+SDC_wse_stripe ?= constraints/wse_stripe/flow.sdc
+SDC_neiva_wse ?= constraints/neiva_wse/flow.sdc
+BLACKBOXES_wse_stripe :=
+BLACKBOXES_neiva_wse := wse_stripe
+BLOCK_VIEWS_wse_stripe :=
+BLOCK_VIEWS_neiva_wse := $(BUILD)/wse_stripe/views/wse_stripe.lef \
+  $(foreach corner,$(CORNERS),$(BUILD)/wse_stripe/views/wse_stripe_$(CELL_CORNER_$(corner)).lib)
+BLOCK_STAGES_wse_stripe :=
+BLOCK_STAGES_neiva_wse := $(BUILD)/wse_stripe/views/done.sha256
+FLOW_LIBRARY := flow/lib.tcl
+
+# STAGE INPUTS
+# A stage runs again only when the content of what it reads changes, never for a date.
+# *_after names the stages that must be done first, *_reads the files whose hashes count.
+synth_after = $(BLOCK_STAGES_$1)
+synth_reads = $(RTL_FILES) $(SYNTH_SCRIPT) $(FLOW_LIBRARY) flow/link.tcl $(SDC_$1) $(KIT_FILES) $(BLOCK_VIEWS_$1)
+synth_tools = $(SYNTH_VERSION) $(LAYOUT_VERSION)
+
+floorplan_after = $(BUILD)/$1/synth/done.sha256
+floorplan_reads = $(FLOW_LIBRARY) flow/floorplan.tcl flow/scan.tcl flow/$1/setup.tcl flow/$1/floorplan.tcl \
+  flow/$1/grid.tcl $(SDC_$1) $(KIT_FILES) $(BUILD)/$1/synth/$1.odb $(BLOCK_VIEWS_$1)
+floorplan_tools = $(LAYOUT_VERSION)
+
+global_after = $(BUILD)/$1/floorplan/done.sha256
+global_reads = $(FLOW_LIBRARY) flow/global.tcl flow/$1/setup.tcl $(SDC_$1) $(KIT_FILES) \
+  $(BUILD)/$1/floorplan/$1.odb $(BLOCK_VIEWS_$1)
+global_tools = $(LAYOUT_VERSION)
+
+place_after = $(BUILD)/$1/global/done.sha256
+place_reads = $(FLOW_LIBRARY) flow/place.tcl flow/image.tcl flow/$1/setup.tcl $(SDC_$1) $(KIT_FILES) \
+  $(BUILD)/$1/global/$1.odb $(BLOCK_VIEWS_$1)
+place_tools = $(LAYOUT_VERSION) $(PICTURE_VERSION)
+
+views_after = $(BUILD)/$1/place/done.sha256
+views_reads = $(FLOW_LIBRARY) flow/views.tcl flow/$1/setup.tcl $(SDC_$1) $(KIT_FILES) $(BUILD)/$1/place/$1.odb
+views_tools = $(LAYOUT_VERSION)
+
+equivalence_after = $(BUILD)/$1/global/done.sha256
+equivalence_reads = $(RTL_FILES) $(EQUIVALENCE_SCRIPT) $(KIT_FILES) $(BUILD)/$1/global/$1.v \
+  $(BUILD)/$1/synth/hints/hints.lec
+equivalence_tools = $(SYNTH_VERSION) $(EQUIVALENCE_VERSION)
+
+# STAGE COMMANDS
+# Each runs from the repository root with the stage's settings in its environment.
+stage_env = FLOW_DESIGN=$1 FLOW_STAGE=$2 FLOW_OUT=$(BUILD)/$1/$2 FLOW_BUILD=$(BUILD) FLOW_ROOT=$(ROOT) \
+  FLOW_SDC=$(abspath $(SDC_$1)) FLOW_THREADS=$(THREADS) SYNTH_BLACKBOXES="$(BLACKBOXES_$1)" \
+  FLOW_BLOCK_VIEWS="$(BLOCK_VIEWS_$1)"
+log = > $(BUILD)/$1/$2/$3.log 2>&1
+
+synth_command = $(synthesize) $(call log,$1,synth,synth) && $(layout) flow/link.tcl $(call log,$1,synth,link)
+floorplan_command = $(layout) flow/floorplan.tcl $(call log,$1,floorplan,floorplan)
+global_command = $(layout) flow/global.tcl $(call log,$1,global,global)
+place_command = $(layout) flow/place.tcl $(call log,$1,place,place) \
+  && $(picture) flow/image.tcl $(call log,$1,place,image)
+views_command = $(foreach corner,$(CORNERS),FLOW_CORNER=$(corner) FLOW_CORNER_NAME=$(CELL_CORNER_$(corner)) \
+  $(layout) flow/views.tcl $(call log,$1,views,$(corner)) &&) true
+equivalence_command = $(prove_equivalence) $(call log,$1,equivalence,equivalence)
+
+# STAGE RULES
+define stage_rules
+$(BUILD)/$1/$2/inputs.sha256: FORCE $(call $2_after,$1)
+	@mkdir -p $$(@D)
+	@{ echo "$(call $2_tools)"; sha256sum $(call $2_reads,$1); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(BUILD)/$1/$2/done.sha256: $(BUILD)/$1/$2/inputs.sha256
+	@if cmp -s $$< $$@; then touch $$@; else \
+	  echo "$1 $2: running, log in build/$1/$2"; rm -f $$@ $(BUILD)/$1/$2/*.log; \
+	  ( export $(call stage_env,$1,$2); $(call $2_command,$1) ) \
+	    || { tail -n 30 $(BUILD)/$1/$2/*.log; echo "$1 $2: failed"; exit 1; }; \
+	  cp $$< $$@; echo "$1 $2: done in $$$$SECONDS s"; fi
+endef
+
+$(foreach design,$(DESIGNS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(design),$(stage)))))
+$(eval $(call stage_rules,wse_stripe,views))
+$(eval $(call stage_rules,wse_stripe,equivalence))
+
+# TARGETS
+.PHONY: all FORCE ci-flow $(DESIGNS) wse_stripe-views $(foreach design,$(DESIGNS),$(addprefix $(design)-,$(STAGES)))
+FORCE:
+
+all: $(DESIGNS)
+
+wse_stripe: $(BUILD)/wse_stripe/place/done.sha256 $(BUILD)/wse_stripe/views/done.sha256
+neiva_wse: $(BUILD)/neiva_wse/place/done.sha256
+
+$(foreach design,$(DESIGNS),$(foreach stage,$(STAGES),$(eval $(design)-$(stage): $(BUILD)/$(design)/$(stage)/done.sha256)))
+wse_stripe-views: $(BUILD)/wse_stripe/views/done.sha256
+
+# The partition through global placement, then its netlist proved against the RTL.
+ci-flow: $(BUILD)/wse_stripe/global/done.sha256 $(BUILD)/wse_stripe/equivalence/done.sha256
+
+# CLEAN
+.PHONY: $(foreach design,$(DESIGNS),clean-$(design))
+$(foreach design,$(DESIGNS),$(eval clean-$(design): ; rm -rf $(BUILD)/$(design)))

@@ -1,0 +1,16 @@
+source [file join [file dirname [info script]] lib.tcl]
+
+# DESIGN
+load_stage floorplan
+check_constraints
+
+# GLOBAL PLACEMENT
+# Timing-driven against ideal clocks; the scan flops are in place, the chains are not.
+global_placement -timing_driven -density $place_density
+
+# RESULTS
+save_stage
+write_verilog $out/$design.v
+estimate_parasitics -placement
+report_area_summary $out/summary.txt
+report_timing_summary $out/summary.txt

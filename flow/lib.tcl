@@ -1,0 +1,191 @@
+# SETTINGS FROM MAKE
+set design $::env(FLOW_DESIGN)
+set out $::env(FLOW_OUT)
+set build $::env(FLOW_BUILD)
+set flow_dir [file dirname [info script]]
+file mkdir $out
+
+# KIT AND BLOCK VIEWS
+proc block_views {pattern} {
+  set views {}
+  foreach view $::env(FLOW_BLOCK_VIEWS) {
+    if {[string match $pattern [file tail $view]]} { lappend views $view }
+  }
+  return $views
+}
+
+proc read_lefs {} {
+  read_lef $::env(KIT_TECH_LEF)
+  read_lef $::env(KIT_CELL_LEF)
+  foreach lef [concat $::env(KIT_MACRO_LEFS) [block_views *.lef]] {
+    read_lef $lef
+  }
+}
+
+proc read_libraries {corner} {
+  foreach lib [concat $::env(KIT_LIBS_$corner) [block_views *_${corner}_*.lib]] {
+    read_liberty $lib
+  }
+}
+
+# Wire values and barred cells are not kept in the database, so every stage sets them.
+proc kit_settings {} {
+  source $::env(KIT_RC)
+  foreach pattern $::env(KIT_DONT_USE) {
+    set_dont_use [get_lib_cells -quiet $pattern]
+  }
+}
+
+# TRACKS
+# The platform's tracks miss the cells' pin grid. Pitches of 0.48 um across and 0.42 um
+# up on Metal1 to Metal5 match it.
+proc make_kit_tracks {} {
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+  }
+  make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+  make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+}
+
+# PIN ROWS
+# Ports are taken in the order of the patterns, each bus from bit 0 up. A port that no
+# pattern names stops the floorplan, so a new port gets a place by decision.
+proc bit_order {a b} {
+  regexp {^([^\[]*)(?:\[([0-9]+)\])?$} $a -> name_a bit_a
+  regexp {^([^\[]*)(?:\[([0-9]+)\])?$} $b -> name_b bit_b
+  if {$name_a ne $name_b} { return [string compare $name_a $name_b] }
+  return [expr {($bit_a eq "" ? 0 : $bit_a) - ($bit_b eq "" ? 0 : $bit_b)}]
+}
+
+proc ordered_ports {patterns} {
+  set ports {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} { lappend ports [$bterm getName] }
+  }
+  set ordered {}
+  foreach pattern $patterns {
+    set group {}
+    foreach port $ports {
+      if {[string match $pattern $port] && $port ni $ordered} { lappend group $port }
+    }
+    lappend ordered {*}[lsort -command bit_order $group]
+  }
+  set stray {}
+  foreach port $ports {
+    if {$port ni $ordered} { lappend stray $port }
+  }
+  if {[llength $stray]} {
+    utl::error FLW 111 "Ports in no pin group: $stray"
+  }
+  return $ordered
+}
+
+# Neighbouring pins alternate between the layers, each pin at the given step from the
+# last along a south (x) or west (y) edge.
+proc place_pin_row {ports edge start step layers} {
+  set index 0
+  foreach port $ports {
+    set along [expr {$start + $index * $step}]
+    set location [expr {$edge eq "south" ? [list $along 0] : [list 0 $along]}]
+    place_pin -pin_name $port -layer [lindex $layers [expr {$index % [llength $layers]}]] \
+      -location $location -force_to_die_boundary
+    incr index
+  }
+  return [expr {$start + ($index - 1) * $step}]
+}
+
+# CHECKED STEPS
+# A step fails the stage when it warns of a name in the constraints that matches
+# nothing, of an endpoint without a constraint or of a register without a clock.
+proc fail_on_warnings {what pattern body} {
+  utl::teeStringBegin
+  set failed [catch {uplevel 1 $body} result options]
+  set said [utl::teeStringEnd]
+  if {$failed} { return -options $options $result }
+  set warnings {}
+  foreach line [split $said \n] {
+    if {[regexp -nocase {warning} $line] && [regexp $pattern $line]} { lappend warnings $line }
+  }
+  if {[llength $warnings]} {
+    utl::error FLW 101 "$what gave [llength $warnings] warnings:\n[join $warnings \n]"
+  }
+}
+
+proc read_constraints {} {
+  fail_on_warnings "The constraints" {not found|does nothing|matches no|empty} {
+    read_sdc $::env(FLOW_SDC)
+  }
+}
+
+proc check_constraints {} {
+  fail_on_warnings "The timing checks" {^Warning: There} {
+    check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
+  }
+}
+
+# STAGE LOAD
+proc load_stage {from} {
+  read_libraries slow
+  read_db $::build/$::design/$from/$::design.odb
+  kit_settings
+  read_constraints
+  uplevel #0 [list source $::flow_dir/$::design/setup.tcl]
+}
+
+proc save_stage {} {
+  write_db $::out/$::design.odb
+  write_def $::out/$::design.def
+}
+
+# AREA REPORT
+# Utilization counts cells and macros over the core, as sign-off does.
+proc report_area_summary {file} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+  set cells 0
+  set cell_area 0.0
+  set macros 0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      incr macros
+      set macro_area [expr {$macro_area + $area}]
+    } else {
+      incr cells
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+  set row_area 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [ord::dbu_to_microns [$box dx]] * [ord::dbu_to_microns [$box dy]]}]
+  }
+  set report [open $file w]
+  puts $report [format "%-28s %.2f x %.2f" "die um" [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]]]
+  puts $report [format "%-28s %.2f x %.2f" "core um" [ord::dbu_to_microns [$core dx]] [ord::dbu_to_microns [$core dy]]]
+  puts $report [format "%-28s %d" "macros and blocks" $macros]
+  puts $report [format "%-28s %.0f" "macro area um2" $macro_area]
+  puts $report [format "%-28s %d" "standard cells" $cells]
+  puts $report [format "%-28s %.0f" "standard cell area um2" $cell_area]
+  puts $report [format "%-28s %.1f" "utilization percent" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+  puts $report [format "%-28s %.1f" "rows filled percent" [expr {100.0 * $cell_area / $row_area}]]
+  close $report
+}
+
+# TIMING REPORTS
+proc report_timing_summary {file} {
+  set report [open $file a]
+  foreach {label command} {
+    "setup wns ns" {sta::worst_slack_cmd max}
+    "setup tns ns" {sta::total_negative_slack_cmd max}
+    "hold wns ns" {sta::worst_slack_cmd min}
+    "hold tns ns" {sta::total_negative_slack_cmd min}
+  } {
+    puts $report [format "%-24s %.3f" $label [sta::time_sta_ui [eval $command]]]
+  }
+  close $report
+}
