@@ -12,6 +12,10 @@ layout = laypnr -threads $(THREADS) -no_splash -exit
 PICTURE_VERSION := $(shell openroad -version 2>&1 | head -n 1)
 picture = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_init -no_splash -exit
 
+# SIMULATION
+simulate = poppy sim --threads $(THREADS) --seed 1 --top $1 -f $2
+simulate_netlist = $(call simulate,$1,$2) -nospecify
+
 # EQUIVALENCE
 EQUIVALENCE_SCRIPT := tools/equivalence.sh
 EQUIVALENCE_VERSION := $(shell eqcheck --version 2>&1)
