@@ -532,7 +532,7 @@ module neiva_wse (
     .stripe_id         (2'd1),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
-    .scan_in           (scan_in),
+    .scan_in           (stripe_scan_out[7:0]),
     .scan_out          (stripe_scan_out[15:8]),
     .mbist_en          (stripe_mbist_en[1]),
     .ld_valid          (ld_valid[1]),
@@ -591,7 +591,7 @@ module neiva_wse (
     .stripe_id         (2'd2),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
-    .scan_in           (scan_in),
+    .scan_in           (stripe_scan_out[15:8]),
     .scan_out          (stripe_scan_out[23:16]),
     .mbist_en          (stripe_mbist_en[2]),
     .ld_valid          (ld_valid[2]),
@@ -650,7 +650,7 @@ module neiva_wse (
     .stripe_id         (2'd3),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
-    .scan_in           (scan_in),
+    .scan_in           (stripe_scan_out[23:16]),
     .scan_out          (stripe_scan_out[31:24]),
     .mbist_en          (stripe_mbist_en[3]),
     .ld_valid          (ld_valid[3]),
@@ -703,7 +703,7 @@ module neiva_wse (
     .bist_fail         (stripe_bist_fail[15:12])
   );
 
-  // Chains are stitched after synthesis
-  assign scan_out = 8'b0;
+  // Each chain runs through the partitions in turn; the top's own segment is stitched ahead of stripe 0 after synthesis
+  assign scan_out = stripe_scan_out[31:24];
 
 endmodule
