@@ -54,6 +54,8 @@
   "bench": {
     "top": "neiva_wse_tb",
     "files": [
+      "tb/wse_stream_checker.sv",
+      "tb/wse_csr_checker.sv",
       "tb/neiva_wse_tb.sv"
     ],
     "inc": [],
@@ -64,7 +66,16 @@
     "plusargs": [
       "+test=workload",
       "+test=linescan",
-      "+test=idle"
+      "+test=idle",
+      "+test=backpressure +seed=1",
+      "+test=mixed_height",
+      "+test=seeds",
+      "+test=residue",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=mbist",
+      "+test=registers",
+      "+test=backpressure +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -42,6 +42,8 @@
       "rtl/wse_csr.v",
       "rtl/wse_sequencer.v",
       "rtl/neiva_wse.v",
+      "tb/wse_stream_checker.sv",
+      "tb/wse_csr_checker.sv",
       "tb/neiva_wse_tb.sv"
     ],
     "inc": [],
@@ -53,7 +55,16 @@
     "plusargs": [
       "+test=workload",
       "+test=linescan",
-      "+test=idle"
+      "+test=idle",
+      "+test=backpressure +seed=1",
+      "+test=mixed_height",
+      "+test=seeds",
+      "+test=residue",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=mbist",
+      "+test=registers",
+      "+test=backpressure +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

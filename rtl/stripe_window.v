@@ -613,9 +613,9 @@ module stripe_window #(
 
   // Only the height pair is shared inside the pass, and only by reads and
   // the trailing write.
-  assert property (@(posedge clk) !(read0_a && read0_b) && !(read1_a && read1_b) && !((read0_a || read0_b) && write0) && !((read1_a || read1_b) && write1));
+  assert property (@(posedge clk) disable iff (!rst_n) !(read0_a && read0_b) && !(read1_a && read1_b) && !((read0_a || read0_b) && write0) && !((read1_a || read1_b) && write1));
 
   // A row 32 word is taken only once rows 30 and 31 are in the buffers.
-  assert property (@(posedge clk) !halo_dn_word_valid || arrival_phase == FROM_HALO);
+  assert property (@(posedge clk) disable iff (!rst_n) !halo_dn_word_valid || arrival_phase == FROM_HALO);
 
 endmodule

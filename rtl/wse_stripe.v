@@ -672,6 +672,6 @@ module wse_stripe #(
   assign request_clash[2] = (io_pointer0_en & plateau_pointer0_en) | (io_pointer0_en & jump_pointer0_en) | (plateau_pointer0_en & jump_pointer0_en) | (bist_request[2] & pointer0_en);
   assign request_clash[3] = (io_pointer1_en & plateau_pointer1_en) | (io_pointer1_en & jump_pointer1_en) | (plateau_pointer1_en & jump_pointer1_en) | (bist_request[3] & pointer1_en);
 
-  assert property (@(posedge clk) request_clash == 4'b0);
+  assert property (@(posedge clk) disable iff (!reset_n) request_clash == 4'b0);
 
 endmodule
