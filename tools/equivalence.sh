@@ -7,7 +7,14 @@ design=$FLOW_DESIGN
 work=$(realpath "$FLOW_OUT")
 rm -rf "$work/in" "$work/job.yaml" "$work/report.json"
 mkdir -p "$work/in"
-cp "$FLOW_BUILD/$design/global/$design.v" "$work/in/netlist.v"
+# The stitched scan chains drive scan_out, which the RTL ties low. The ports leave both
+# sides, and in the netlist they stay as wires.
+scan_ports=""
+if grep -Eq '^ *output +(\[[0-9]+:0\] +)?scan_out;' "$FLOW_BUILD/$design/global/$design.v"; then
+  scan_ports="--remove-port scan_out"
+fi
+sed -E -e '/^module /,/\);/{/^ +scan_out,$/d}' -e 's/^( *)output( +(\[[0-9]+:0\] +)?scan_out;)/\1wire\2/' \
+  "$FLOW_BUILD/$design/global/$design.v" > "$work/in/netlist.v"
 cp -r "$FLOW_BUILD/$design/synth/hints" "$work/in/hints"
 for lib in $KIT_LIBS_slow; do
   cp "$lib" "$work/in/"
@@ -23,7 +30,7 @@ boxes=""
 for box in $SYNTH_BLACKBOXES; do
   boxes="$boxes --blackbox $box"
 done
-gatesyn ref --top "$design" $libs $boxes -y "$RTL_DIR" --findings in/reference.found \
+gatesyn ref --top "$design" $libs $boxes $scan_ports -y "$RTL_DIR" --findings in/reference.found \
   -o in/reference.v "$RTL_DIR/$design.v"
 
 # An x that the RTL leaves open (a read past an end, an undriven net) may take any value.
@@ -33,10 +40,10 @@ if grep -Eq '^(x|undriven|full_case|parallel_case)[[:space:]]' in/reference.foun
 fi
 
 # JOB
-# The scan chains are not stitched yet, so scan_en held low leaves the functional
-# design; every flop still shifts into itself. Flops that the RTL sets in reset are
-# built as clear flops that hold the complement, which the pulse rule cannot pair, so
-# that rule is off and glitches on clocks and resets go unchecked here.
+# scan_en held low leaves the functional design, with every scan input unread. Flops
+# that the RTL sets in reset are built as clear flops that hold the complement, which
+# the pulse rule cannot pair, so that rule is off and glitches on clocks and resets go
+# unchecked here.
 {
   echo "input_paths:"
   echo "  - ['in/reference.v', 'in/reference.v.boxes']"

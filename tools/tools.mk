@@ -6,6 +6,7 @@ synthesize = gatesyn $(SYNTH_SCRIPT)
 # LAYOUT
 LAYOUT_VERSION := $(shell laypnr --version 2>&1)
 layout = laypnr -threads $(THREADS) -no_splash -exit
+route_layout = laypnr -threads $(ROUTE_THREADS) -no_splash -exit
 
 # PICTURES
 # The layout tool draws no pictures, so OpenROAD's GUI renders them from a DEF.
@@ -15,6 +16,11 @@ picture = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_init -no_sp
 # SIMULATION
 simulate = poppy sim --threads $(THREADS) --seed 1 --top $1 -f $2
 simulate_netlist = $(call simulate,$1,$2) -nospecify
+
+# GDS
+# KLayout merges the routed DEF with the cells' layouts.
+GDS_VERSION := $(shell klayout -v 2>&1)
+merge_gds = klayout -zz -r
 
 # EQUIVALENCE
 EQUIVALENCE_SCRIPT := tools/equivalence.sh
