@@ -7,6 +7,7 @@ SHELL := /bin/bash
 ROOT := $(CURDIR)
 BUILD := $(ROOT)/build
 THREADS := 4
+ROUTE_THREADS := 8
 
 include tools/tools.mk
 
@@ -33,20 +34,28 @@ export KIT_LIBS_slow := $(call kit_libs,slow)
 export KIT_LIBS_typ := $(call kit_libs,typ)
 export KIT_LIBS_fast := $(call kit_libs,fast)
 export KIT_RC := $(PLATFORM)/setRC.tcl
+export KIT_EXTRACTION := $(PLATFORM)/rcx_patterns.rules
+export KIT_LAYOUT_TECH := $(PLATFORM)/sg13g2.lyt
+export KIT_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
+# The SRAMs' bit-cell placeholders are empty in their GDS.
+export KIT_GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 # No pads in the core, no clock gate without a test enable, and the platform's own bars.
 export KIT_DONT_USE := sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
-KIT_FILES = $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_MACRO_LEFS) $(KIT_RC) \
+KIT_FILES = $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_MACRO_LEFS) $(KIT_RC) $(KIT_EXTRACTION) \
   $(foreach corner,$(CORNERS),$(KIT_LIBS_$(corner)))
 
 # DESIGNS
-# The partition is built first, and the top reads its views as a block.
+# The partition is built first, and the top reads its routed views as a block.
 DESIGNS := wse_stripe neiva_wse
-STAGES := synth floorplan global place
+STAGES_wse_stripe := synth floorplan global place clock global_route route final
+STAGES_neiva_wse := synth floorplan global place
 export RTL_DIR := $(ROOT)/rtl
 RTL_FILES = $(sort $(wildcard rtl/*.v))
 export SIGNOFF_SDC_DIR := /opt/signoff
 SDC_wse_stripe ?= constraints/wse_stripe/flow.sdc
 SDC_neiva_wse ?= constraints/neiva_wse/flow.sdc
+VIEWS_SDC_wse_stripe := constraints/wse_stripe/views.sdc
 BLACKBOXES_wse_stripe :=
 BLACKBOXES_neiva_wse := wse_stripe
 BLOCK_VIEWS_wse_stripe :=
@@ -69,7 +78,7 @@ floorplan_reads = $(FLOW_LIBRARY) flow/floorplan.tcl flow/scan.tcl flow/$1/setup
 floorplan_tools = $(LAYOUT_VERSION)
 
 global_after = $(BUILD)/$1/floorplan/done.sha256
-global_reads = $(FLOW_LIBRARY) flow/global.tcl flow/$1/setup.tcl $(SDC_$1) $(KIT_FILES) \
+global_reads = $(FLOW_LIBRARY) flow/global.tcl flow/chains.tcl flow/$1/setup.tcl $(SDC_$1) $(KIT_FILES) \
   $(BUILD)/$1/floorplan/$1.odb $(BLOCK_VIEWS_$1)
 global_tools = $(LAYOUT_VERSION)
 
@@ -78,8 +87,29 @@ place_reads = $(FLOW_LIBRARY) flow/place.tcl flow/image.tcl flow/$1/setup.tcl $(
   $(BUILD)/$1/global/$1.odb $(BLOCK_VIEWS_$1)
 place_tools = $(LAYOUT_VERSION) $(PICTURE_VERSION)
 
-views_after = $(BUILD)/$1/place/done.sha256
-views_reads = $(FLOW_LIBRARY) flow/views.tcl flow/$1/setup.tcl $(SDC_$1) $(KIT_FILES) $(BUILD)/$1/place/$1.odb
+clock_after = $(BUILD)/$1/place/done.sha256
+clock_reads = $(FLOW_LIBRARY) flow/clock.tcl flow/$1/setup.tcl flow/$1/clock.tcl $(SDC_$1) $(KIT_FILES) \
+  $(BUILD)/$1/place/$1.odb
+clock_tools = $(LAYOUT_VERSION)
+
+global_route_after = $(BUILD)/$1/clock/done.sha256
+global_route_reads = $(FLOW_LIBRARY) flow/global_route.tcl flow/$1/setup.tcl $(SDC_$1) $(KIT_FILES) \
+  $(BUILD)/$1/clock/$1.odb
+global_route_tools = $(LAYOUT_VERSION)
+
+route_after = $(BUILD)/$1/global_route/done.sha256
+route_reads = $(FLOW_LIBRARY) flow/route.tcl flow/image.tcl flow/$1/setup.tcl $(SDC_$1) $(KIT_FILES) \
+  $(BUILD)/$1/global_route/$1.odb
+route_tools = $(LAYOUT_VERSION) $(PICTURE_VERSION)
+
+final_after = $(BUILD)/$1/route/done.sha256
+final_reads = flow/gds.py $(KIT_FILES) $(KIT_LAYOUT_TECH) $(KIT_GDS) $(BUILD)/$1/route/$1.def
+final_tools = $(GDS_VERSION)
+
+# The views come from the routed partition, with the GDS beside them for the top.
+views_after = $(BUILD)/$1/route/done.sha256 $(BUILD)/$1/final/done.sha256
+views_reads = $(FLOW_LIBRARY) flow/views.tcl flow/$1/setup.tcl $(VIEWS_SDC_$1) $(KIT_FILES) \
+  $(BUILD)/$1/route/$1.odb $(BUILD)/$1/final/$1.gds
 views_tools = $(LAYOUT_VERSION)
 
 equivalence_after = $(BUILD)/$1/global/done.sha256
@@ -99,8 +129,14 @@ floorplan_command = $(layout) flow/floorplan.tcl $(call log,$1,floorplan,floorpl
 global_command = $(layout) flow/global.tcl $(call log,$1,global,global)
 place_command = $(layout) flow/place.tcl $(call log,$1,place,place) \
   && $(picture) flow/image.tcl $(call log,$1,place,image)
-views_command = $(foreach corner,$(CORNERS),FLOW_CORNER=$(corner) FLOW_CORNER_NAME=$(CELL_CORNER_$(corner)) \
-  $(layout) flow/views.tcl $(call log,$1,views,$(corner)) &&) true
+clock_command = $(layout) flow/clock.tcl $(call log,$1,clock,clock)
+global_route_command = $(layout) flow/global_route.tcl $(call log,$1,global_route,global_route)
+route_command = $(route_layout) flow/route.tcl $(call log,$1,route,route) \
+  && $(picture) flow/image.tcl $(call log,$1,route,image)
+final_command = $(merge_gds) flow/gds.py $(call log,$1,final,gds)
+views_command = $(foreach corner,$(CORNERS),FLOW_SDC=$(abspath $(VIEWS_SDC_$1)) FLOW_CORNER=$(corner) \
+  FLOW_CORNER_NAME=$(CELL_CORNER_$(corner)) $(layout) flow/views.tcl $(call log,$1,views,$(corner)) &&) \
+  cp $(BUILD)/$1/final/$1.gds $(BUILD)/$1/views/
 equivalence_command = $(prove_equivalence) $(call log,$1,equivalence,equivalence)
 
 # STAGE RULES
@@ -118,20 +154,20 @@ $(BUILD)/$1/$2/done.sha256: $(BUILD)/$1/$2/inputs.sha256
 	  cp $$< $$@; echo "$1 $2: done in $$$$SECONDS s"; fi
 endef
 
-$(foreach design,$(DESIGNS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(design),$(stage)))))
+$(foreach design,$(DESIGNS),$(foreach stage,$(STAGES_$(design)),$(eval $(call stage_rules,$(design),$(stage)))))
 $(eval $(call stage_rules,wse_stripe,views))
 $(eval $(call stage_rules,wse_stripe,equivalence))
 
 # TARGETS
-.PHONY: all FORCE ci-flow $(DESIGNS) wse_stripe-views $(foreach design,$(DESIGNS),$(addprefix $(design)-,$(STAGES)))
+.PHONY: all FORCE ci-flow $(DESIGNS) wse_stripe-views $(foreach design,$(DESIGNS),$(addprefix $(design)-,$(STAGES_$(design))))
 FORCE:
 
 all: $(DESIGNS)
 
-wse_stripe: $(BUILD)/wse_stripe/place/done.sha256 $(BUILD)/wse_stripe/views/done.sha256
+wse_stripe: $(BUILD)/wse_stripe/final/done.sha256 $(BUILD)/wse_stripe/views/done.sha256
 neiva_wse: $(BUILD)/neiva_wse/place/done.sha256
 
-$(foreach design,$(DESIGNS),$(foreach stage,$(STAGES),$(eval $(design)-$(stage): $(BUILD)/$(design)/$(stage)/done.sha256)))
+$(foreach design,$(DESIGNS),$(foreach stage,$(STAGES_$(design)),$(eval $(design)-$(stage): $(BUILD)/$(design)/$(stage)/done.sha256)))
 wse_stripe-views: $(BUILD)/wse_stripe/views/done.sha256
 
 # The partition through global placement, then its netlist proved against the RTL.

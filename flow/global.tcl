@@ -8,6 +8,12 @@ check_constraints
 # Timing-driven against ideal clocks; the scan flops are in place, the chains are not.
 global_placement -timing_driven -density $place_density
 
+# SCAN CHAINS
+# Only a level that stitches its own chains names their count.
+if {[info exists scan_chains]} {
+  source $flow_dir/chains.tcl
+}
+
 # RESULTS
 save_stage
 write_verilog $out/$design.v

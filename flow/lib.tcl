@@ -3,6 +3,7 @@ set design $::env(FLOW_DESIGN)
 set out $::env(FLOW_OUT)
 set build $::env(FLOW_BUILD)
 set flow_dir [file dirname [info script]]
+set stage_start [clock seconds]
 file mkdir $out
 
 # KIT AND BLOCK VIEWS
@@ -29,8 +30,10 @@ proc read_libraries {corner} {
 }
 
 # Wire values and barred cells are not kept in the database, so every stage sets them.
+# The extraction rules make the estimates foretell extraction.
 proc kit_settings {} {
   source $::env(KIT_RC)
+  set_extraction_rules_file $::env(KIT_EXTRACTION)
   foreach pattern $::env(KIT_DONT_USE) {
     set_dont_use [get_lib_cells -quiet $pattern]
   }
@@ -117,9 +120,36 @@ proc read_constraints {} {
   }
 }
 
+# Behind the tree the timer lists the unread input ports among the unconstrained
+# endpoints, so those are taken off that list first.
 proc check_constraints {} {
-  fail_on_warnings "The timing checks" {^Warning: There} {
-    check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
+  utl::teeStringBegin
+  check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
+  set said [utl::teeStringEnd]
+  set block [ord::get_db_block]
+  set warnings {}
+  set listing ""
+  foreach line [split $said \n] {
+    if {[regexp {^Warning: There} $line]} {
+      set listing [expr {[regexp {unconstrained endpoints} $line] ? "endpoints" : "other"}]
+      lappend warnings [list $line {}]
+    } elseif {$listing eq "endpoints" && [regexp {^\s+(\S+)\s*$} $line -> name]} {
+      set bterm [$block findBTerm $name]
+      if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT"
+          && ([$bterm getNet] eq "NULL" || ![llength [[$bterm getNet] getITerms]])} { continue }
+      lset warnings end 1 [concat [lindex $warnings end 1] [list $name]]
+    } elseif {![regexp {^\s} $line]} {
+      set listing ""
+    }
+  }
+  set left {}
+  foreach warning $warnings {
+    lassign $warning line names
+    if {[regexp {unconstrained endpoints} $line] && ![llength $names]} { continue }
+    lappend left "$line [lrange $names 0 9]"
+  }
+  if {[llength $left]} {
+    utl::error FLW 101 "The timing checks gave [llength $left] warnings:\n[join $left \n]"
   }
 }
 
@@ -138,7 +168,8 @@ proc save_stage {} {
 }
 
 # AREA REPORT
-# Utilization counts cells and macros over the core, as sign-off does.
+# Utilization counts cells and macros over the core, as sign-off does, and fill cells
+# count as free sites.
 proc report_area_summary {file} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
@@ -149,6 +180,7 @@ proc report_area_summary {file} {
   set macro_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} { continue }
     set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     if {[$master isBlock]} {
       incr macros
@@ -173,6 +205,7 @@ proc report_area_summary {file} {
   puts $report [format "%-28s %.0f" "standard cell area um2" $cell_area]
   puts $report [format "%-28s %.1f" "utilization percent" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
   puts $report [format "%-28s %.1f" "rows filled percent" [expr {100.0 * $cell_area / $row_area}]]
+  puts $report [format "%-28s %d" "run time s" [expr {[clock seconds] - $::stage_start}]]
   close $report
 }
 
@@ -187,5 +220,83 @@ proc report_timing_summary {file} {
   } {
     puts $report [format "%-24s %.3f" $label [sta::time_sta_ui [eval $command]]]
   }
+  close $report
+}
+
+# The worst endpoints first, then their paths in full, and the 30 worst endpoints in one
+# line each: slack, start, end, the pins on the path and the units whose registers and
+# pins it passes, for the RTL owners.
+proc report_timing_files {} {
+  set out $::out
+  report_checks -path_delay max -group_path_count 100 -format end > $out/setup_endpoints.txt
+  report_checks -path_delay max -group_path_count 20 -fields {fanout capacitance slew} -digits 3 > $out/setup_paths.txt
+  report_checks -path_delay min -group_path_count 100 -format end > $out/hold_endpoints.txt
+  report_checks -path_delay min -group_path_count 5 -fields {fanout capacitance slew} -digits 3 > $out/hold_paths.txt
+  set report [open $out/worst_paths.txt w]
+  foreach path [find_timing_paths -path_delay max -group_path_count 30 -sort_by_slack] {
+    set units {}
+    set pins 0
+    foreach point [get_property $path points] {
+      set name [get_full_name [get_property $point pin]]
+      if {[regexp {^([^./]+)\.} $name -> unit] && $unit ni $units} { lappend units $unit }
+      incr pins
+    }
+    puts $report [format "%8.3f  %s -> %s  (%d pins; %s)" [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
+      $pins [join $units ", "]]
+  }
+  close $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/limits.txt
+  report_cell_usage -verbose > $out/cells.txt
+}
+
+# CLOCK REPORT
+# Insertion delay is the late arrival at the clock pins of the registers and the SRAMs,
+# derates included; the spread of those arrivals is the skew that the tree built.
+# report_clock_skew adds the difference of the early and late derates on top.
+proc report_clock_summary {file} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  set arrivals [lsort -real $arrivals]
+  set total 0.0
+  foreach arrival $arrivals { set total [expr {$total + $arrival}] }
+  set report [open $file a]
+  puts $report [format "%-24s %d" "clock pins" [llength $arrivals]]
+  puts $report [format "%-24s %.3f" "clock latency min ns" [lindex $arrivals 0]]
+  puts $report [format "%-24s %.3f" "clock latency mean ns" [expr {$total / [llength $arrivals]}]]
+  puts $report [format "%-24s %.3f" "clock latency max ns" [lindex $arrivals end]]
+  puts $report [format "%-24s %.3f" "clock arrival spread ns" [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+  close $report
+  report_clock_skew -digits 3 > $::out/clock_skew.txt
+}
+
+# ROUTE REPORT
+# Overflow from the final table of the global route, markers from the detailed router's
+# report and antenna violations from check_antennas. The table counts tracks over the
+# adjusted capacity of each layer, which the router may still use; overflow is what
+# lies beyond the tracks themselves. A table or report that cannot be read stops the
+# stage.
+proc report_route_summary {file route_log antennas} {
+  set report [open $file a]
+  if {$route_log ne ""} {
+    if {![regexp -line {^Total\s.*\s(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $route_log -> horizontal vertical adjusted]} {
+      utl::error FLW 601 "The global route printed no table of overflow."
+    }
+    set overflow $adjusted
+    if {$adjusted == 0 || [regexp {exceed the adjusted capacity by \d+ tracks; all have free tracks} $route_log]} {
+      set overflow 0
+    }
+    puts $report [format "%-24s %d" "route overflow" $overflow]
+    puts $report [format "%-24s %d" "route over adjusted" $adjusted]
+  }
+  if {[file exists $::out/drc.rpt]} {
+    set channel [open $::out/drc.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+    puts $report [format "%-24s %d" "router violations" $markers]
+  }
+  puts $report [format "%-24s %d" "antenna violations" $antennas]
   close $report
 }

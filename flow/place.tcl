@@ -4,6 +4,11 @@ source [file join [file dirname [info script]] lib.tcl]
 load_stage global
 check_constraints
 
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own, as sign-off asks. The clock port is
+# left to the tree.
+buffer_ports
+
 # REPAIR
 # Setup repair comes here already, against ideal clocks, so that the wires across the
 # top's spine are sized before the tree is built; hold waits for the tree.
@@ -28,27 +33,5 @@ report_timing_summary $out/summary.txt
 
 # TIMING REPORTS
 # At the slow corner, with the derates and uncertainty of the constraints and the
-# clocks still ideal. The worst endpoints first, then their paths in full.
-report_checks -path_delay max -group_path_count 100 -format end > $out/setup_endpoints.txt
-report_checks -path_delay max -group_path_count 20 -fields {fanout capacitance slew} -digits 3 > $out/setup_paths.txt
-report_checks -path_delay min -group_path_count 100 -format end > $out/hold_endpoints.txt
-report_checks -path_delay min -group_path_count 5 -fields {fanout capacitance slew} -digits 3 > $out/hold_paths.txt
-
-# The 30 worst endpoints in one line each: slack, start, end, the pins on the path and
-# the units whose registers and pins it passes, for the RTL owners.
-set report [open $out/worst_paths.txt w]
-foreach path [find_timing_paths -path_delay max -group_path_count 30 -sort_by_slack] {
-  set units {}
-  set pins 0
-  foreach point [get_property $path points] {
-    set name [get_full_name [get_property $point pin]]
-    if {[regexp {^([^./]+)\.} $name -> unit] && $unit ni $units} { lappend units $unit }
-    incr pins
-  }
-  puts $report [format "%8.3f  %s -> %s  (%d pins; %s)" [get_property $path slack] \
-    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
-    $pins [join $units ", "]]
-}
-close $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/limits.txt
-report_cell_usage -verbose > $out/cells.txt
+# clocks still ideal.
+report_timing_files

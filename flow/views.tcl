@@ -5,19 +5,16 @@ source [file join [file dirname [info script]] lib.tcl]
 # clock-to-output and hide hold misses at the top.
 set corner $::env(FLOW_CORNER)
 read_libraries $corner
-read_db $build/$design/place/$design.odb
+read_db $build/$design/route/$design.odb
 kit_settings
 
 # CONSTRAINTS
-# The views are written without the inputs' driving cells, whose slow-corner delay would
-# enter every arc of every corner.
-rename set_driving_cell set_driving_cell_from_constraints
-proc set_driving_cell {args} {}
+# The views' own constraints hold the clock alone, propagated through the built tree,
+# with no driving cell, whose slow-corner delay would enter every arc of every corner.
+set ::clock_tree_built 1
 read_constraints
-rename set_driving_cell {}
-rename set_driving_cell_from_constraints set_driving_cell
 uplevel #0 [list source $flow_dir/$design/setup.tcl]
-estimate_parasitics -placement
+extract_parasitics -for_timing -ext_model_file $::env(KIT_EXTRACTION)
 
 # TIMING VIEW
 write_timing_model -library_name ${design}_$::env(FLOW_CORNER_NAME) $out/${design}_$::env(FLOW_CORNER_NAME).lib

@@ -5,6 +5,20 @@ set_routing_layers -signal Metal2-TopMetal1
 # PLACEMENT
 set place_density 0.62
 
+# SCAN CHAINS
+# The partition presents 8 chains, which the top joins with its own segment in turn.
+set scan_chains 8
+set scan_band_height 15.12
+set scan_unsafe_ends {*sync*.stage1*}
+
+# REPAIR
+# Hold into the SRAMs needs 0.1 ns in hand, which every hold repair keeps at all ends.
+set hold_margin 0.1
+
+# GLOBAL ROUTE
+# Metal2 and Metal3 keep room for pin access and the detailed router.
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+
 # SUPPLY CHECK
 # Each TopMetal1 stripe is a pin that the top feeds, so a stripe counts as fed.
 set power_grid_check -fed_at_ports
