@@ -173,6 +173,16 @@ wse_stripe-views: $(BUILD)/wse_stripe/views/done.sha256
 # The partition through global placement, then its netlist proved against the RTL.
 ci-flow: $(BUILD)/wse_stripe/global/done.sha256 $(BUILD)/wse_stripe/equivalence/done.sha256
 
+# OWN CHECKS
+include checks/checks.mk
+include checks/own.mk
+
+# CONTINUOUS INTEGRATION
+# The steps, their order and the closing count are in checks/ci.sh.
+.PHONY: ci
+ci:
+	@bash checks/ci.sh
+
 # CLEAN
 .PHONY: $(foreach design,$(DESIGNS),clean-$(design))
 $(foreach design,$(DESIGNS),$(eval clean-$(design): ; rm -rf $(BUILD)/$(design)))
