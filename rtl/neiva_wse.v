@@ -703,7 +703,7 @@ module neiva_wse (
     .bist_fail         (stripe_bist_fail[15:12])
   );
 
-  // Each chain runs through the partitions in turn; the top's own segment is stitched ahead of stripe 0 after synthesis
+  // Each chain runs through the partitions in turn, and the top's own segment is stitched after stripe 3
   assign scan_out = stripe_scan_out[31:24];
 
 endmodule
