@@ -16,6 +16,8 @@ picture = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_init -no_sp
 # SIMULATION
 simulate = poppy sim --threads $(THREADS) --seed 1 --top $1 -f $2
 simulate_netlist = $(call simulate,$1,$2) -nospecify
+# Net activity under scope $4 as SAIF in $3, counted from $5 ps to the end of the run.
+simulate_activity = $(call simulate_netlist,$1,$2) --activity $3 --activity-scope $4 --activity-from $5
 
 # GDS
 # KLayout merges the routed DEF with the cells' layouts.
