@@ -49,7 +49,7 @@ KIT_FILES = $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_MACRO_LEFS) $(KIT_RC) $(KIT_EX
 # The partition is built first, and the top reads its routed views as a block.
 DESIGNS := wse_stripe neiva_wse
 STAGES_wse_stripe := synth floorplan global place clock global_route route final
-STAGES_neiva_wse := synth floorplan global place
+STAGES_neiva_wse := synth floorplan global place clock global_route route final
 export RTL_DIR := $(ROOT)/rtl
 RTL_FILES = $(sort $(wildcard rtl/*.v))
 export SIGNOFF_SDC_DIR := /opt/signoff
@@ -63,11 +63,15 @@ BLOCK_VIEWS_neiva_wse := $(BUILD)/wse_stripe/views/wse_stripe.lef \
   $(foreach corner,$(CORNERS),$(BUILD)/wse_stripe/views/wse_stripe_$(CELL_CORNER_$(corner)).lib)
 BLOCK_STAGES_wse_stripe :=
 BLOCK_STAGES_neiva_wse := $(BUILD)/wse_stripe/views/done.sha256
+BLOCK_GDS_wse_stripe :=
+BLOCK_GDS_neiva_wse := $(BUILD)/wse_stripe/final/wse_stripe.gds
 FLOW_LIBRARY := flow/lib.tcl
 
 # STAGE INPUTS
 # A stage runs again only when the content of what it reads changes, never for a date.
 # *_after names the stages that must be done first, *_reads the files whose hashes count.
+# A level's own scripts in flow/DESIGN/ count for the stages that source them.
+own_scripts = $(wildcard $(foreach script,$2,flow/$1/$(script)))
 synth_after = $(BLOCK_STAGES_$1)
 synth_reads = $(RTL_FILES) $(SYNTH_SCRIPT) $(FLOW_LIBRARY) flow/link.tcl $(SDC_$1) $(KIT_FILES) $(BLOCK_VIEWS_$1)
 synth_tools = $(SYNTH_VERSION) $(LAYOUT_VERSION)
@@ -79,31 +83,32 @@ floorplan_tools = $(LAYOUT_VERSION)
 
 global_after = $(BUILD)/$1/floorplan/done.sha256
 global_reads = $(FLOW_LIBRARY) flow/global.tcl flow/chains.tcl flow/$1/setup.tcl $(SDC_$1) $(KIT_FILES) \
-  $(BUILD)/$1/floorplan/$1.odb $(BLOCK_VIEWS_$1)
+  $(call own_scripts,$1,chains.tcl) $(BUILD)/$1/floorplan/$1.odb $(BLOCK_VIEWS_$1)
 global_tools = $(LAYOUT_VERSION)
 
 place_after = $(BUILD)/$1/global/done.sha256
 place_reads = $(FLOW_LIBRARY) flow/place.tcl flow/image.tcl flow/$1/setup.tcl $(SDC_$1) $(KIT_FILES) \
-  $(BUILD)/$1/global/$1.odb $(BLOCK_VIEWS_$1)
+  $(call own_scripts,$1,trees.tcl) $(BUILD)/$1/global/$1.odb $(BLOCK_VIEWS_$1)
 place_tools = $(LAYOUT_VERSION) $(PICTURE_VERSION)
 
 clock_after = $(BUILD)/$1/place/done.sha256
 clock_reads = $(FLOW_LIBRARY) flow/clock.tcl flow/$1/setup.tcl flow/$1/clock.tcl $(SDC_$1) $(KIT_FILES) \
-  $(BUILD)/$1/place/$1.odb
+  $(BUILD)/$1/place/$1.odb $(BLOCK_VIEWS_$1)
 clock_tools = $(LAYOUT_VERSION)
 
 global_route_after = $(BUILD)/$1/clock/done.sha256
 global_route_reads = $(FLOW_LIBRARY) flow/global_route.tcl flow/$1/setup.tcl $(SDC_$1) $(KIT_FILES) \
-  $(BUILD)/$1/clock/$1.odb
+  $(call own_scripts,$1,antennas.tcl) $(BUILD)/$1/clock/$1.odb $(BLOCK_VIEWS_$1)
 global_route_tools = $(LAYOUT_VERSION)
 
 route_after = $(BUILD)/$1/global_route/done.sha256
 route_reads = $(FLOW_LIBRARY) flow/route.tcl flow/image.tcl flow/$1/setup.tcl $(SDC_$1) $(KIT_FILES) \
-  $(BUILD)/$1/global_route/$1.odb
+  $(BUILD)/$1/global_route/$1.odb $(BLOCK_VIEWS_$1)
 route_tools = $(LAYOUT_VERSION) $(PICTURE_VERSION)
 
 final_after = $(BUILD)/$1/route/done.sha256
-final_reads = flow/gds.py $(KIT_FILES) $(KIT_LAYOUT_TECH) $(KIT_GDS) $(BUILD)/$1/route/$1.def
+final_reads = flow/gds.py $(KIT_FILES) $(KIT_LAYOUT_TECH) $(KIT_GDS) $(BUILD)/$1/route/$1.def \
+  $(BLOCK_VIEWS_$1) $(BLOCK_GDS_$1) $(call own_scripts,$1,picture.tcl)
 final_tools = $(GDS_VERSION)
 
 # The views come from the routed partition, with the GDS beside them for the top.
@@ -121,7 +126,7 @@ equivalence_tools = $(SYNTH_VERSION) $(EQUIVALENCE_VERSION)
 # Each runs from the repository root with the stage's settings in its environment.
 stage_env = FLOW_DESIGN=$1 FLOW_STAGE=$2 FLOW_OUT=$(BUILD)/$1/$2 FLOW_BUILD=$(BUILD) FLOW_ROOT=$(ROOT) \
   FLOW_SDC=$(abspath $(SDC_$1)) FLOW_THREADS=$(THREADS) SYNTH_BLACKBOXES="$(BLACKBOXES_$1)" \
-  FLOW_BLOCK_VIEWS="$(BLOCK_VIEWS_$1)"
+  FLOW_BLOCK_VIEWS="$(BLOCK_VIEWS_$1)" FLOW_BLOCK_GDS="$(BLOCK_GDS_$1)"
 log = > $(BUILD)/$1/$2/$3.log 2>&1
 
 synth_command = $(synthesize) $(call log,$1,synth,synth) && $(layout) flow/link.tcl $(call log,$1,synth,link)
@@ -133,7 +138,8 @@ clock_command = $(layout) flow/clock.tcl $(call log,$1,clock,clock)
 global_route_command = $(layout) flow/global_route.tcl $(call log,$1,global_route,global_route)
 route_command = $(route_layout) flow/route.tcl $(call log,$1,route,route) \
   && $(picture) flow/image.tcl $(call log,$1,route,image)
-final_command = $(merge_gds) flow/gds.py $(call log,$1,final,gds)
+final_command = $(merge_gds) flow/gds.py $(call log,$1,final,gds) \
+  $(if $(call own_scripts,$1,picture.tcl),&& $(picture) flow/$1/picture.tcl $(call log,$1,final,picture))
 views_command = $(foreach corner,$(CORNERS),FLOW_SDC=$(abspath $(VIEWS_SDC_$1)) FLOW_CORNER=$(corner) \
   FLOW_CORNER_NAME=$(CELL_CORNER_$(corner)) $(layout) flow/views.tcl $(call log,$1,views,$(corner)) &&) \
   cp $(BUILD)/$1/final/$1.gds $(BUILD)/$1/views/
@@ -165,7 +171,7 @@ FORCE:
 all: $(DESIGNS)
 
 wse_stripe: $(BUILD)/wse_stripe/final/done.sha256 $(BUILD)/wse_stripe/views/done.sha256
-neiva_wse: $(BUILD)/neiva_wse/place/done.sha256
+neiva_wse: $(BUILD)/neiva_wse/final/done.sha256
 
 $(foreach design,$(DESIGNS),$(foreach stage,$(STAGES_$(design)),$(eval $(design)-$(stage): $(BUILD)/$(design)/$(stage)/done.sha256)))
 wse_stripe-views: $(BUILD)/wse_stripe/views/done.sha256
@@ -176,6 +182,7 @@ ci-flow: $(BUILD)/wse_stripe/global/done.sha256 $(BUILD)/wse_stripe/equivalence/
 # OWN CHECKS
 include checks/checks.mk
 include checks/own.mk
+include checks/top.mk
 
 # CONTINUOUS INTEGRATION
 # The steps, their order and the closing count are in checks/ci.sh.

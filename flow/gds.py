@@ -20,8 +20,10 @@ technology.load(os.environ["KIT_LAYOUT_TECH"])
 options = technology.load_layout_options
 config = options.lefdef_config
 config.map_file = os.path.join(technology.base_path(), config.map_file)
-config.lef_files = [os.environ["KIT_TECH_LEF"], os.environ["KIT_CELL_LEF"]] + os.environ["KIT_MACRO_LEFS"].split()
-config.macro_layout_files = os.environ["KIT_GDS"].split()
+# A hardened block comes in by its abstract and its own GDS.
+blocks = [view for view in os.environ.get("FLOW_BLOCK_VIEWS", "").split() if view.endswith(".lef")]
+config.lef_files = [os.environ["KIT_TECH_LEF"], os.environ["KIT_CELL_LEF"]] + os.environ["KIT_MACRO_LEFS"].split() + blocks
+config.macro_layout_files = os.environ["KIT_GDS"].split() + os.environ.get("FLOW_BLOCK_GDS", "").split()
 config.read_lef_with_def = False
 
 # MERGE

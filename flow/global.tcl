@@ -9,8 +9,11 @@ check_constraints
 global_placement -timing_driven -density $place_density
 
 # SCAN CHAINS
-# Only a level that stitches its own chains names their count.
-if {[info exists scan_chains]} {
+# Only a level that stitches its own chains names their count. A level whose chains run
+# on through its blocks stitches them by a script of its own.
+if {[file exists $flow_dir/$design/chains.tcl]} {
+  source $flow_dir/$design/chains.tcl
+} elseif {[info exists scan_chains]} {
   source $flow_dir/chains.tcl
 }
 

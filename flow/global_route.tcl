@@ -5,6 +5,12 @@ set ::clock_tree_built 1
 load_stage clock
 check_constraints
 
+# BLOCK DIODES
+# A level with hardened blocks protects the nets across their edges before routing.
+if {[file exists $flow_dir/$design/antennas.tcl]} {
+  source $flow_dir/$design/antennas.tcl
+}
+
 # GLOBAL ROUTE
 # Without -allow_congestion any overflow left stops the stage.
 foreach {layer adjustment} $route_adjustments {

@@ -254,10 +254,22 @@ proc report_timing_files {} {
 # Insertion delay is the late arrival at the clock pins of the registers and the SRAMs,
 # derates included; the spread of those arrivals is the skew that the tree built.
 # report_clock_skew adds the difference of the early and late derates on top.
+# A block with a clock tree of its own counts by its registers: the arrival at its clock
+# pin plus the latency range that its view gives.
 proc report_clock_summary {file} {
   set arrivals {}
+  set block_arrivals {}
+  set views [block_views *_slow_*.lib]
   foreach pin [all_registers -clock_pins] {
-    lappend arrivals [get_property $pin arrival_max_rise]
+    set arrival [get_property $pin arrival_max_rise]
+    set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+    set view [lsearch -inline $views */[$master getName]_slow_*.lib]
+    if {[$master isBlock] && $view ne ""} {
+      lassign [block_clock_latency $view [get_property $pin slew_max_rise]] early late
+      lappend block_arrivals [list $arrival [expr {$arrival + $early}] [expr {$arrival + $late}]]
+      continue
+    }
+    lappend arrivals $arrival
   }
   set arrivals [lsort -real $arrivals]
   set total 0.0
@@ -268,6 +280,19 @@ proc report_clock_summary {file} {
   puts $report [format "%-24s %.3f" "clock latency mean ns" [expr {$total / [llength $arrivals]}]]
   puts $report [format "%-24s %.3f" "clock latency max ns" [lindex $arrivals end]]
   puts $report [format "%-24s %.3f" "clock arrival spread ns" [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+  if {[llength $block_arrivals]} {
+    set pins [lsort -real [lmap entry $block_arrivals { lindex $entry 0 }]]
+    set earliest [tcl::mathfunc::min {*}[lmap entry $block_arrivals { lindex $entry 1 }]]
+    set latest [tcl::mathfunc::max {*}[lmap entry $block_arrivals { lindex $entry 2 }]]
+    set first [expr {min($earliest, [lindex $arrivals 0])}]
+    set last [expr {max($latest, [lindex $arrivals end])}]
+    puts $report [format "%-24s %d" "block clock pins" [llength $pins]]
+    puts $report [format "%-24s %.3f" "block pin latency ns" [lindex $pins end]]
+    puts $report [format "%-24s %.3f" "block latency min ns" $earliest]
+    puts $report [format "%-24s %.3f" "block latency max ns" $latest]
+    puts $report [format "%-24s %.3f" "both levels max ns" $last]
+    puts $report [format "%-24s %.3f" "both levels spread ns" [expr {$last - $first}]]
+  }
   close $report
   report_clock_skew -digits 3 > $::out/clock_skew.txt
 }
@@ -299,4 +324,39 @@ proc report_route_summary {file route_log antennas} {
   }
   puts $report [format "%-24s %d" "antenna violations" $antennas]
   close $report
+}
+
+# BLOCK CLOCK LATENCY
+# A block's timing view gives the latency of its own tree from its clock pin to its
+# registers as min_ and max_clock_tree_path tables over the slew at the pin. The rising
+# edge's value, interpolated at that slew, is returned as {min max}.
+proc block_clock_latency {lib_file slew} {
+  set channel [open $lib_file]
+  set text [read $channel]
+  close $channel
+  set latency {}
+  foreach kind {min max} {
+    set pattern {timing_type : KIND_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)}
+    if {![regexp [string map [list KIND $kind] $pattern] $text -> template values]} {
+      utl::error FLW 131 "$lib_file gives no ${kind}_clock_tree_path."
+    }
+    set pattern {lu_table_template\(TEMPLATE\)\s*\{[^\}]*index_1\("([^"]+)"\)}
+    if {![regexp [string map [list TEMPLATE $template] $pattern] $text -> index]} {
+      utl::error FLW 132 "$lib_file has no index for $template."
+    }
+    set index [split [string map {" " ""} $index] ,]
+    set values [split [string map {" " ""} $values] ,]
+    set value [lindex $values end]
+    for {set i 1} {$i < [llength $index]} {incr i} {
+      set low [lindex $index [expr {$i - 1}]]
+      set high [lindex $index $i]
+      if {$slew <= $high} {
+        set share [expr {($slew - $low) / ($high - $low)}]
+        set value [expr {[lindex $values [expr {$i - 1}]] + $share * ([lindex $values $i] - [lindex $values [expr {$i - 1}]])}]
+        break
+      }
+    }
+    lappend latency $value
+  }
+  return $latency
 }

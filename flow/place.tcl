@@ -4,6 +4,12 @@ source [file join [file dirname [info script]] lib.tcl]
 load_stage global
 check_constraints
 
+# BUFFER TREES
+# A level whose nets span more than repair can buffer well builds their trees first.
+if {[file exists $flow_dir/$design/trees.tcl]} {
+  source $flow_dir/$design/trees.tcl
+}
+
 # PORT BUFFERS
 # Every port that switches gets a buffer of its own, as sign-off asks. The clock port is
 # left to the tree.

@@ -23,6 +23,10 @@ sdc = ["constraints/wse_stripe/mbist.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# The partition's bench is the top's, which also holds the marker banks.
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
 # PORT BUDGETS
 # The top takes 60% of the period on functional ports and 25% on scan ports, as derived beside the partition's port
 # constraints.
@@ -55,6 +59,11 @@ names = [
     "halo_*_in_data[50]", "halo_*_in_data[51]", "halo_*_in_data[52]", "halo_*_in_data[53]"
 ]
 reason = "bits [5:2] of every distance byte are always 0, so the halo words' copies of them are not stored"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each scan chain ends in a lockup latch, open while the clock is low, so the top's next segment takes the last bit half a cycle later"
 
 # SCAN
 [[inserted]]

@@ -5,6 +5,42 @@ set_routing_layers -signal Metal2-TopMetal1
 # PLACEMENT
 set place_density 0.60
 
+# SCAN CHAINS
+# Each of the 8 chains starts with a segment of the top's own flops and runs on through
+# the partitions from u_stripe0 to u_stripe3.
+set scan_chains 8
+set scan_first_block u_stripe0
+set scan_unsafe_ends {*.stage1*}
+
+# BUFFER TREES
+# Nets into more than this many reset or scan enable pins get a tree by location.
+set buffer_tree_pins {RESET_B SCE}
+set buffer_tree_fanout 64
+
+# CLOCK TRUNK
+# Buffers every 600 um along the trunk, which runs 20 um under the partitions' clock pins.
+set trunk_buffer sg13g2_buf_16
+set trunk_step 600.0
+set trunk_start 12.0
+set trunk_below_pins 20.0
+set gate_below_pin 8.0
+set tap_buffer sg13g2_buf_8
+set tap_beside_gate 12.0
+set clock_mux_outputs {u_register_clock_mux.u_cell}
+set tree_skew 0.3
+# Cells that delay a branch, each used while more than its least gap is missing.
+set delay_cells {sg13g2_dlygate4sd3_1 0.75 sg13g2_dlygate4sd1_1 0.35 sg13g2_buf_2 0.08}
+
+# REPAIR
+set hold_margin 0.1
+
+# ANTENNAS
+set antenna_diode sg13g2_antennanp
+set diode_below_pin 8.0
+
+# GLOBAL ROUTE
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+
 # SUPPLY CHECK
 # The grid is fed at the ten TopMetal2 taps alone.
 set power_grid_check {}
