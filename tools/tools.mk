@@ -7,6 +7,8 @@ synthesize = gatesyn $(SYNTH_SCRIPT)
 LAYOUT_VERSION := $(shell laypnr --version 2>&1)
 layout = laypnr -threads $(THREADS) -no_splash -exit
 route_layout = laypnr -threads $(ROUTE_THREADS) -no_splash -exit
+# Flat timing of both levels, with the partition's parasitics read under each instance.
+time_flat = laypnr -threads $(THREADS) -no_splash -exit
 
 # PICTURES
 # The layout tool draws no pictures, so OpenROAD's GUI renders them from a DEF.
