@@ -44,25 +44,45 @@ foreach {label kind} {setup max hold min} {
 }
 
 # CLOCK INSERTION AND SKEW
-# Every register of both levels, at the slow corner in the functional mode.
-if {$corner eq "slow" && $mode eq "func"} {
+# Every register of both levels at the slow corner, by each clock's own paths, since the
+# pins' arrival property also counts data that reaches a clock pin. Skew is judged within
+# each clock: clk and reg_clk are asynchronous in the functional mode.
+proc clock_arrivals {pin} {
   set arrivals {}
-  foreach pin [all_registers -clock_pins] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival ne "" && $arrival ne "INF"} { lappend arrivals $arrival }
+  foreach vertex [$pin vertices] {
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp { (\S+) [\^v] \(clock prop\)} [$path tag] -> clock]} { continue }
+      set arrival [sta::time_sta_ui [$path arrival]]
+      if {![dict exists $arrivals $clock] || $arrival > [dict get $arrivals $clock]} {
+        dict set arrivals $clock $arrival
+      }
+    }
+    $paths finish
   }
-  if {[llength $arrivals] < 4 * 6000} {
-    verdict 0 clock_pins "only [llength $arrivals] register clock pins with an arrival"
-  } else {
+  return $arrivals
+}
+
+if {$corner eq "slow" && $mode in {func scan_shift}} {
+  set by_clock {}
+  foreach pin [all_registers -clock_pins] {
+    dict for {clock arrival} [clock_arrivals $pin] { dict lappend by_clock $clock $arrival }
+  }
+  if {![dict exists $by_clock clk] || [llength [dict get $by_clock clk]] < 4 * 6000} {
+    verdict 0 clock_pins.$mode "only [expr {[dict exists $by_clock clk] ? [llength [dict get $by_clock clk]] : 0}] register clock pins with an arrival of clk"
+  }
+  dict for {clock arrivals} $by_clock {
     set arrivals [lsort -real $arrivals]
     set total 0.0
     foreach arrival $arrivals { set total [expr {$total + $arrival}] }
     set first [lindex $arrivals 0]
     set last [lindex $arrivals end]
-    verdict [expr {$last <= $insertion_limit}] insertion \
+    verdict [expr {$last <= $insertion_limit}] insertion.$mode.$clock \
       [format "min %.3f mean %.3f max %.3f ns over %d pins, limit %.1f" $first \
         [expr {$total / [llength $arrivals]}] $last [llength $arrivals] $insertion_limit]
-    verdict [expr {$last - $first <= $skew_limit}] skew [format "%.3f ns, limit %.1f" [expr {$last - $first}] $skew_limit]
+    verdict [expr {$last - $first <= $skew_limit}] skew.$mode.$clock \
+      [format "%.3f ns, limit %.1f" [expr {$last - $first}] $skew_limit]
   }
 }
 exit $failed

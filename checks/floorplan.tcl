@@ -9,7 +9,7 @@ set aspect_plan 3.5                          ;# specification, Floorplan
 set aspect_window {3.2 3.8}
 set channel_limit 40.0                       ;# specification, Budgets
 set partition_count 4                        ;# specification, Floorplan
-set marker_stripes {2 3}                     ;# specification, Floorplan
+set marker_stripe 3                          ;# both marker banks, clear of the spine's middle
 set sram_orientation R0                      ;# specification, Floorplan
 set signal_top_layer TopMetal1               ;# specification, Floorplan
 set supply_layer TopMetal2                   ;# specification, Power grid
@@ -284,26 +284,41 @@ if {$level eq $top_name} {
     set column [memory_column $partition_block]
     set column_x0 [lindex $column 0]
     set column_x1 [lindex $column 2]
-    set origin_x [lindex [corners [$partition_block getDieArea]] 0]
+    lassign [corners [$partition_block getDieArea]] origin_x
+    set pins_east $origin_x
+    foreach bterm [signal_bterms $partition_block] {
+      foreach box [pin_boxes $bterm] { set pins_east [expr {max($pins_east, [$box xMax])}] }
+    }
     set faults {}
     set under {}
     foreach bank $banks {
       set box [$bank getBBox]
+      set centre [expr {([$box xMin] + [$box xMax]) / 2}]
       set stripe ""
       dict for {index partition} $partitions {
         if {[$partition getOrient] ne "R0"} { error "[$partition getName] stands in [$partition getOrient]" }
-        set left [expr {[[$partition getBBox] xMin] + $column_x0 - $origin_x}]
-        set right [expr {[[$partition getBBox] xMin] + $column_x1 - $origin_x}]
-        if {[$box xMin] >= $left && [$box xMax] <= $right} { set stripe $index }
+        set shift [expr {[[$partition getBBox] xMin] - $origin_x}]
+        if {$centre >= $column_x0 + $shift && $centre <= $column_x1 + $shift} {
+          set stripe $index
+          if {[$box xMin] < $pins_east + $shift + $halo_x} {
+            lappend faults "[$bank getName] within a halo of [$partition getName]'s pins"
+          }
+          if {[$box xMax] > [[$partition getBBox] xMax]} {
+            lappend faults "[$bank getName] reaches east of [$partition getName]"
+          }
+        }
       }
       if {$stripe eq ""} { lappend faults "[$bank getName] under no memory column" }
       lappend under $stripe
       if {[$box yMin] < $core_y0 || [$box yMax] > $spine_top} {
         lappend faults "[$bank getName] outside the spine"
       }
+      if {[$bank getOrient] ne $sram_orientation} {
+        lappend faults "[$bank getName] stands in [$bank getOrient]"
+      }
     }
-    if {[lsort $under] ne $marker_stripes} {
-      lappend faults "banks under stripes [join $under { and }], not [join $marker_stripes { and }]"
+    if {[lsort -unique $under] ne [list $marker_stripe]} {
+      lappend faults "banks under stripes [join $under { and }], not both under $marker_stripe"
     }
     verdict [expr {![llength $faults]}] stripes=[join $under +] [join $faults "; "]
   }

@@ -4,7 +4,6 @@ FLAT_TOP := $(BUILD)/neiva_wse
 FLAT_PARTITION := $(BUILD)/wse_stripe
 FLAT_MODES := func scan_shift mbist
 FLAT_OUT := $(BUILD)/own_checks/flat_timing
-flat_spef = $1/extraction/$(notdir $1)_$2.spef
 
 .PHONY: check-flat-timing
 check-flat-timing:
@@ -13,10 +12,10 @@ check-flat-timing:
 	  case $$corner in slow) libs="$(KIT_LIBS_slow)";; typ) libs="$(KIT_LIBS_typ)";; fast) libs="$(KIT_LIBS_fast)";; esac; \
 	  FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_LIBS="$$libs" \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP)/route/neiva_wse.v FLAT_PARTITION_NETLIST=$(FLAT_PARTITION)/route/wse_stripe.v \
-	  FLAT_TOP_SPEF=$(FLAT_TOP)/extraction/neiva_wse_$$corner.spef \
-	  FLAT_PARTITION_SPEF=$(FLAT_PARTITION)/extraction/wse_stripe_$$corner.spef \
+	  FLAT_TOP_SPEF=$(FLAT_TOP)/route/neiva_wse_$$corner.spef \
+	  FLAT_PARTITION_SPEF=$(FLAT_PARTITION)/route/wse_stripe_$$corner.spef \
 	  FLAT_SDC=$(ROOT)/constraints/neiva_wse/$$mode.sdc \
-	  sta -no_init -no_splash -exit checks/flat_timing.tcl > $(FLAT_OUT)/$$mode.$$corner.log 2>&1 || failed=1; \
+	  $(time_flat) checks/flat_timing.tcl > $(FLAT_OUT)/$$mode.$$corner.log 2>&1 || failed=1; \
 	  grep -E '^(PASS|FAIL) ' $(FLAT_OUT)/$$mode.$$corner.log \
 	    || { echo "FAIL flat_timing.$$mode.$$corner no verdict, log in $(FLAT_OUT)/$$mode.$$corner.log"; failed=1; }; \
 	done; done; exit $$failed
@@ -29,8 +28,8 @@ handoff: wse_stripe neiva_wse
 	@rm -rf $(HANDOFF); mkdir -p $(HANDOFF)/wse_stripe $(HANDOFF)/neiva_wse
 	cp $(BUILD)/wse_stripe/final/wse_stripe.gds $(BUILD)/wse_stripe/views/wse_stripe.lef \
 	  $(BUILD)/wse_stripe/views/wse_stripe_*.lib $(BUILD)/wse_stripe/route/wse_stripe.v \
-	  $(BUILD)/wse_stripe/extraction/wse_stripe_*.spef constraints/wse_stripe/*.sdc $(HANDOFF)/wse_stripe/
+	  $(BUILD)/wse_stripe/route/wse_stripe_{slow,typ,fast}.spef constraints/wse_stripe/*.sdc $(HANDOFF)/wse_stripe/
 	cp $(BUILD)/neiva_wse/final/neiva_wse.gds $(BUILD)/neiva_wse/route/neiva_wse.v \
-	  $(BUILD)/neiva_wse/extraction/neiva_wse_*.spef constraints/neiva_wse/*.sdc \
+	  $(BUILD)/neiva_wse/route/neiva_wse_{slow,typ,fast}.spef constraints/neiva_wse/*.sdc \
 	  $(BUILD)/neiva_wse/final/neiva_wse_small.png $(HANDOFF)/neiva_wse/
 	@cd $(HANDOFF) && sha256sum */* > contents.sha256 && echo "handoff: $$(wc -l < contents.sha256) files in $(HANDOFF)"

@@ -7,6 +7,15 @@ import pya
 
 start = time.time()
 
+
+# KLayout ends a script quietly with status 0 on sys.exit, so a failure is written out and
+# the process ended by hand.
+def fail(message):
+    sys.stderr.write(message + "\n")
+    sys.stderr.flush()
+    os._exit(1)
+
+
 # SETTINGS FROM MAKE
 design = os.environ["FLOW_DESIGN"]
 out = os.environ["FLOW_OUT"]
@@ -31,17 +40,18 @@ layout = pya.Layout()
 layout.read(os.path.join(build, design, "route", design + ".def"), options)
 top = layout.top_cell()
 if top is None or top.name != design:
-    sys.exit(f"The DEF gave no single top cell {design}.")
+    fail(f"The DEF gave no single top cell {design}.")
 
 # EMPTY CELLS
-# Every cell has a layout, except the SRAMs' empty bit-cell placeholders.
+# Every cell has a layout, except the SRAMs' empty bit-cell placeholders. Where a block's
+# GDS brings a placeholder that the kit's GDS has too, the merge names the copy NAME$1.
 allowed = re.compile(os.environ["KIT_GDS_ALLOW_EMPTY"])
 empty = []
 for cell in layout.each_cell():
-    if cell.is_empty() and not allowed.fullmatch(cell.name):
+    if cell.is_empty() and not allowed.fullmatch(re.sub(r"\$\d+$", "", cell.name)):
         empty.append(cell.name)
 if empty:
-    sys.exit(f"{len(empty)} cells have no layout, such as {' '.join(sorted(empty)[:10])}.")
+    fail(f"{len(empty)} cells have no layout, such as {' '.join(sorted(empty)[:10])}.")
 
 layout.write(os.path.join(out, design + ".gds"))
 

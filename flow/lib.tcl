@@ -250,18 +250,64 @@ proc report_timing_files {} {
   report_cell_usage -verbose > $out/cells.txt
 }
 
+# CLOCK ARRIVALS
+# The late rising arrival of each clock at a pin, over that clock's own paths only. The
+# pin's arrival property also counts data that reaches a clock pin, such as a select
+# input of a clock mux whose input delay counts from the mean clock arrival.
+proc clock_arrivals {pin} {
+  set arrivals {}
+  foreach vertex [$pin vertices] {
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp { (\S+) [\^v] \(clock (?:prop|ideal)\)} [$path tag] -> clock]} { continue }
+      set arrival [sta::time_sta_ui [$path arrival]]
+      if {![dict exists $arrivals $clock] || $arrival > [dict get $arrivals $clock]} {
+        dict set arrivals $clock $arrival
+      }
+    }
+    $paths finish
+  }
+  return $arrivals
+}
+
+# The latest arrival at a pin over the given clocks, or over all clocks.
+proc clock_arrival {pin {clocks {}}} {
+  set latest ""
+  dict for {clock arrival} [clock_arrivals $pin] {
+    if {[llength $clocks] && $clock ni $clocks} { continue }
+    if {$latest eq "" || $arrival > $latest} { set latest $arrival }
+  }
+  return $latest
+}
+
 # CLOCK REPORT
 # Insertion delay is the late arrival at the clock pins of the registers and the SRAMs,
 # derates included; the spread of those arrivals is the skew that the tree built.
 # report_clock_skew adds the difference of the early and late derates on top.
 # A block with a clock tree of its own counts by its registers: the arrival at its clock
 # pin plus the latency range that its view gives.
+# The figures are those of the clock that reaches the most registers, at every register
+# that it reaches; every other clock gets its own count and range.
 proc report_clock_summary {file} {
+  set by_clock {}
+  foreach pin [all_registers -clock_pins] {
+    dict for {clock arrival} [clock_arrivals $pin] {
+      dict lappend by_clock $clock [list $pin $arrival]
+    }
+  }
+  set main ""
+  dict for {clock entries} $by_clock {
+    if {$main eq "" || [llength $entries] > [llength [dict get $by_clock $main]]} { set main $clock }
+  }
+  if {$main eq ""} {
+    utl::error FLW 133 "No clock reaches a register."
+  }
   set arrivals {}
   set block_arrivals {}
   set views [block_views *_slow_*.lib]
-  foreach pin [all_registers -clock_pins] {
-    set arrival [get_property $pin arrival_max_rise]
+  foreach entry [dict get $by_clock $main] {
+    lassign $entry pin arrival
     set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
     set view [lsearch -inline $views */[$master getName]_slow_*.lib]
     if {[$master isBlock] && $view ne ""} {
@@ -292,6 +338,13 @@ proc report_clock_summary {file} {
     puts $report [format "%-24s %.3f" "block latency max ns" $latest]
     puts $report [format "%-24s %.3f" "both levels max ns" $last]
     puts $report [format "%-24s %.3f" "both levels spread ns" [expr {$last - $first}]]
+  }
+  dict for {clock entries} $by_clock {
+    if {$clock eq $main} { continue }
+    set times [lsort -real [lmap entry $entries { lindex $entry 1 }]]
+    puts $report [format "%-24s %d" "$clock pins" [llength $times]]
+    puts $report [format "%-24s %.3f" "$clock latency min ns" [lindex $times 0]]
+    puts $report [format "%-24s %.3f" "$clock latency max ns" [lindex $times end]]
   }
   close $report
   report_clock_skew -digits 3 > $::out/clock_skew.txt

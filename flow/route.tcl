@@ -19,6 +19,23 @@ write_verilog $out/$design.v
 
 # TIMING ON EXTRACTED WIRES
 extract_parasitics -for_timing -ext_model_file $::env(KIT_EXTRACTION)
+
+# PARASITICS BY CORNER
+# The kit's rules hold one nominal model. The slow corner's max RC and the fast corner's
+# min RC are that extraction with every capacitance 12% up and down, by the file's unit.
+write_spef $out/${design}_typ.spef
+set channel [open $out/${design}_typ.spef]
+set nominal [read $channel]
+close $channel
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  if {![regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT $scale PF" scaled]} {
+    utl::error FLW 603 "The parasitics give no capacitance unit of 1 PF."
+  }
+  set channel [open $out/${design}_$corner.spef w]
+  puts -nonewline $channel $scaled
+  close $channel
+}
+unset nominal scaled
 report_area_summary $out/summary.txt
 report_timing_summary $out/summary.txt
 report_clock_summary $out/summary.txt

@@ -1,24 +1,47 @@
 # SCAN SEGMENTS
-# Each of the top's chains starts at its scan_in port, runs through a segment of the top's
-# own flops, and goes on into the same chain of u_stripe0, then through the other stripes
-# in turn to scan_out. The segments are cut by location after the first global placement:
-# the flops are sorted into equal bands from south to north, one a chain, and each band is
-# walked east along its lower half and back west along its upper half, so both ends lie
-# near the scan pins on the west edge and u_stripe0's pins. A lockup latch ends every
-# segment, as in the partition, because u_stripe0 samples it on another branch of the tree.
+# Each of the top's chains enters u_stripe0 at its scan_in port, runs through the same
+# chain of every partition in turn, and leaves u_stripe3 into a segment of the top's own
+# flops that ends at its scan_out port. The segments are cut by location after the first
+# global placement: the flops are sorted into equal bands from south to north, one a
+# chain, and each band is walked from east to west, so the segment starts near stripe 3
+# and its last flop lies near the scan pins on the west edge. The partition chain already
+# ends in a lockup latch, which holds its bit through the high phase of the partition's
+# clock, so the segment needs none at its start.
 
-set db [ord::get_db]
 set block [ord::get_db_block]
-set lockup_master [$db findMaster sg13g2_dllrq_1]
-set tie_master [$db findMaster sg13g2_tiehi]
-set first_block [$block findInst $scan_first_block]
-if {$first_block eq "NULL"} {
-  utl::error FLW 321 "The design has no instance $scan_first_block for its scan chains."
+set last_block [$block findInst $scan_last_block]
+if {$last_block eq "NULL"} {
+  utl::error FLW 321 "The design has no instance $scan_last_block for its scan chains."
 }
 
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A flop whose output already drives a port cannot also drive scan_out, and a synchronizer's
+# first stage may be changing when the tester samples the chain.
+proc can_end_chain {flop} {
+  foreach pattern $::scan_unsafe_ends {
+    if {[string match $pattern [$flop getName]]} { return 0 }
+  }
+  return [expr {![llength [[[$flop findITerm Q] getNet] getBTerms]]}]
+}
+
+# The pin that drives a net through buffers, and those buffers.
+proc scan_source {net} {
+  set buffers {}
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      return [list $driver $buffers]
+    }
+    lappend buffers [$driver getInst]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
 }
 
 # FLOPS BY LOCATION
@@ -38,72 +61,56 @@ set flops [lsort -integer -index 1 $flops]
 
 # SEGMENTS
 set report [open $out/scan_chains.txt w]
-puts $report [format "%-6s %-12s %-22s %6s  %s" chain from to flops "first and last flop"]
+puts $report [format "%-6s %-22s %-12s %6s  %s" chain from to flops "first and last flop"]
 set taken 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set length [expr {($count - $taken) / ($scan_chains - $chain)}]
   set band [lrange $flops $taken [expr {$taken + $length - 1}]]
   incr taken $length
-  set half [expr {$length / 2}]
   set order {}
-  foreach entry [lsort -integer -index 0 [lrange $band 0 [expr {$half - 1}]]] {
-    lappend order [lindex $entry 2]
-  }
-  foreach entry [lsort -integer -decreasing -index 0 [lrange $band $half end]] {
+  foreach entry [lsort -integer -decreasing -index 0 $band] {
     lappend order [lindex $entry 2]
   }
 
-  # A segment never ends on the first stage of a synchronizer, whose input may be
-  # changing when the latch behind it closes.
-  set last [lindex $order end]
-  foreach pattern $scan_unsafe_ends {
-    if {[string match $pattern [$last getName]]} {
-      set order [lreplace $order end-1 end $last [lindex $order end-1]]
-      break
-    }
+  set last_index [llength $order]
+  while {[incr last_index -1] >= 0 && ![can_end_chain [lindex $order $last_index]]} {}
+  if {$last_index < 0} {
+    utl::error FLW 326 "No flop of segment $chain can end a chain."
   }
+  set order [concat [lreplace $order $last_index $last_index] [list [lindex $order $last_index]]]
 
-  set port [$block findBTerm "scan_in\[$chain\]"]
-  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
-    utl::error FLW 323 "The design has no connected port scan_in\[$chain\]."
+  # The RTL joins u_stripe3's scan output to the port. Placement buffered that wire all
+  # the way to the west edge, so its buffers go, and the segment takes the block's pin.
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set block_pin [$last_block findITerm "scan_out\[$chain\]"]
+  if {$port eq "NULL" || [$port getNet] eq "NULL" || $block_pin eq "NULL"} {
+    utl::error FLW 323 "The design has no connected scan_out\[$chain\] on itself or [$last_block getName]."
   }
-  set from_net [$port getNet]
-  set block_pin [$first_block findITerm "scan_in\[$chain\]"]
-  if {[$block_pin getNet] ne $from_net} {
-    utl::error FLW 324 "scan_in\[$chain\] does not drive [$first_block getName]/scan_in\[$chain\] directly."
+  lassign [scan_source [$port getNet]] source buffers
+  if {$source ne $block_pin} {
+    utl::error FLW 324 "[$last_block getName]/scan_out\[$chain\] does not drive the port scan_out\[$chain\]."
   }
-  $block_pin disconnect
+  $port disconnect
+  foreach buffer $buffers {
+    set output [[$buffer findITerm X] getNet]
+    odb::dbInst_destroy $buffer
+    if {![llength [$output getITerms]] && ![llength [$output getBTerms]]} { odb::dbNet_destroy $output }
+  }
+  set from_net [$block_pin getNet]
   foreach flop $order {
     set scan_data [$flop findITerm SCD]
     $scan_data disconnect
     $scan_data connect $from_net
     set from_net [[$flop findITerm Q] getNet]
   }
+  $port connect $from_net
 
-  # LOCKUP LATCH
-  # Open while its flop's clock is low, so it holds the last bit through the high phase.
   set last [lindex $order end]
-  set to_net [odb::dbNet_create $block "scan_segment_out_$chain"]
-  $block_pin connect $to_net
-  lassign [centre $last] x y
-  set latch [odb::dbInst_create $block $lockup_master "scan_lockup_$chain"]
-  set tie [odb::dbInst_create $block $tie_master "scan_lockup_tie_$chain"]
-  set tie_net [odb::dbNet_create $block "scan_lockup_reset_$chain"]
-  [$tie findITerm L_HI] connect $tie_net
-  [$latch findITerm RESET_B] connect $tie_net
-  [$latch findITerm D] connect $from_net
-  [$latch findITerm GATE_N] connect [[$last findITerm CLK] getNet]
-  [$latch findITerm Q] connect $to_net
-  foreach inst [list $latch $tie] {
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-  }
-
-  puts $report [format "%-6d %-12s %-22s %6d  %s, %s" $chain "scan_in\[$chain\]" \
-    "[$first_block getName]/scan_in\[$chain\]" [llength $order] [[lindex $order 0] getName] [$last getName]]
+  puts $report [format "%-6d %-22s %-12s %6d  %s, %s" $chain "[$last_block getName]/scan_out\[$chain\]" \
+    "scan_out\[$chain\]" [llength $order] [[lindex $order 0] getName] [$last getName]]
 }
 close $report
 
 set shortest [expr {$count / $scan_chains}]
 set longest [expr {($count + $scan_chains - 1) / $scan_chains}]
-utl::info FLW 325 "Scan segments: $count flops in $scan_chains segments of $shortest to $longest, each ending in a lockup latch."
+utl::info FLW 325 "Scan segments: $count flops in $scan_chains segments of $shortest to $longest, after [$last_block getName]."

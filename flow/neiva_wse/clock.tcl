@@ -193,7 +193,7 @@ foreach stripe {0 1 2 3} {
   set pin [get_pins u_stripe$stripe/clk]
   set view [lsearch -inline $views */wse_stripe_slow_*.lib]
   lassign [block_clock_latency $view [get_property $pin slew_max_rise]] early late
-  lappend targets [expr {[get_property $pin arrival_max_rise] + ($early + $late) / 2}]
+  lappend targets [expr {[clock_arrival $pin clk] + ($early + $late) / 2}]
 }
 set target [expr {([tcl::mathfunc::min {*}$targets] + [tcl::mathfunc::max {*}$targets]) / 2}]
 
@@ -228,9 +228,11 @@ foreach pin [all_registers -clock_pins] {
   dict lappend branches [[$root getInst] getName]/[[$root getMTerm] getName] $pin
 }
 
+# Arrivals of clk alone: the register port's registers see reg_clk too, and test_mode
+# reaches their clock pins as data through the mux's select.
 proc branch_mean {pins} {
   set total 0.0
-  foreach pin $pins { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
+  foreach pin $pins { set total [expr {$total + [clock_arrival $pin clk]}] }
   return [expr {$total / [llength $pins]}]
 }
 

@@ -1,15 +1,17 @@
 # DIE
 # The four partitions stand in one row along the north edge of the core, with 39.84 um
 # (83 sites) channels between them. Under them are a gap of 11 rows (41.6 um), where the
-# top's port registers meet the partitions' pins, and the spine of 53 rows (200 um) that
-# holds the top's logic. The partition is 402 rows high, so the core is 466 rows.
+# top's port registers meet the partitions' pins, and the spine of 67 rows (253 um) that
+# holds the top's logic. The partition is 402 rows high, so the core is 480 rows.
+# The spine is 14 rows higher than the plan's 200 um because about 1,500 nets cross it
+# east to west near its middle, and 53 rows gave them about 1,120 tracks.
 set partition [[ord::get_db] findMaster wse_stripe]
 set partition_width [ord::dbu_to_microns [$partition getWidth]]
 set partition_height [ord::dbu_to_microns [$partition getHeight]]
 set row_height 3.78
 set site_width 0.48
 set channel 39.84
-set spine_rows 53
+set spine_rows 67
 set gap_rows 11
 set margin_x 4.8
 set margin_y 3.78
@@ -36,22 +38,39 @@ foreach stripe {0 1 2 3} {
 }
 
 # MARKER BANKS
-# Each bank stands at the top of the spine, centred under the SRAM column of stripe 2
-# or 3, where the partitions have no pins. Its pins face down into the spine.
-set column_x 732.0
-set column_width 784.48
-set bank_rows 21
-foreach {bank stripe} {0 2 1 3} {
+# Both banks stand side by side at the top of the spine under the memory column of
+# stripe 3, east of its pins, the east one flush with the core. Their pins face down into
+# the spine. Under stripe 2 a bank closed Metal1 to Metal4 across the middle of the spine,
+# where the traffic between the west and east halves is heaviest.
+set marker_stripe 3
+set bank_gap 20.16
+set bank_east [expr {$margin_x + $core_width}]
+foreach bank {1 0} {
   set macro [$block findInst u_marker_table.u_marker_bank$bank.u_macro]
   if {$macro eq "NULL"} {
     utl::error FLW 221 "No SRAM under u_marker_table.u_marker_bank$bank."
   }
   set width [ord::dbu_to_microns [[$macro getMaster] getWidth]]
-  set centre [expr {$margin_x + $stripe * ($partition_width + $channel) + $column_x + $column_width / 2}]
-  set x [expr {$site_width * round(($centre - $width / 2) / $site_width)}]
+  set height [ord::dbu_to_microns [[$macro getMaster] getHeight]]
+  set x [expr {$site_width * floor(($bank_east - $width) / $site_width + 0.001)}]
+  set bank_rows [expr {int(floor(($spine_rows * $row_height - $height) / $row_height))}]
   set y [expr {$margin_y + $bank_rows * $row_height}]
   place_macro -macro_name [$macro getName] -location [list $x $y] -orientation R0 -exact
   $macro setPlacementStatus FIRM
+  set bank_east [expr {$x - $bank_gap}]
+}
+set pins_east 0
+foreach mterm [$partition getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} { continue }
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set pins_east [expr {max($pins_east, [$box xMax])}]
+    }
+  }
+}
+set pins_east [expr {$margin_x + $marker_stripe * ($partition_width + $channel) + [ord::dbu_to_microns $pins_east]}]
+if {$bank_east + $bank_gap - $macro_halo < $pins_east} {
+  utl::error FLW 223 "The marker banks reach west of stripe $marker_stripe's pins at [format %.2f $pins_east] um."
 }
 
 # ROWS

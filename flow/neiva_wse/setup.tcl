@@ -6,10 +6,10 @@ set_routing_layers -signal Metal2-TopMetal1
 set place_density 0.60
 
 # SCAN CHAINS
-# Each of the 8 chains starts with a segment of the top's own flops and runs on through
-# the partitions from u_stripe0 to u_stripe3.
+# Each of the 8 chains runs through the partitions from u_stripe0 to u_stripe3 and ends
+# with a segment of the top's own flops.
 set scan_chains 8
-set scan_first_block u_stripe0
+set scan_last_block u_stripe3
 set scan_unsafe_ends {*.stage1*}
 
 # BUFFER TREES
