@@ -183,6 +183,7 @@ ci-flow: $(BUILD)/wse_stripe/global/done.sha256 $(BUILD)/wse_stripe/equivalence/
 include checks/checks.mk
 include checks/own.mk
 include checks/top.mk
+include checks/power.mk
 
 # CONTINUOUS INTEGRATION
 # The steps, their order and the closing count are in checks/ci.sh.
