@@ -1,5 +1,7 @@
 # SYNTHESIS
 SYNTH_SCRIPT := tools/synth.tcl
+# Settings that only the layout tool takes, one file a level, sourced by every layout stage.
+FLOW_HOOKS := tools/hooks
 SYNTH_VERSION := $(shell gatesyn --version 2>&1)
 synthesize = gatesyn $(SYNTH_SCRIPT)
 
