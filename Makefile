@@ -72,37 +72,39 @@ FLOW_LIBRARY := flow/lib.tcl
 # *_after names the stages that must be done first, *_reads the files whose hashes count.
 # A level's own scripts in flow/DESIGN/ count for the stages that source them.
 own_scripts = $(wildcard $(foreach script,$2,flow/$1/$(script)))
+# A level's settings for the layout tool alone, if any, count for every layout stage.
+hooks = $(wildcard $(FLOW_HOOKS)/$1.tcl)
 synth_after = $(BLOCK_STAGES_$1)
-synth_reads = $(RTL_FILES) $(SYNTH_SCRIPT) $(FLOW_LIBRARY) flow/link.tcl $(SDC_$1) $(KIT_FILES) $(BLOCK_VIEWS_$1)
+synth_reads = $(RTL_FILES) $(SYNTH_SCRIPT) $(FLOW_LIBRARY) $(call hooks,$1) flow/link.tcl $(SDC_$1) $(KIT_FILES) $(BLOCK_VIEWS_$1)
 synth_tools = $(SYNTH_VERSION) $(LAYOUT_VERSION)
 
 floorplan_after = $(BUILD)/$1/synth/done.sha256
-floorplan_reads = $(FLOW_LIBRARY) flow/floorplan.tcl flow/scan.tcl flow/$1/setup.tcl flow/$1/floorplan.tcl \
+floorplan_reads = $(FLOW_LIBRARY) $(call hooks,$1) flow/floorplan.tcl flow/scan.tcl flow/$1/setup.tcl flow/$1/floorplan.tcl \
   flow/$1/grid.tcl $(SDC_$1) $(KIT_FILES) $(BUILD)/$1/synth/$1.odb $(BLOCK_VIEWS_$1)
 floorplan_tools = $(LAYOUT_VERSION)
 
 global_after = $(BUILD)/$1/floorplan/done.sha256
-global_reads = $(FLOW_LIBRARY) flow/global.tcl flow/chains.tcl flow/$1/setup.tcl $(SDC_$1) $(KIT_FILES) \
+global_reads = $(FLOW_LIBRARY) $(call hooks,$1) flow/global.tcl flow/chains.tcl flow/$1/setup.tcl $(SDC_$1) $(KIT_FILES) \
   $(call own_scripts,$1,chains.tcl) $(BUILD)/$1/floorplan/$1.odb $(BLOCK_VIEWS_$1)
 global_tools = $(LAYOUT_VERSION)
 
 place_after = $(BUILD)/$1/global/done.sha256
-place_reads = $(FLOW_LIBRARY) flow/place.tcl flow/image.tcl flow/$1/setup.tcl $(SDC_$1) $(KIT_FILES) \
+place_reads = $(FLOW_LIBRARY) $(call hooks,$1) flow/place.tcl flow/image.tcl flow/$1/setup.tcl $(SDC_$1) $(KIT_FILES) \
   $(call own_scripts,$1,trees.tcl) $(BUILD)/$1/global/$1.odb $(BLOCK_VIEWS_$1)
 place_tools = $(LAYOUT_VERSION) $(PICTURE_VERSION)
 
 clock_after = $(BUILD)/$1/place/done.sha256
-clock_reads = $(FLOW_LIBRARY) flow/clock.tcl flow/$1/setup.tcl flow/$1/clock.tcl $(SDC_$1) $(KIT_FILES) \
+clock_reads = $(FLOW_LIBRARY) $(call hooks,$1) flow/clock.tcl flow/$1/setup.tcl flow/$1/clock.tcl $(SDC_$1) $(KIT_FILES) \
   $(BUILD)/$1/place/$1.odb $(BLOCK_VIEWS_$1)
 clock_tools = $(LAYOUT_VERSION)
 
 global_route_after = $(BUILD)/$1/clock/done.sha256
-global_route_reads = $(FLOW_LIBRARY) flow/global_route.tcl flow/$1/setup.tcl $(SDC_$1) $(KIT_FILES) \
+global_route_reads = $(FLOW_LIBRARY) $(call hooks,$1) flow/global_route.tcl flow/$1/setup.tcl $(SDC_$1) $(KIT_FILES) \
   $(call own_scripts,$1,antennas.tcl) $(BUILD)/$1/clock/$1.odb $(BLOCK_VIEWS_$1)
 global_route_tools = $(LAYOUT_VERSION)
 
 route_after = $(BUILD)/$1/global_route/done.sha256
-route_reads = $(FLOW_LIBRARY) flow/route.tcl flow/image.tcl flow/$1/setup.tcl $(SDC_$1) $(KIT_FILES) \
+route_reads = $(FLOW_LIBRARY) $(call hooks,$1) flow/route.tcl flow/image.tcl flow/$1/setup.tcl $(SDC_$1) $(KIT_FILES) \
   $(BUILD)/$1/global_route/$1.odb $(BLOCK_VIEWS_$1)
 route_tools = $(LAYOUT_VERSION) $(PICTURE_VERSION)
 
@@ -113,7 +115,7 @@ final_tools = $(GDS_VERSION)
 
 # The views come from the routed partition, with the GDS beside them for the top.
 views_after = $(BUILD)/$1/route/done.sha256 $(BUILD)/$1/final/done.sha256
-views_reads = $(FLOW_LIBRARY) flow/views.tcl flow/$1/setup.tcl $(VIEWS_SDC_$1) $(KIT_FILES) \
+views_reads = $(FLOW_LIBRARY) $(call hooks,$1) flow/views.tcl flow/$1/setup.tcl $(VIEWS_SDC_$1) $(KIT_FILES) \
   $(BUILD)/$1/route/$1.odb $(BUILD)/$1/final/$1.gds
 views_tools = $(LAYOUT_VERSION)
 
@@ -125,7 +127,7 @@ equivalence_tools = $(SYNTH_VERSION) $(EQUIVALENCE_VERSION)
 # STAGE COMMANDS
 # Each runs from the repository root with the stage's settings in its environment.
 stage_env = FLOW_DESIGN=$1 FLOW_STAGE=$2 FLOW_OUT=$(BUILD)/$1/$2 FLOW_BUILD=$(BUILD) FLOW_ROOT=$(ROOT) \
-  FLOW_SDC=$(abspath $(SDC_$1)) FLOW_THREADS=$(THREADS) SYNTH_BLACKBOXES="$(BLACKBOXES_$1)" \
+  FLOW_SDC=$(abspath $(SDC_$1)) FLOW_THREADS=$(THREADS) FLOW_HOOKS=$(abspath $(FLOW_HOOKS)) SYNTH_BLACKBOXES="$(BLACKBOXES_$1)" \
   FLOW_BLOCK_VIEWS="$(BLOCK_VIEWS_$1)" FLOW_BLOCK_GDS="$(BLOCK_GDS_$1)"
 log = > $(BUILD)/$1/$2/$3.log 2>&1
 

@@ -39,10 +39,12 @@ step signoff_stripe_function signoff run signoff/wse_stripe.toml --only lock,des
 
 # OWN TESTS OF THE RTL
 step xbar_latency make -f tests/xbar_latency/xbar_latency.mk xbar_latency XBAR_LATENCY_BUILD=build/ci/xbar_latency
-step reset_sim make check-reset-sim
 
 # FLOW THROUGH GLOBAL PLACEMENT OF THE PARTITION, AND ITS EQUIVALENCE WITH THE RTL
 step flow_partition make ci-flow
+
+# FOUR-STATE RESET SIMULATION OF THE PARTITION'S SYNTHESIZED NETLIST
+step reset_sim make check-reset-sim
 
 # EARLY SIGN-OFF OF EVERY LEVEL
 step early_stripe signoff run signoff/wse_stripe.toml --early build/wse_stripe/global/wse_stripe.def --out "$LOGS/early_wse_stripe"

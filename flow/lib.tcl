@@ -37,6 +37,10 @@ proc kit_settings {} {
   foreach pattern $::env(KIT_DONT_USE) {
     set_dont_use [get_lib_cells -quiet $pattern]
   }
+  set hook [file join $::env(FLOW_HOOKS) $::design.tcl]
+  if {[file exists $hook]} {
+    uplevel #0 [list source $hook]
+  }
 }
 
 # TRACKS
@@ -154,8 +158,19 @@ proc check_constraints {} {
 }
 
 # STAGE LOAD
+# Repairs see the slow and the fast corner together, so that hold is mended where it is
+# shortest. Setup binds at the slow corner alone.
+proc read_repair_libraries {} {
+  define_corners slow fast
+  foreach corner {slow fast} {
+    foreach lib [concat $::env(KIT_LIBS_$corner) [block_views *_${corner}_*.lib]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
 proc load_stage {from} {
-  read_libraries slow
+  read_repair_libraries
   read_db $::build/$::design/$from/$::design.odb
   kit_settings
   read_constraints
