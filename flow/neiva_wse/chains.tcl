@@ -36,7 +36,11 @@ proc scan_source {net} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver $iterm }
     }
-    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq ""} {
+      return [list $driver $buffers]
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
       return [list $driver $buffers]
     }
     lappend buffers [$driver getInst]
@@ -80,7 +84,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set order [concat [lreplace $order $last_index $last_index] [list [lindex $order $last_index]]]
 
   # The RTL joins u_stripe3's scan output to the port. Placement buffered that wire all
-  # the way to the west edge, so its buffers go, and the segment takes the block's pin.
+  # the way to the west edge, with buffers or pairs of inverters, so these go, and the
+  # segment takes the block's pin.
   set port [$block findBTerm "scan_out\[$chain\]"]
   set block_pin [$last_block findITerm "scan_out\[$chain\]"]
   if {$port eq "NULL" || [$port getNet] eq "NULL" || $block_pin eq "NULL"} {
@@ -90,9 +95,18 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   if {$source ne $block_pin} {
     utl::error FLW 324 "[$last_block getName]/scan_out\[$chain\] does not drive the port scan_out\[$chain\]."
   }
+  set inverters 0
+  foreach buffer $buffers {
+    if {[string match sg13g2_inv_* [[$buffer getMaster] getName]]} { incr inverters }
+  }
+  if {$inverters % 2} {
+    utl::error FLW 327 "An odd number of inverters stands between [$last_block getName]/scan_out\[$chain\] and its port."
+  }
   $port disconnect
   foreach buffer $buffers {
-    set output [[$buffer findITerm X] getNet]
+    set output [$buffer findITerm X]
+    if {$output eq "NULL"} { set output [$buffer findITerm Y] }
+    set output [$output getNet]
     odb::dbInst_destroy $buffer
     if {![llength [$output getITerms]] && ![llength [$output getBTerms]]} { odb::dbNet_destroy $output }
   }
