@@ -41,6 +41,9 @@ foreach {label kind} {setup max hold min} {
   set worst [sta::time_sta_ui [sta::worst_slack_cmd $kind]]
   set total [sta::time_sta_ui [sta::total_negative_slack_cmd $kind]]
   verdict [expr {$worst >= 0.0}] $label.$mode.$corner [format "wns %.3f ns tns %.3f ns" $worst $total]
+  if {$worst < 0.0} {
+    report_checks -path_delay $kind -group_path_count 5 -endpoint_path_count 1 -digits 3
+  }
 }
 
 # CLOCK INSERTION AND SKEW

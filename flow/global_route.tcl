@@ -23,7 +23,7 @@ set route_log [utl::teeStringEnd]
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -25,6 +25,9 @@ source $constraints/crossings.sdc
 set_false_path -from [get_ports {csr_req csr_write csr_addr[*] csr_wdata[*]}] -to [get_clocks clk]
 # Same for the register port's outputs.
 set_false_path -from [get_clocks clk] -to [get_ports {csr_ack csr_rdata[*]}]
+# That cut also hides the shift mode's hold at the port's input registers, which then run on clk through the mux and
+# missed by up to 0.04 ns at the fast corner. Repair keeps 0.25 ns more hold on reg_clk than the modes ask.
+set_clock_uncertainty -hold 0.30 [get_clocks reg_clk]
 
 # SCAN ENABLE AND TEST MODE
 # test_mode is static, and scan_en switches only between shift and capture at the tester's 40 ns shift period, so

@@ -32,7 +32,10 @@ set tree_skew 0.3
 set delay_cells {sg13g2_dlygate4sd3_1 0.75 sg13g2_dlygate4sd1_1 0.35 sg13g2_buf_2 0.08}
 
 # REPAIR
+# Long spine wires routed slower than their global routes foretold (2.68 ns against a 2.507 ns
+# limit), so slew repair keeps 15% in hand.
 set hold_margin 0.1
+set slew_margin 15
 
 # ANTENNAS
 set antenna_diode sg13g2_antennanp
