@@ -19,7 +19,7 @@ buffer_ports
 # Setup repair comes here already, against ideal clocks, so that the wires across the
 # top's spine are sized before the tree is built; hold waits for the tree.
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length
 repair_timing -setup
 
 # DETAILED PLACEMENT

@@ -36,6 +36,9 @@ set delay_cells {sg13g2_dlygate4sd3_1 0.75 sg13g2_dlygate4sd1_1 0.35 sg13g2_buf_
 # limit), so slew repair keeps 15% in hand.
 set hold_margin 0.1
 set slew_margin 15
+# Extracted, an unbuffered net across 4 mm of the spine reached a 2.94 ns slew where the
+# estimates gave 1.2 ns, so long wires get repeaters every 800 um however they estimate.
+set max_wire_length 800
 
 # ANTENNAS
 set antenna_diode sg13g2_antennanp

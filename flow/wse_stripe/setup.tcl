@@ -16,6 +16,8 @@ set scan_unsafe_ends {*sync*.stage1*}
 set hold_margin 0.1
 # Routed wires come out slower than global routes foretell, so slew repair keeps 10% in hand.
 set slew_margin 10
+# No wire length bound: the partition has no net long enough to need one.
+set max_wire_length 0
 
 # GLOBAL ROUTE
 # Metal2 and Metal3 keep room for pin access and the detailed router.
