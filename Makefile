@@ -186,6 +186,7 @@ include checks/checks.mk
 include checks/own.mk
 include checks/top.mk
 include checks/power.mk
+include checks/scan_shift.mk
 
 # CONTINUOUS INTEGRATION
 # The steps, their order and the closing count are in checks/ci.sh.
