@@ -31,8 +31,31 @@ proc read_libraries {corner} {
 
 # Wire values and barred cells are not kept in the database, so every stage sets them.
 # The extraction rules make the estimates foretell extraction.
+# The platform's RC file gives the vias a tenth of the resistance that the technology
+# LEF states, and extraction takes the database's values, so the LEF's are put back.
+proc lef_cut_resistances {} {
+  set channel [open $::env(KIT_TECH_LEF)]
+  set layer ""
+  set cut 0
+  set resistances {}
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} { set layer $name; set cut 0 }
+    if {[regexp {^\s*TYPE\s+CUT\s*;} $line]} { set cut 1 }
+    if {$cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} { dict set resistances $layer $ohms }
+    if {[regexp {^\s*END\s+(\S+)\s*$} $line -> name] && $name eq $layer} { set layer ""; set cut 0 }
+  }
+  close $channel
+  if {![dict size $resistances]} {
+    utl::error FLW 604 "The technology LEF gives no cut resistance."
+  }
+  dict for {name ohms} $resistances {
+    [[ord::get_db_tech] findLayer $name] setResistance $ohms
+  }
+}
+
 proc kit_settings {} {
   source $::env(KIT_RC)
+  lef_cut_resistances
   set_extraction_rules_file $::env(KIT_EXTRACTION)
   foreach pattern $::env(KIT_DONT_USE) {
     set_dont_use [get_lib_cells -quiet $pattern]
