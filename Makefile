@@ -48,8 +48,8 @@ KIT_FILES = $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_MACRO_LEFS) $(KIT_RC) $(KIT_EX
 # DESIGNS
 # The partition is built first, and the top reads its routed views as a block.
 DESIGNS := wse_stripe neiva_wse
-STAGES_wse_stripe := synth floorplan global place clock global_route route final
-STAGES_neiva_wse := synth floorplan global place clock global_route route final
+STAGES_wse_stripe := synth floorplan global place clock global_route route eco final
+STAGES_neiva_wse := synth floorplan global place clock global_route route eco final
 export RTL_DIR := $(ROOT)/rtl
 RTL_FILES = $(sort $(wildcard rtl/*.v))
 export SIGNOFF_SDC_DIR := /opt/signoff
@@ -108,15 +108,21 @@ route_reads = $(FLOW_LIBRARY) $(call hooks,$1) flow/route.tcl flow/image.tcl flo
   $(BUILD)/$1/global_route/$1.odb $(BLOCK_VIEWS_$1)
 route_tools = $(LAYOUT_VERSION) $(PICTURE_VERSION)
 
-final_after = $(BUILD)/$1/route/done.sha256
-final_reads = flow/gds.py $(KIT_FILES) $(KIT_LAYOUT_TECH) $(KIT_GDS) $(BUILD)/$1/route/$1.def \
+# The last violations on extracted wires are mended on the routed database.
+eco_after = $(BUILD)/$1/route/done.sha256
+eco_reads = $(FLOW_LIBRARY) $(call hooks,$1) flow/eco.tcl flow/image.tcl flow/$1/setup.tcl $(SDC_$1) $(KIT_FILES) \
+  $(BUILD)/$1/route/$1.odb $(BLOCK_VIEWS_$1)
+eco_tools = $(LAYOUT_VERSION) $(PICTURE_VERSION)
+
+final_after = $(BUILD)/$1/eco/done.sha256
+final_reads = flow/gds.py $(KIT_FILES) $(KIT_LAYOUT_TECH) $(KIT_GDS) $(BUILD)/$1/eco/$1.def \
   $(BLOCK_VIEWS_$1) $(BLOCK_GDS_$1) $(call own_scripts,$1,picture.tcl)
 final_tools = $(GDS_VERSION)
 
 # The views come from the routed partition, with the GDS beside them for the top.
-views_after = $(BUILD)/$1/route/done.sha256 $(BUILD)/$1/final/done.sha256
+views_after = $(BUILD)/$1/eco/done.sha256 $(BUILD)/$1/final/done.sha256
 views_reads = $(FLOW_LIBRARY) $(call hooks,$1) flow/views.tcl flow/$1/setup.tcl $(VIEWS_SDC_$1) $(KIT_FILES) \
-  $(BUILD)/$1/route/$1.odb $(BUILD)/$1/final/$1.gds
+  $(BUILD)/$1/eco/$1.odb $(BUILD)/$1/final/$1.gds
 views_tools = $(LAYOUT_VERSION)
 
 equivalence_after = $(BUILD)/$1/global/done.sha256
@@ -140,6 +146,8 @@ clock_command = $(layout) flow/clock.tcl $(call log,$1,clock,clock)
 global_route_command = $(layout) flow/global_route.tcl $(call log,$1,global_route,global_route)
 route_command = $(route_layout) flow/route.tcl $(call log,$1,route,route) \
   && $(picture) flow/image.tcl $(call log,$1,route,image)
+eco_command = $(route_layout) flow/eco.tcl $(call log,$1,eco,eco) \
+  && $(picture) flow/image.tcl $(call log,$1,eco,image)
 final_command = $(merge_gds) flow/gds.py $(call log,$1,final,gds) \
   $(if $(call own_scripts,$1,picture.tcl),&& $(picture) flow/$1/picture.tcl $(call log,$1,final,picture))
 views_command = $(foreach corner,$(CORNERS),FLOW_SDC=$(abspath $(VIEWS_SDC_$1)) FLOW_CORNER=$(corner) \

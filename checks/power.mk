@@ -1,7 +1,7 @@
 # POWER
 # The three bench runs go on the netlists of the whole design. Each window is simulated again
 # up to its end with activity counted from its start, and the timer reads it at the typical corner.
-POWER_PARTITION_NETLIST ?= $(BUILD)/wse_stripe/route/wse_stripe.v
+POWER_PARTITION_NETLIST ?= $(BUILD)/wse_stripe/eco/wse_stripe.v
 POWER_TOP_NETLIST ?= $(BUILD)/neiva_wse/place/neiva_wse.v
 POWER_PARTITION_SPEF ?=
 POWER_TOP_SPEF ?=

@@ -11,9 +11,9 @@ check-flat-timing:
 	for corner in $(CORNERS); do for mode in $(FLAT_MODES); do \
 	  case $$corner in slow) libs="$(KIT_LIBS_slow)";; typ) libs="$(KIT_LIBS_typ)";; fast) libs="$(KIT_LIBS_fast)";; esac; \
 	  FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_LIBS="$$libs" \
-	  FLAT_TOP_NETLIST=$(FLAT_TOP)/route/neiva_wse.v FLAT_PARTITION_NETLIST=$(FLAT_PARTITION)/route/wse_stripe.v \
-	  FLAT_TOP_SPEF=$(FLAT_TOP)/route/neiva_wse_$$corner.spef \
-	  FLAT_PARTITION_SPEF=$(FLAT_PARTITION)/route/wse_stripe_$$corner.spef \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP)/eco/neiva_wse.v FLAT_PARTITION_NETLIST=$(FLAT_PARTITION)/eco/wse_stripe.v \
+	  FLAT_TOP_SPEF=$(FLAT_TOP)/eco/neiva_wse_$$corner.spef \
+	  FLAT_PARTITION_SPEF=$(FLAT_PARTITION)/eco/wse_stripe_$$corner.spef \
 	  FLAT_SDC=$(ROOT)/constraints/neiva_wse/$$mode.sdc \
 	  $(time_flat) checks/flat_timing.tcl > $(FLAT_OUT)/$$mode.$$corner.log 2>&1 || failed=1; \
 	  grep -E '^(PASS|FAIL) ' $(FLAT_OUT)/$$mode.$$corner.log \
@@ -27,9 +27,9 @@ HANDOFF := $(BUILD)/handoff
 handoff: wse_stripe neiva_wse
 	@rm -rf $(HANDOFF); mkdir -p $(HANDOFF)/wse_stripe $(HANDOFF)/neiva_wse
 	cp $(BUILD)/wse_stripe/final/wse_stripe.gds $(BUILD)/wse_stripe/views/wse_stripe.lef \
-	  $(BUILD)/wse_stripe/views/wse_stripe_*.lib $(BUILD)/wse_stripe/route/wse_stripe.v \
-	  $(BUILD)/wse_stripe/route/wse_stripe_{slow,typ,fast}.spef constraints/wse_stripe/*.sdc $(HANDOFF)/wse_stripe/
-	cp $(BUILD)/neiva_wse/final/neiva_wse.gds $(BUILD)/neiva_wse/route/neiva_wse.v \
-	  $(BUILD)/neiva_wse/route/neiva_wse_{slow,typ,fast}.spef constraints/neiva_wse/*.sdc \
+	  $(BUILD)/wse_stripe/views/wse_stripe_*.lib $(BUILD)/wse_stripe/eco/wse_stripe.v \
+	  $(BUILD)/wse_stripe/eco/wse_stripe_{slow,typ,fast}.spef constraints/wse_stripe/*.sdc $(HANDOFF)/wse_stripe/
+	cp $(BUILD)/neiva_wse/final/neiva_wse.gds $(BUILD)/neiva_wse/eco/neiva_wse.v \
+	  $(BUILD)/neiva_wse/eco/neiva_wse_{slow,typ,fast}.spef constraints/neiva_wse/*.sdc \
 	  $(BUILD)/neiva_wse/final/neiva_wse_small.png $(HANDOFF)/neiva_wse/
 	@cd $(HANDOFF) && sha256sum */* > contents.sha256 && echo "handoff: $$(wc -l < contents.sha256) files in $(HANDOFF)"

@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] lib.tcl]
 # clock-to-output and hide hold misses at the top.
 set corner $::env(FLOW_CORNER)
 read_libraries $corner
-read_db $build/$design/route/$design.odb
+read_db $build/$design/eco/$design.odb
 kit_settings
 
 # CONSTRAINTS

@@ -6,7 +6,7 @@ stripe_views = "build/wse_stripe/views"    # -D stripe_views=FOLDER times the to
 
 [files]
 synth = "build/neiva_wse/synth/neiva_wse.v"
-def = "build/neiva_wse/route/neiva_wse.def"
+def = "build/neiva_wse/eco/neiva_wse.def"
 gds = "build/neiva_wse/final/neiva_wse.gds"
 
 # MODES

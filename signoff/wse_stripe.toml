@@ -3,7 +3,7 @@ design = "designs/wse_stripe.json"
 
 [files]
 synth = "build/wse_stripe/synth/wse_stripe.v"
-def = "build/wse_stripe/route/wse_stripe.def"
+def = "build/wse_stripe/eco/wse_stripe.def"
 gds = "build/wse_stripe/final/wse_stripe.gds"
 
 # MODES
