@@ -17,6 +17,8 @@ BENCH_JUMP_LIMIT = 8
 BENCH_MINIMA = (20, 200)
 # valley benchmark tiles: bends of the valley, jump passes and least plateau distance required
 VALLEY_BENCHES = {"bench0": (1, 8, 5), "bench1": (1, 8, 0), "bench2": (0, 7, 5), "bench3": (0, 7, 0)}
+# drawn benchmark tiles: plateau passes and jump passes required
+DRAWN_BENCHES = {"bench6": (7, 8)}
 RESIDUE_PASS_LIMIT = 45
 CANDIDATE_LIMIT = 200
 
@@ -121,6 +123,17 @@ def valley_tile(rng, rows, bends):
     return rescale(field, rng.randrange(4, 16), rng.randrange(200, 240)), len(track)
 
 
+def crossing_tile():
+    """Every path falls down its column pair and then runs east along the last row."""
+    heights = [254 - row + column % 2 for row in range(127) for column in range(COLUMNS)]
+    heights += [127 - column for column in range(COLUMNS)]
+    # a plateau six pixels wide in the top-left corner
+    for row in range(6):
+        for column in range(6):
+            heights[row * COLUMNS + column] = 255
+    return heights
+
+
 def ramp_tile(rows):
     """Falls towards the top-left corner by one level a row and a column."""
     return [row + column for row in range(rows) for column in range(COLUMNS)]
@@ -213,6 +226,11 @@ def valley_bench_case(name, seed):
     return bench_case(seed, 128, bends, (passes, passes), distance)
 
 
+def crossing_bench_case():
+    """In the last jump passes the upper stripes read mostly from the bottom stripe."""
+    return 128, crossing_tile(), [(127, 127)]
+
+
 def slope_seed_case():
     seeds = [(0, 0), (40, 10), (64, 64), (100, 20), (12, 110)]
     return 128, ramp_tile(128), seeds
@@ -298,6 +316,7 @@ CASES = {
     "bench3": lambda: valley_bench_case("bench3", 1003),
     "bench4": lambda: bench_case(1004, 128),
     "bench5": lambda: bench_case(1005, 128),
+    "bench6": crossing_bench_case,
     "line0": lambda: bench_case(2000, 32),
     "line1": lambda: bench_case(2001, 32),
     "line2": lambda: bench_case(2002, 32),
@@ -322,7 +341,7 @@ def check_limits(name, rows, seeds, result):
             problems.append(f"plateau distance {result.largest_distance}")
         if result.jump_passes > BENCH_JUMP_LIMIT:
             problems.append(f"{result.jump_passes} jump passes")
-        if not BENCH_MINIMA[0] <= len(seeds) <= BENCH_MINIMA[1]:
+        if name not in DRAWN_BENCHES and not BENCH_MINIMA[0] <= len(seeds) <= BENCH_MINIMA[1]:
             problems.append(f"{len(seeds)} seeds")
     if name in VALLEY_BENCHES:
         _, passes, distance = VALLEY_BENCHES[name]
@@ -330,6 +349,11 @@ def check_limits(name, rows, seeds, result):
             problems.append(f"{result.jump_passes} jump passes, {passes} wanted")
         if result.largest_distance < distance:
             problems.append(f"plateau distance {result.largest_distance}, at least {distance} wanted")
+    if name in DRAWN_BENCHES:
+        plateau_passes, jump_passes = DRAWN_BENCHES[name]
+        if (result.plateau_passes, result.jump_passes) != (plateau_passes, jump_passes):
+            problems.append(f"{result.plateau_passes} plateau and {result.jump_passes} jump passes, "
+                            f"{plateau_passes} and {jump_passes} wanted")
     if name == "residue" and (result.largest_distance < 30 or result.plateau_passes > RESIDUE_PASS_LIMIT):
         problems.append(f"distance {result.largest_distance} in {result.plateau_passes} passes")
     if name == "seeds_full" and (len(seeds) != model.MAX_SEEDS or model.MAX_SEEDS not in result.labels):
