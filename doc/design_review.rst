@@ -5,7 +5,9 @@ The plan was reviewed three times before design work, from the requirements
 and the plan alone: ordinary operation, limits and mode changes, and budgets.
 Each finding was worked through as a concrete case and the plan now carries
 the fix. The last column names the test or run that covers it. A run that is
-not yet in place is marked as open.
+not yet in place is marked as open. R13 to R15 came from a second reading of
+the plan and the requirements once the RTL stood. Each was first shown failing
+on the design by the test named in its row, then fixed.
 
 .. list-table::
    :header-rows: 1
@@ -101,12 +103,40 @@ not yet in place is marked as open.
      - The two row buffers are 4,096 scan flops (0.26 mm2), so the partition
        cells do not fit the first outline at 54%.
      - minor
-     - Partition about 1,415 x 1,415 um, die about 5,820 x 1,655 um.
-     - first synthesis area; utilization check
+     - Partition outline set from the synthesized area at 54%: now 1,582 x
+       1,580 um, die 6,457 x 1,882 um.
+     - utilization in the floorplan check, routed utilization of the partition
    * - R12
      - Two marker banks side by side (833 um) do not fit east of stripe 3's
        pins, so a bank blocks Metal1 to Metal4 beside its pins.
      - minor
-     - One bank under the memory column of stripe 2 and one under that of
-       stripe 3, partition pins kept to the datapath's span.
-     - floorplan check in CI (pin sides, keep-outs)
+     - Both banks stand at the east end of the spine, under stripe 3's memory
+       column and east of its last pin, at the top of the spine.
+     - floorplan check in CI (pin sides, keep-outs, marker banks)
+   * - R13
+     - A tile whose paths all end in stripe 3 (heights 254 - row + column mod
+       2, one seed at (127, 127)). In jump passes 7 and 8 three stripes read
+       stripe 3, whose port and single-port memories take one read a cycle,
+       so the tile takes 52,476 cycles.
+     - serious
+     - Every pointer read returns its whole word, and the jump unit takes a
+       lane's entry from the word of its last read when the target lies in
+       it. The tile now takes 40,184 cycles.
+     - bench run ``workload`` (case ``bench6``), ``tile_cycles``
+   * - R14
+     - Software is late with the seed list of the next tile. The banks swap
+       by tile, so that tile is labelled from a partial or an old list and no
+       error is raised.
+     - serious
+     - ``MARKER_COMMIT`` hands a list to the engine, and a tile's seed phase
+       waits for a committed list. Writes with no free bank set ``ERROR`` bit 3.
+     - bench runs ``seeds`` and ``registers`` (late commit, no free bank)
+   * - R15
+     - A register request raised while ``rst_n`` is low. The clk side waits
+       for ``csr_req`` to fall and the host waits for ``csr_ack``, so the port
+       hangs.
+     - serious
+     - The clk side waits for the internal crossing request, which the
+       register side clears in a core reset and raises again once both sides
+       are ready.
+     - bench runs of ``rst_n`` alone (request raised in reset and just after)

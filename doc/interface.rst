@@ -49,10 +49,10 @@ last beat. A tile always ends after its expected number of beats. If
 error bit is set and nothing else changes.
 
 ``pix_tready`` is high only while the engine can take the current tile's
-beats. It is low during reset, during the seed, plateau and jump phases,
-while ``mbist_en`` is high and for two cycles after it falls. The next tile
-can be sent as soon as the previous one has finished its jump phase, while
-that tile's labels are being sent.
+beats. It is low during reset, while a loaded tile waits for a seed list,
+during the seed, plateau and jump phases, while ``mbist_en`` is high and for
+two cycles after it falls. The next tile can be sent as soon as the previous
+one has finished its jump phase, while that tile's labels are being sent.
 
 Label stream
 ~~~~~~~~~~~~
@@ -78,25 +78,29 @@ Registers
 Addresses are byte addresses. Reset values apply after ``rst_n`` unless the
 table says otherwise.
 
-======= =============== ====== ========== ============================================================
-Address Name            Access Reset      Fields
-======= =============== ====== ========== ============================================================
-0x00    ``ID``          RO     0x57530100 identification
-0x04    ``CONFIG``      RW     0          [0] line scan (32-row tiles), [1] marker bank of the next tile
-0x08    ``MARKER_ADDR`` RW     0          [8] bank, [7:0] entry; the entry increments after each ``MARKER_DATA`` write, 255 wraps to 0
-0x0C    ``MARKER_DATA`` WO     --         [13:7] seed row, [6:0] seed column; reads 0
-0x10    ``SEED_COUNT0`` RW     0          [8:0] number of seeds in bank 0, 0 to 256; larger values act as 256
-0x14    ``SEED_COUNT1`` RW     0          [8:0] number of seeds in bank 1
-0x18    ``STATUS``      RO     0          [0] a tile is in flight, [1] BIST done, [2] BIST failed
-0x1C    ``ERROR``       RW1C   0          [0] tile length error, [1] jump pass limit reached, [2] transfer cut by a core reset
-0x20    ``BIST_RESULT`` RO     0          [17:0] fail bit per memory, see below
-0x24    ``TILE_COUNT``  RO     0          tiles whose last label beat was sent, wraps
-0x28    ``PASS_COUNT``  RO     0          [7:0] plateau passes and [15:8] jump passes of the last tile to finish its jump phase
-0x2C    ``SCRATCH``     RW     0          32 bits, no effect
-======= =============== ====== ========== ============================================================
+======= ================= ====== ========== ===========================================================================
+Address Name              Access Reset      Fields
+======= ================= ====== ========== ===========================================================================
+0x00    ``ID``            RO     0x57530100 identification
+0x04    ``CONFIG``        RW     0          [0] line scan (32-row tiles)
+0x08    ``MARKER_ADDR``   RW     0          [7:0] entry of the write bank, increments after each ``MARKER_DATA`` write,
+                                            255 wraps to 0, [8] the write bank (read only)
+0x0C    ``MARKER_DATA``   WO     --         [13:7] seed row, [6:0] seed column, written at the entry of the write bank
+0x10    ``SEED_COUNT``    RW     0          [8:0] number of seeds of the write bank, 0 to 256, larger values act as 256
+0x18    ``STATUS``        RO     0x8        [0] a tile is in flight, [1] BIST done, [2] BIST failed,
+                                            [3] a bank is writable, [5:4] committed lists waiting (0 to 2)
+0x1C    ``ERROR``         RW1C   0          [0] tile length error, [1] jump pass limit reached,
+                                            [2] transfer cut by a core reset, [3] seed list write with no free bank
+0x20    ``BIST_RESULT``   RO     0          [17:0] fail bit per memory, see below
+0x24    ``TILE_COUNT``    RO     0          tiles whose last label beat was sent, wraps
+0x28    ``PASS_COUNT``    RO     0          [7:0] plateau passes and [15:8] jump passes of the last tile to finish its
+                                            jump phase
+0x2C    ``SCRATCH``       RW     0          32 bits, no effect
+0x30    ``MARKER_COMMIT`` WO     --         any data, hands the write bank to the engine as the next seed list
+======= ================= ====== ========== ===========================================================================
 
-``CONFIG`` and the seed count are taken at a tile's first pixel beat and
-carried with that tile, so a write during a tile affects the next one.
+Write-only registers read 0. ``CONFIG`` is taken at a tile's first pixel beat
+and carried with that tile, so a write during a tile affects the next one.
 ``ERROR`` bit 2 is kept in the register port's own domain: ``reg_rst_n``
 clears it and ``rst_n`` does not. ``BIST_RESULT`` bit ``4s + m`` is memory
 ``m`` of stripe ``s`` (0 ``u_mem_height0``, 1 ``u_mem_height1``, 2
@@ -106,45 +110,69 @@ bit 17 ``u_marker_bank1``. It keeps its value until the next BIST starts.
 Marker table
 ~~~~~~~~~~~~
 
-Software writes a seed list into one bank through ``MARKER_ADDR`` and
-``MARKER_DATA`` and its length into ``SEED_COUNTn``, then selects the bank in
-``CONFIG`` for the tile that follows. Seed ``i`` of the selected bank gets
-label ``i + 1``. The tile's seed phase reads entries 0 to count - 1 of its
-bank as they are when the phase starts. A ``MARKER_DATA`` write that arrives
-while that bank is being read waits until the seed phase ends, and is then
-acknowledged. Software uses the two banks in turn to write the next list
-while a tile runs. A seed whose row lies outside a 32-row tile is ignored.
+The two marker banks hold seed lists. Software writes a list into the write
+bank through ``MARKER_ADDR`` and ``MARKER_DATA``, sets its length in
+``SEED_COUNT`` and then writes ``MARKER_COMMIT``. The commit hands the bank
+with its count to the engine as the next seed list. Lists are used in commit
+order, one per tile, and line-scan tiles take a list like any other tile.
+
+A tile's seed phase starts only when a committed list is waiting, and it
+takes the oldest one. Otherwise the tile waits after its last pixel beat
+until a list is committed, and nothing is dropped. Seed ``i`` of the list
+gets label ``i + 1``. The seed phase reads entries 0 to count - 1 of its
+bank, and the bank is free again when the phase ends. A seed whose row lies
+outside a 32-row tile is ignored.
+
+After a commit the other bank becomes the write bank, with entry 0 and count
+0, if it is free. A bank is not free while it holds a committed list that no
+tile has taken yet, or while a seed phase reads it. In that case no bank is
+writable until the next seed phase ends, and that phase's bank then becomes
+the write bank with entry 0 and count 0. While no bank is writable,
+``MARKER_ADDR`` shows the bank that will be writable next with entry 0, and
+``SEED_COUNT`` reads 0. A write to ``MARKER_ADDR``, ``MARKER_DATA``,
+``SEED_COUNT`` or ``MARKER_COMMIT`` while no bank is writable is
+acknowledged, has no effect and sets ``ERROR`` bit 3. Software checks
+``STATUS`` bit 3 before it starts a list.
+
+A seed phase never reads the write bank, so seed list writes do not wait for
+a tile. Software writes the next list while a tile runs on the other bank.
 
 Cases where requests meet
 -------------------------
 
-================================== =========================================================
-Case                               Outcome
-================================== =========================================================
-Two seeds on one pixel             the later seed's label
-Write to ``CONFIG`` during a tile  takes effect at the next tile's first beat
-``SEED_COUNTn`` during a tile      taken at the next tile's first beat that selects bank n
-``MARKER_DATA`` to a bank in use   waits for the end of the seed phase, then written
-Tile height change                 each tile keeps the height taken at its first beat;
-                                   a 128-row and a 32-row tile can follow each other directly
-Write to a read-only register      ignored, acknowledged
-================================== =========================================================
+========================================= =========================================================
+Case                                      Outcome
+========================================= =========================================================
+Two seeds on one pixel                    the later seed's label
+Write to ``CONFIG`` during a tile         takes effect at the next tile's first beat
+Tile with no committed list waiting       waits before its seed phase until a list is committed
+Commit while the other bank is not free   no bank is writable until the next seed phase ends
+Seed list write with no writable bank     acknowledged, no effect, sets ``ERROR`` bit 3
+Tile height change                        each tile keeps the height taken at its first beat;
+                                          a 128-row and a 32-row tile can follow each other directly
+Write to a read-only register or field    ignored, acknowledged
+========================================= =========================================================
 
 Resets
 ~~~~~~
 
 ``rst_n`` alone resets the whole ``clk`` domain, the partitions and the
 ``clk`` side of the register port. A tile in flight is dropped, and memory
-contents are kept but not used. ``pix_tready`` and ``lab_tvalid`` are low in
-reset, and ``pix_tready`` stays low until every partition is out of reset
-(at most 16 cycles after ``rst_n`` rises). A pixel beat in the first cycle
-that ``pix_tready`` is high starts a new tile. A register transfer is cut by
-``rst_n`` when ``csr_req`` is high and ``csr_ack`` has not yet risen. It
-then ends with ``csr_ack``, has no effect, returns 0 and sets ``ERROR`` bit
-2. A transfer whose ``csr_ack`` had risen has taken effect and closes
-normally. After ``rst_n`` the engine takes a new transfer only once
-``csr_req`` has been seen low, and a request raised while the core is still
-in reset waits and is then served.
+contents are kept but not used. After ``rst_n`` no seed list is committed,
+and bank 0 is the write bank with entry 0 and count 0. ``pix_tready`` and
+``lab_tvalid`` are low in reset, and ``pix_tready`` stays low until every
+partition is out of reset (at most 16 cycles after ``rst_n`` rises). A pixel
+beat in the first cycle that ``pix_tready`` is high starts a new tile.
+
+A register transfer is cut when ``rst_n`` falls while ``csr_req`` is high
+and ``csr_ack`` has not yet risen. It then ends with ``csr_ack``, has no
+effect, returns 0 and sets ``ERROR`` bit 2. A transfer whose ``csr_ack`` had
+risen has taken effect and closes normally. A request raised while ``rst_n``
+is low, or in the first cycles after it rises, is not cut. It waits until
+both sides of the register port are out of reset and is then served
+normally. This holds whichever side leaves reset first, also when ``clk``
+is stopped during the reset. A request raised within three ``reg_clk``
+cycles of the fall of ``rst_n`` is either cut or held and then served.
 
 ``reg_rst_n`` alone resets the ``reg_clk`` side of the register port.
 ``csr_ack`` is low in reset and no request is taken. A transfer in flight is
@@ -161,9 +189,11 @@ memories: the four stripes' memories in four groups of one memory from each
 stripe, then the two marker banks. ``mbist_done`` rises when all groups have
 finished, with ``mbist_fail`` set if any memory failed, and both stay until
 ``mbist_en`` falls. ``pix_tready`` falls at most 2 cycles after
-``mbist_en`` rises, and ``pix_tready`` and marker writes are held until at
-least two cycles after it falls. BIST overwrites every memory, so software
-writes the seed lists again before the next tile. ``STATUS`` bits 1 and 2
+``mbist_en`` rises. ``pix_tready`` and writes to ``MARKER_ADDR``,
+``MARKER_DATA``, ``SEED_COUNT`` and ``MARKER_COMMIT`` are held until at least
+two cycles after it falls, and are then served. BIST clears the seed lists as
+``rst_n`` does, and it overwrites every memory, so software writes and
+commits the seed lists again before the next tile. ``STATUS`` bits 1 and 2
 copy ``mbist_done`` and ``mbist_fail``.
 
 Scan
@@ -218,19 +248,19 @@ Port                         Dir   Meaning
 ``halo_up_in_data[63:0]``    in
 ``halo_dn_in_valid``         in    one word of row 32 (the lower neighbour's row 0)
 ``halo_dn_in_data[63:0]``    in
-``xbar_req_valid``           out   read of a pointer entry in another stripe
-``xbar_req_addr[13:0]``      out   tile pixel index of the entry
+``xbar_req_valid``           out   read of a pointer word in another stripe
+``xbar_req_addr[11:0]``      out   tile word index ``row * 32 + column / 4``
 ``xbar_req_tag[3:0]``        out   returned with the response
 ``xbar_req_credit``          in    one-cycle pulse: one request credit returned
 ``xbar_rsp_valid``           in    response to a read this stripe made
 ``xbar_rsp_tag[3:0]``        in
-``xbar_rsp_data[15:0]``      in    pointer entry
-``remote_req_valid``         in    read of an entry of this stripe for another stripe
-``remote_req_addr[11:0]``    in    ``local_row * 128 + column``
+``xbar_rsp_data[63:0]``      in    pointer word, pixel ``j`` of the word in bits [16j+15:16j]
+``remote_req_valid``         in    read of a word of this stripe for another stripe
+``remote_req_addr[9:0]``     in    ``local_row * 32 + column / 4``
 ``remote_req_src[1:0]``      in    the reading stripe
 ``remote_req_tag[3:0]``      in
 ``remote_rsp_valid``         out   exactly 4 cycles after ``remote_req_valid``
-``remote_rsp_data[15:0]``    out   pointer entry
+``remote_rsp_data[63:0]``    out   pointer word, as on ``xbar_rsp_data``
 ``remote_rsp_src[1:0]``      out   copied from the request
 ``remote_rsp_tag[3:0]``      out   copied from the request
 ``bist_valid``               in    one BIST operation
@@ -281,7 +311,10 @@ target answers 4 cycles after that, and the response reaches the
 initiator's ``xbar_rsp`` pins 2 cycles later: 8 cycles pin to pin, and 9
 cycles from the initiator's port register to its response register.
 Responses are never refused. A target serves at most one remote read a
-cycle, ahead of its own use of the pointer memories.
+cycle, ahead of its own use of the pointer memories. A read returns the
+whole word of four entries. The crossbar offers only the oldest request of
+each stripe to the targets, and every target answers after the same number
+of cycles, so a stripe receives at most one response a cycle.
 
 BIST port
 ~~~~~~~~~

@@ -117,7 +117,11 @@ Each jump pass visits every pixel in raster order within each stripe. A
 pixel that holds a pointer to pixel q takes the entry that q holds when it
 is read, whether that is a pointer or a terminal entry. Terminal entries are
 not changed. Reading an old or a new entry of q gives a point on the same
-path, so the result does not depend on the order of reads. Jumping ends after
+path, so the result does not depend on the order of reads. An entry may also
+be taken from a word read earlier in the same pass. Every entry read in a
+pass is at least as far along its path as at the start of the pass, so a
+tile never needs more jump passes than synchronous jumping, in which every
+pass reads the entries of the pass before. Jumping ends after
 the first pass in which every entry written is terminal. A tile that needs
 more than 16 jump passes is stopped, sets the jump error bit, and its
 remaining pointers are sent as label 0.
@@ -200,6 +204,36 @@ The requirement is 46,000 cycles for a benchmark tile, so the margin is 6%.
 The jump unit must sustain one pixel a cycle. A word whose four entries are
 already terminal is passed in one cycle.
 
+A jump pass in a stripe lasts as long as the busiest of three resources:
+
+* the jump unit, which sends one pointer lane a cycle and takes one cycle
+  for a word without pointers, so 4,096 cycles and about 34 to fill and
+  drain the pipeline;
+* each pointer memory, which serves one access a cycle: the scan read of
+  its 512 words, at most 512 write-backs, the stripe's own target reads and
+  the remote reads of the other stripes;
+* the target port, which serves one remote read a cycle.
+
+Reads return whole words, and a lane whose target lies in the word of the
+jump unit's last read takes its entry from that word (see Remote reads).
+Neighbouring pixels on converging paths therefore share one read. The
+benchmark tile that loads one stripe most has every path run down its
+column pair and then east along the last row, so in the last three passes
+the upper stripes read mostly from stripe 3. Its busiest pass gives these
+figures in the workload run:
+
+=================================== ============ ==============
+Resource                            Capacity     Busiest pass
+=================================== ============ ==============
+Jump unit, one stripe               4,130 cycles 4,112 cycles
+Target port of stripe 3             4,130 reads  2,171 reads
+One pointer memory of stripe 3      4,130        2,258 accesses
+=================================== ============ ==============
+
+The jump unit therefore sets the pass length, and 8 x 4,130 holds for the
+benchmark. Reading single entries, the same tile would need 9,139 reads at
+stripe 3's port in one pass, more than twice the pass length.
+
 A 32-row tile (line-scan mode) uses stripe 0 alone. The other stripes and
 the crossbar are clock gated, and stripe 0 has no neighbour rows.
 
@@ -214,13 +248,14 @@ Unit                         Job
 ``stripe_arrow``             arrow lanes (``LANES``, 4)
 ``stripe_plateau``           plateau lanes and the pass's change flag
 ``stripe_halo``              sends row 31 down and row 0 up in every plateau pass
-``stripe_jump``              pointer jumping with a 16-entry reorder buffer
+``stripe_jump``              pointer jumping with a 16-entry reorder buffer and
+                             reuse of the last word read
 ``stripe_xbar_port``         initiator and target crossbar ports, registered at the pins
 ``stripe_io``                load, output and seed ports
 ``stripe_control``           pass sequencing, status and unit clock enables
 ``stripe_bist``              BIST collar of the four memories
 ``wse_loader``               pixel stream, tile length check, load bus, halo exchange
-``wse_xbar``                 4 x 4 crossbar for remote pointer reads
+``wse_xbar``                 4 x 4 crossbar for remote pointer word reads
 ``wse_marker_table``         the two marker banks and the seed broadcast
 ``wse_labeler``              output reads, terminal entry to label, label stream
 ``wse_mbist``                March C- controller for all 18 memories
@@ -238,11 +273,20 @@ Remote reads
 A pointer read to another stripe passes nine registers: the initiator's port
 register, the crossbar's input and output registers, the target's port
 register, the memory, the register beside the memory, the target's response
-register (after the pixel select), the crossbar's response input and output
+register (after the memory select), the crossbar's response input and output
 registers, and the initiator's response register. Without contention that is
 9 cycles from the first to the last. Each wire hop between a partition pin
 and the crossbar at the middle of the spine is at most about 2.9 mm, about
 1 ns at the slow corner.
+
+Every read, local or remote, returns a whole 64-bit word of four entries.
+The reorder buffer keeps one entry for each pointer lane in flight, and each
+entry waits for the tag of the read that fills it. The jump unit remembers
+the word of its last read. A lane whose target lies in that word sends no
+read and waits for the same tag, or takes its entry from a copy of the word
+once the word has returned. The copy is dropped when a pass starts. Local
+target reads go one a cycle, the banks taking turns, so the buffer is
+filled from two return paths: the local memories and the crossbar.
 
 Clocks, resets and modes
 ------------------------
@@ -266,30 +310,35 @@ description. Line-scan mode is a register setting within ``func``.
 Floorplan
 ---------
 
-The partition is about 1,415 x 1,415 um. Its four memories take 0.60 mm2
-and its 16,000 cells about 0.48 mm2 after scan and repair (the row buffers
-are 0.26 mm2 of that), so utilization, counted with the macros, is
-(0.60 + 0.48) / 2.00 = 54%.
+The partition is 1,582 x 1,580 um, a core of 1,572.5 um square. Its four
+memories take 0.60 mm2 and its cells about 0.73 mm2 after scan, clock tree and
+repair (567,000 um2 from synthesis, with the row buffers at 0.26 mm2), so
+utilization, counted with the macros, is (0.60 + 0.73) / 2.47 = 54%. The
+first outline of 1,415 um was set for 16,000 cells. Synthesis gave about
+twice that count at 444,000 um2, and the whole-word pointer reads added
+another 123,000 um2, so the outline follows the synthesized area.
 
 * The memories stand in one column at the east side, all R0, the pointer
-  pair nearest the south edge. Each has about 140 um of logic below its pin
-  edge for its output register and the BIST collar, so the column takes
-  4 x (191 + 140) = 1,325 um of the height.
-* The datapath fills the west part, about 600 um wide.
+  pair nearest the south edge. Each has 170 um of logic below its pin edge
+  for its output register and the BIST collar, so the column takes
+  170 + 3 x 348 + 191 = 1,405 um of the height. A band of 140 um crowded the
+  pointer pair's pins to 133% of their routing once reads returned whole words.
+* The datapath fills the west part, about 660 um wide.
 * Every signal pin is on the south edge under the datapath, so no memory
   blocks Metal1 to Metal4 beside a port.
 
-The die is about 5,820 x 1,655 um, a ratio of 3.5. The four partitions stand
-in one row along the north, stripe 0 at the west, with 40 um channels:
-4 x 1,415 + 3 x 40 + 2 x 20 = 5,820 um. The top's logic is a spine about
-200 um high along the south edge: 1,415 + 200 + 2 x 20 = 1,655 um.
+The die is 6,457 x 1,882 um, a ratio of 3.4. The four partitions stand in
+one row along the north, stripe 0 at the west, with 40 um channels and 5 um
+margins: 4 x 1,582 + 3 x 40 + 2 x 5 = 6,457 um. The top's logic is a spine of
+67 rows (253 um) along the south edge, with 42 um between it and the
+partitions: 253 + 42 + 1,580 + 2 x 4 = 1,882 um.
 
 * West to east, the spine holds the stream and register port logic (pins on
   the west edge within the spine's height, the clock pin at the southwest
   corner), the load and return buses, the halo exchange under each channel,
-  the crossbar at the middle, BIST and the sequencer, and the two marker
-  banks under the memory columns of stripes 2 and 3, where no partition pin
-  is.
+  the crossbar at the middle, BIST and the sequencer. The two marker banks
+  stand side by side at the east end, at the top of the spine under stripe
+  3's memory column, east of its last pin.
 * Partitions route on Metal1 to TopMetal1. Top-level signals use up to
   TopMetal1, and TopMetal2 carries power only.
 

@@ -153,18 +153,19 @@ module neiva_wse (
   wire         mbist_active;
 
   wire         config_line_scan;
-  wire         config_bank;
-  wire [8:0]   seed_count0;
-  wire [8:0]   seed_count1;
 
   wire         load_enable;
   wire         tile_start;
   wire         tile_line_scan;
-  wire         tile_bank;
-  wire [8:0]   tile_seed_count;
   wire         load_done;
   wire         length_error;
   wire [3:0]   load_stripes;
+
+  wire         list_waiting;
+  wire         list_bank;
+  wire [8:0]   list_count;
+  wire         list_take;
+  wire         list_free;
 
   wire         seed_go;
   wire         seed_bank;
@@ -231,18 +232,18 @@ module neiva_wse (
   wire [3:0]   halo_dn_in_valid;
   wire [255:0] halo_dn_in_data;
   wire [3:0]   xbar_req_valid;
-  wire [55:0]  xbar_req_addr;
+  wire [47:0]  xbar_req_addr;
   wire [15:0]  xbar_req_tag;
   wire [3:0]   xbar_req_credit;
   wire [3:0]   xbar_rsp_valid;
   wire [15:0]  xbar_rsp_tag;
-  wire [63:0]  xbar_rsp_data;
+  wire [255:0] xbar_rsp_data;
   wire [3:0]   remote_req_valid;
-  wire [47:0]  remote_req_addr;
+  wire [39:0]  remote_req_addr;
   wire [7:0]   remote_req_src;
   wire [15:0]  remote_req_tag;
   wire [3:0]   remote_rsp_valid;
-  wire [63:0]  remote_rsp_data;
+  wire [255:0] remote_rsp_data;
   wire [7:0]   remote_rsp_src;
   wire [15:0]  remote_rsp_tag;
   wire [3:0]   bist_valid;
@@ -268,10 +269,13 @@ module neiva_wse (
     .load_enable          (load_enable),
     .tile_start           (tile_start),
     .tile_line_scan       (tile_line_scan),
-    .tile_bank            (tile_bank),
-    .tile_seed_count      (tile_seed_count),
     .load_done            (load_done),
     .load_stripes         (load_stripes),
+    .list_waiting         (list_waiting),
+    .list_bank            (list_bank),
+    .list_count           (list_count),
+    .list_take            (list_take),
+    .list_free            (list_free),
     .seed_go              (seed_go),
     .seed_bank            (seed_bank),
     .seed_count           (seed_count),
@@ -319,9 +323,12 @@ module neiva_wse (
     .csr_ack               (csr_ack),
     .csr_rdata             (csr_rdata),
     .config_line_scan      (config_line_scan),
-    .config_bank           (config_bank),
-    .seed_count0           (seed_count0),
-    .seed_count1           (seed_count1),
+    .seed_list_hold        (marker_write_hold),
+    .list_take             (list_take),
+    .list_free             (list_free),
+    .list_waiting          (list_waiting),
+    .list_bank             (list_bank),
+    .list_count            (list_count),
     .marker_write_request  (marker_write_request),
     .marker_write_bank     (marker_write_bank),
     .marker_write_entry    (marker_write_entry),
@@ -349,13 +356,8 @@ module neiva_wse (
     .load_enable       (load_enable),
     .abort             (abort),
     .config_line_scan  (config_line_scan),
-    .config_bank       (config_bank),
-    .seed_count0       (seed_count0),
-    .seed_count1       (seed_count1),
     .tile_start        (tile_start),
     .tile_line_scan    (tile_line_scan),
-    .tile_bank         (tile_bank),
-    .tile_seed_count   (tile_seed_count),
     .load_done         (load_done),
     .length_error      (length_error),
     .load_stripes      (load_stripes),
@@ -504,18 +506,18 @@ module neiva_wse (
     .halo_dn_in_valid  (halo_dn_in_valid[0]),
     .halo_dn_in_data   (halo_dn_in_data[63:0]),
     .xbar_req_valid    (xbar_req_valid[0]),
-    .xbar_req_addr     (xbar_req_addr[13:0]),
+    .xbar_req_addr     (xbar_req_addr[11:0]),
     .xbar_req_tag      (xbar_req_tag[3:0]),
     .xbar_req_credit   (xbar_req_credit[0]),
     .xbar_rsp_valid    (xbar_rsp_valid[0]),
     .xbar_rsp_tag      (xbar_rsp_tag[3:0]),
-    .xbar_rsp_data     (xbar_rsp_data[15:0]),
+    .xbar_rsp_data     (xbar_rsp_data[63:0]),
     .remote_req_valid  (remote_req_valid[0]),
-    .remote_req_addr   (remote_req_addr[11:0]),
+    .remote_req_addr   (remote_req_addr[9:0]),
     .remote_req_src    (remote_req_src[1:0]),
     .remote_req_tag    (remote_req_tag[3:0]),
     .remote_rsp_valid  (remote_rsp_valid[0]),
-    .remote_rsp_data   (remote_rsp_data[15:0]),
+    .remote_rsp_data   (remote_rsp_data[63:0]),
     .remote_rsp_src    (remote_rsp_src[1:0]),
     .remote_rsp_tag    (remote_rsp_tag[3:0]),
     .bist_valid        (bist_valid[0]),
@@ -563,18 +565,18 @@ module neiva_wse (
     .halo_dn_in_valid  (halo_dn_in_valid[1]),
     .halo_dn_in_data   (halo_dn_in_data[127:64]),
     .xbar_req_valid    (xbar_req_valid[1]),
-    .xbar_req_addr     (xbar_req_addr[27:14]),
+    .xbar_req_addr     (xbar_req_addr[23:12]),
     .xbar_req_tag      (xbar_req_tag[7:4]),
     .xbar_req_credit   (xbar_req_credit[1]),
     .xbar_rsp_valid    (xbar_rsp_valid[1]),
     .xbar_rsp_tag      (xbar_rsp_tag[7:4]),
-    .xbar_rsp_data     (xbar_rsp_data[31:16]),
+    .xbar_rsp_data     (xbar_rsp_data[127:64]),
     .remote_req_valid  (remote_req_valid[1]),
-    .remote_req_addr   (remote_req_addr[23:12]),
+    .remote_req_addr   (remote_req_addr[19:10]),
     .remote_req_src    (remote_req_src[3:2]),
     .remote_req_tag    (remote_req_tag[7:4]),
     .remote_rsp_valid  (remote_rsp_valid[1]),
-    .remote_rsp_data   (remote_rsp_data[31:16]),
+    .remote_rsp_data   (remote_rsp_data[127:64]),
     .remote_rsp_src    (remote_rsp_src[3:2]),
     .remote_rsp_tag    (remote_rsp_tag[7:4]),
     .bist_valid        (bist_valid[1]),
@@ -622,18 +624,18 @@ module neiva_wse (
     .halo_dn_in_valid  (halo_dn_in_valid[2]),
     .halo_dn_in_data   (halo_dn_in_data[191:128]),
     .xbar_req_valid    (xbar_req_valid[2]),
-    .xbar_req_addr     (xbar_req_addr[41:28]),
+    .xbar_req_addr     (xbar_req_addr[35:24]),
     .xbar_req_tag      (xbar_req_tag[11:8]),
     .xbar_req_credit   (xbar_req_credit[2]),
     .xbar_rsp_valid    (xbar_rsp_valid[2]),
     .xbar_rsp_tag      (xbar_rsp_tag[11:8]),
-    .xbar_rsp_data     (xbar_rsp_data[47:32]),
+    .xbar_rsp_data     (xbar_rsp_data[191:128]),
     .remote_req_valid  (remote_req_valid[2]),
-    .remote_req_addr   (remote_req_addr[35:24]),
+    .remote_req_addr   (remote_req_addr[29:20]),
     .remote_req_src    (remote_req_src[5:4]),
     .remote_req_tag    (remote_req_tag[11:8]),
     .remote_rsp_valid  (remote_rsp_valid[2]),
-    .remote_rsp_data   (remote_rsp_data[47:32]),
+    .remote_rsp_data   (remote_rsp_data[191:128]),
     .remote_rsp_src    (remote_rsp_src[5:4]),
     .remote_rsp_tag    (remote_rsp_tag[11:8]),
     .bist_valid        (bist_valid[2]),
@@ -681,18 +683,18 @@ module neiva_wse (
     .halo_dn_in_valid  (halo_dn_in_valid[3]),
     .halo_dn_in_data   (halo_dn_in_data[255:192]),
     .xbar_req_valid    (xbar_req_valid[3]),
-    .xbar_req_addr     (xbar_req_addr[55:42]),
+    .xbar_req_addr     (xbar_req_addr[47:36]),
     .xbar_req_tag      (xbar_req_tag[15:12]),
     .xbar_req_credit   (xbar_req_credit[3]),
     .xbar_rsp_valid    (xbar_rsp_valid[3]),
     .xbar_rsp_tag      (xbar_rsp_tag[15:12]),
-    .xbar_rsp_data     (xbar_rsp_data[63:48]),
+    .xbar_rsp_data     (xbar_rsp_data[255:192]),
     .remote_req_valid  (remote_req_valid[3]),
-    .remote_req_addr   (remote_req_addr[47:36]),
+    .remote_req_addr   (remote_req_addr[39:30]),
     .remote_req_src    (remote_req_src[7:6]),
     .remote_req_tag    (remote_req_tag[15:12]),
     .remote_rsp_valid  (remote_rsp_valid[3]),
-    .remote_rsp_data   (remote_rsp_data[63:48]),
+    .remote_rsp_data   (remote_rsp_data[255:192]),
     .remote_rsp_src    (remote_rsp_src[7:6]),
     .remote_rsp_tag    (remote_rsp_tag[15:12]),
     .bist_valid        (bist_valid[3]),

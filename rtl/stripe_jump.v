@@ -1,4 +1,4 @@
-// Pointer jumping over the stripe's pointer memories, and the target side of remote entry reads.
+// Pointer jumping over the stripe's pointer memories, and the target side of remote word reads.
 module stripe_jump (
   input  wire        clk,
   input  wire        rst_n,
@@ -20,15 +20,15 @@ module stripe_jump (
   output wire [63:0] ptr1_wmask,
   input  wire [63:0] ptr1_rdata,
   output wire        req_valid,
-  output wire [13:0] req_addr,
+  output wire [11:0] req_addr,
   output wire [3:0]  req_tag,
   input  wire        req_ready,
   input  wire        rsp_valid,
   input  wire [3:0]  rsp_tag,
-  input  wire [15:0] rsp_data,
+  input  wire [63:0] rsp_data,
   input  wire        remote_valid,
-  input  wire [11:0] remote_addr,
-  output wire [15:0] remote_data
+  input  wire [9:0]  remote_addr,
+  output wire [63:0] remote_data
 );
 
   localparam [2:0] SCAN_DEPTH = 3'd4;
@@ -54,11 +54,11 @@ module stripe_jump (
 
   wire rob_full = (rob_alloc[4] != rob_retire[4]) & (rob_alloc[3:0] == rob_retire[3:0]);
 
-  reg  [119:0] target_entries;             // per bank 4 x {slot, address, lane}
+  reg  [103:0] target_entries;             // per bank 4 x {slot, address}
   reg  [3:0]   target_head;
   reg  [3:0]   target_tail;
   reg  [5:0]   target_fill;
-  wire [29:0]  target_front;
+  wire [25:0]  target_front;
   wire [1:0]   target_pending;
   wire [1:0]   target_full;
 
@@ -69,12 +69,16 @@ module stripe_jump (
 
   // BANK ARBITRATION
   // A remote read takes its bank outright, because the target side answers at a fixed latency.
+  // Local target reads go one a cycle, so a single return path feeds the ROB, and the banks
+  // take turns when both have one waiting.
+  reg        local_turn;                  // bank 1 wins when both can read
   wire [1:0] remote_hit;
+  wire [1:0] target_can;
   wire [1:0] target_grant;
   wire [1:0] writeback_grant;
   wire [1:0] scan_grant;
   wire [1:0] writeback_free;
-  wire [8:0] remote_word = {remote_addr[11:7], remote_addr[6:3]};
+  wire [8:0] remote_word = {remote_addr[9:5], remote_addr[4:1]};
 
   wire [17:0]  mem_addr;
   wire [127:0] mem_wdata;
@@ -86,15 +90,15 @@ module stripe_jump (
 
       wire [3:0] lanes = writeback_lanes[4 * bank +: 4];
 
-      assign remote_hit[bank]      = active & remote_valid & (remote_addr[2] == BANK_BIT);
-      assign target_grant[bank]    = ~remote_hit[bank] & target_pending[bank];
-      assign writeback_grant[bank] = ~remote_hit[bank] & ~target_pending[bank] & writeback_valid[bank];
-      assign scan_grant[bank]      = ~remote_hit[bank] & ~target_pending[bank] & ~writeback_valid[bank] &
+      assign remote_hit[bank]      = active & remote_valid & (remote_addr[0] == BANK_BIT);
+      assign target_can[bank]      = ~remote_hit[bank] & target_pending[bank];
+      assign writeback_grant[bank] = ~remote_hit[bank] & ~target_grant[bank] & writeback_valid[bank];
+      assign scan_grant[bank]      = ~remote_hit[bank] & ~target_grant[bank] & ~writeback_valid[bank] &
                                      scan_want & (scan_index[0] == BANK_BIT);
       assign writeback_free[bank]  = ~writeback_valid[bank] | writeback_grant[bank];
 
       assign mem_addr[9 * bank +: 9] = ({9{remote_hit[bank]}} & remote_word) |
-                                       ({9{target_grant[bank]}} & target_front[15 * bank + 2 +: 9]) |
+                                       ({9{target_grant[bank]}} & target_front[13 * bank +: 9]) |
                                        ({9{writeback_grant[bank]}} & writeback_addr[9 * bank +: 9]) |
                                        ({9{scan_grant[bank]}} & scan_index[9:1]);
 
@@ -103,6 +107,17 @@ module stripe_jump (
                                           {{16{lanes[3]}}, {16{lanes[2]}}, {16{lanes[1]}}, {16{lanes[0]}}};
     end
   endgenerate
+
+  assign target_grant[0] = target_can[0] & (~target_can[1] | ~local_turn);
+  assign target_grant[1] = target_can[1] & (~target_can[0] | local_turn);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      local_turn <= 1'b0;
+    end else if (&target_can) begin
+      local_turn <= ~local_turn;
+    end
+  end
 
   assign ptr0_en    = remote_hit[0] | target_grant[0] | writeback_grant[0] | scan_grant[0];
   assign ptr0_we    = writeback_grant[0];
@@ -116,71 +131,65 @@ module stripe_jump (
   assign ptr1_wmask = mem_wmask[127:64];
 
   // READ TRACKING
-  reg [1:0] target_read_1;
-  reg [1:0] target_read_2;
+  reg       target_read_1;
+  reg       target_read_2;
   reg [1:0] scan_read_1;
   reg [1:0] scan_read_2;
-  reg [11:0] target_info_1;              // per bank {slot, lane}
-  reg [11:0] target_info_2;
+  reg       target_bank_1;
+  reg       target_bank_2;
+  reg [3:0] target_slot_1;
+  reg [3:0] target_slot_2;
   reg       remote_bank_1;
   reg       remote_bank_2;
-  reg [1:0] remote_lane_1;
-  reg [1:0] remote_lane_2;
 
-  generate
-    for (bank = 0; bank < 2; bank = bank + 1) begin : g_tracking
-      always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-          target_read_1[bank] <= 1'b0;
-          target_read_2[bank] <= 1'b0;
-          scan_read_1[bank]   <= 1'b0;
-          scan_read_2[bank]   <= 1'b0;
-        end else begin
-          target_read_1[bank] <= target_grant[bank];
-          target_read_2[bank] <= target_read_1[bank];
-          scan_read_1[bank]   <= scan_grant[bank];
-          scan_read_2[bank]   <= scan_read_1[bank];
-        end
-      end
-
-      always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-          target_info_1[6 * bank +: 6] <= 6'd0;
-        end else if (target_grant[bank]) begin
-          target_info_1[6 * bank +: 6] <= {target_front[15 * bank + 11 +: 4], target_front[15 * bank +: 2]};
-        end
-      end
-
-      always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-          target_info_2[6 * bank +: 6] <= 6'd0;
-        end else if (target_read_1[bank]) begin
-          target_info_2[6 * bank +: 6] <= target_info_1[6 * bank +: 6];
-        end
-      end
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      target_read_1 <= 1'b0;
+      target_read_2 <= 1'b0;
+      scan_read_1   <= 2'd0;
+      scan_read_2   <= 2'd0;
+    end else begin
+      target_read_1 <= |target_grant;
+      target_read_2 <= target_read_1;
+      scan_read_1   <= scan_grant;
+      scan_read_2   <= scan_read_1;
     end
-  endgenerate
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      target_bank_1 <= 1'b0;
+      target_slot_1 <= 4'd0;
+    end else if (|target_grant) begin
+      target_bank_1 <= target_grant[1];
+      target_slot_1 <= target_grant[1] ? target_front[25:22] : target_front[12:9];
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      target_bank_2 <= 1'b0;
+      target_slot_2 <= 4'd0;
+    end else if (target_read_1) begin
+      target_bank_2 <= target_bank_1;
+      target_slot_2 <= target_slot_1;
+    end
+  end
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       remote_bank_1 <= 1'b0;
-      remote_lane_1 <= 2'd0;
       remote_bank_2 <= 1'b0;
-      remote_lane_2 <= 2'd0;
     end else begin
       if (remote_valid) begin
-        remote_bank_1 <= remote_addr[2];
-        remote_lane_1 <= remote_addr[1:0];
+        remote_bank_1 <= remote_addr[0];
       end
       remote_bank_2 <= remote_bank_1;
-      remote_lane_2 <= remote_lane_1;
     end
   end
 
   // TARGET SIDE RESPONSE
-  wire [63:0] remote_word_data = remote_bank_2 ? ptr1_rdata : ptr0_rdata;
-
-  assign remote_data = remote_word_data[16 * remote_lane_2 +: 16];
+  assign remote_data = remote_bank_2 ? ptr1_rdata : ptr0_rdata;
 
   // SCAN BUFFER
   reg  [255:0] scan_entries;
@@ -250,6 +259,8 @@ module stripe_jump (
   endgenerate
 
   // DISPATCH
+  // Every read returns a whole word. A lane whose target lies in the word of the last read
+  // sends no read of its own and takes its entry from that word.
   reg         current_valid;
   reg  [55:0] current_target;             // target index of each lane
   reg  [3:0]  current_left;               // pointer lanes not yet sent
@@ -258,14 +269,34 @@ module stripe_jump (
   reg  [9:0]  current_index;
   reg  [3:0]  current_first;              // ROB slot of the first pointer lane
 
-  wire [3:0]  pick;
-  wire [13:0] target;
-  wire        target_local;
-  wire        target_bank;
-  wire        last_lane;
-  wire        room;
-  wire        dispatch;
-  wire        word_full;
+  reg         last_valid;                 // a word was read in this pass
+  reg  [11:0] last_word;                  // tile word index of that read
+  reg  [3:0]  last_tag;
+  reg         last_arrived;
+  reg  [63:0] last_data;
+
+  wire [3:0]   pick;
+  wire [13:0]  target;
+  wire [11:0]  target_word = target[13:2];   // tile word index
+  wire [1:0]   target_lane = target[1:0];
+  wire         target_local;
+  wire         target_bank = target[2];
+  wire         reuse;
+  wire         last_lane;
+  wire         room;
+  wire         dispatch;
+  wire         request;
+  wire         word_full;
+
+  // returns of a local read and of the crossbar
+  wire [1:0]   arrival_valid = {rsp_valid, target_read_2};
+  wire [7:0]   arrival_tag   = {rsp_tag, target_slot_2};
+  wire [127:0] arrival_data  = {rsp_data, target_bank_2 ? ptr1_rdata : ptr0_rdata};
+  wire [1:0]   arrival_last;
+  wire         last_arriving = |arrival_last;
+
+  assign arrival_last[0] = arrival_valid[0] & (arrival_tag[3:0] == last_tag);
+  assign arrival_last[1] = arrival_valid[1] & (arrival_tag[7:4] == last_tag);
 
   assign pick[0] = current_left[0];
   assign pick[1] = current_left[1] & ~current_left[0];
@@ -278,17 +309,23 @@ module stripe_jump (
                   ({14{pick[3]}} & current_target[55:42]);
 
   assign target_local = |(pick & current_local);
-  assign target_bank  = target[2];
+  assign reuse        = last_valid & (target_word == last_word);
   assign last_lane    = ((current_left & ~pick) == 4'd0);
   assign room         = current_valid & ~rob_full & (~last_lane | ~word_full);
-  assign dispatch     = room & (target_local ? ~target_full[target_bank] : req_ready);
+  assign dispatch     = room & (reuse | (target_local ? ~target_full[target_bank] : req_ready));
+  assign request      = dispatch & ~reuse;
   assign current_free = ~current_valid | (dispatch & last_lane);
 
-  assign req_valid = room & ~target_local;
-  assign req_addr  = target;
+  assign req_valid = room & ~reuse & ~target_local;
+  assign req_addr  = target_word;
   assign req_tag   = rob_alloc[3:0];
 
-  wire [3:0] next_first = rob_alloc[3:0] + {3'd0, dispatch};
+  // A lane that reuses a word arriving in this very cycle takes its entry from the return.
+  wire        fill_now   = dispatch & reuse & (last_arrived | last_arriving);
+  wire [15:0] fill_entry = ({16{last_arrived}} & last_data[16 * target_lane +: 16]) |
+                           ({16{arrival_last[0]}} & arrival_data[16 * target_lane +: 16]) |
+                           ({16{arrival_last[1]}} & arrival_data[64 + 16 * target_lane +: 16]);
+  wire [3:0]  next_first = rob_alloc[3:0] + {3'd0, dispatch};
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -330,26 +367,64 @@ module stripe_jump (
     end
   end
 
+  // LAST WORD
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_valid   <= 1'b0;
+      last_arrived <= 1'b0;
+    end else begin
+      if (start) begin
+        last_valid <= 1'b0;
+      end else if (request) begin
+        last_valid <= 1'b1;
+      end
+      if (request) begin
+        last_arrived <= 1'b0;
+      end else if (last_arriving) begin
+        last_arrived <= 1'b1;
+      end
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_word <= 12'd0;
+      last_tag  <= 4'd0;
+    end else if (request) begin
+      last_word <= target_word;
+      last_tag  <= rob_alloc[3:0];
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_data <= 64'd0;
+    end else if (~last_arrived & last_arriving) begin
+      last_data <= ({64{arrival_last[0]}} & arrival_data[63:0]) |
+                   ({64{arrival_last[1]}} & arrival_data[127:64]);
+    end
+  end
+
   // LOCAL TARGET QUEUES
   generate
     for (bank = 0; bank < 2; bank = bank + 1) begin : g_target_queue
       localparam [0:0] BANK_BIT = bank;
 
-      wire       push = dispatch & target_local & (target_bank == BANK_BIT);
+      wire       push = request & target_local & (target_bank == BANK_BIT);
       wire [1:0] head = target_head[2 * bank +: 2];
       wire [1:0] tail = target_tail[2 * bank +: 2];
       wire [2:0] fill = target_fill[3 * bank +: 3];
 
-      assign target_front[15 * bank +: 15] = target_entries[60 * bank + 15 * head +: 15];
+      assign target_front[13 * bank +: 13] = target_entries[52 * bank + 13 * head +: 13];
       assign target_pending[bank]          = (fill != 3'd0);
       assign target_full[bank]             = fill[2];
 
       for (slot = 0; slot < 4; slot = slot + 1) begin : g_entry
         always @(posedge clk or negedge rst_n) begin
           if (!rst_n) begin
-            target_entries[60 * bank + 15 * slot +: 15] <= 15'd0;
+            target_entries[52 * bank + 13 * slot +: 13] <= 13'd0;
           end else if (push & (tail == slot)) begin
-            target_entries[60 * bank + 15 * slot +: 15] <= {rob_alloc[3:0], target[11:3], target[1:0]};
+            target_entries[52 * bank + 13 * slot +: 13] <= {rob_alloc[3:0], target[11:3]};
           end
         end
       end
@@ -517,42 +592,76 @@ module stripe_jump (
     end
   end
 
-  // Slots are unique among the reads in flight, so at most one of the three returns hits a slot.
-  wire [15:0] local_entry_0 = ptr0_rdata[16 * target_info_2[1:0] +: 16];
-  wire [15:0] local_entry_1 = ptr1_rdata[16 * target_info_2[7:6] +: 16];
+  // A slot waits for the read of its own lane, or of the lane that read the word before it.
+  // Tags are unique among the reads in flight, so every return fills all the slots that wait
+  // for it, and the local and the remote return never fill the same slot.
+  reg [63:0] wait_tag;                    // 16 x tag of the read that fills the slot
+  reg [31:0] wait_lane;                   // 16 x lane of the target within that word
+  reg [15:0] waiting;
 
   generate
     for (slot = 0; slot < 16; slot = slot + 1) begin : g_rob
       localparam [3:0] SLOT = slot;
 
-      wire hit_0      = target_read_2[0] & (target_info_2[5:2] == SLOT);
-      wire hit_1      = target_read_2[1] & (target_info_2[11:8] == SLOT);
-      wire hit_remote = rsp_valid & (rsp_tag == SLOT);
+      wire [3:0]  tag       = wait_tag[4 * slot +: 4];
+      wire [1:0]  word_lane = wait_lane[2 * slot +: 2];
+      wire        taken     = dispatch & (rob_alloc[3:0] == SLOT);
+      wire [1:0]  hit;
+      wire [15:0] entry;
       wire release_slot = retire_fire & |(retire_mask & {retire_slots[15:12] == SLOT, retire_slots[11:8] == SLOT,
                                                          retire_slots[7:4] == SLOT, retire_slots[3:0] == SLOT});
+
+      assign hit[0] = waiting[slot] & arrival_valid[0] & (arrival_tag[3:0] == tag);
+      assign hit[1] = waiting[slot] & arrival_valid[1] & (arrival_tag[7:4] == tag);
+
+      assign entry = ({16{hit[0]}} & arrival_data[16 * word_lane +: 16]) |
+                     ({16{hit[1]}} & arrival_data[64 + 16 * word_lane +: 16]);
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          wait_tag[4 * slot +: 4]  <= 4'd0;
+          wait_lane[2 * slot +: 2] <= 2'd0;
+        end else if (taken) begin
+          wait_tag[4 * slot +: 4]  <= reuse ? last_tag : rob_alloc[3:0];
+          wait_lane[2 * slot +: 2] <= target_lane;
+        end
+      end
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          waiting[slot] <= 1'b0;
+        end else if (taken) begin
+          waiting[slot] <= ~fill_now;
+        end else if (|hit) begin
+          waiting[slot] <= 1'b0;
+        end
+      end
 
       always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           rob_data[16 * slot +: 16] <= 16'd0;
-        end else if (hit_0 | hit_1 | hit_remote) begin
-          rob_data[16 * slot +: 16] <= ({16{hit_0}} & local_entry_0) |
-                                       ({16{hit_1}} & local_entry_1) |
-                                       ({16{hit_remote}} & rsp_data);
+        end else if (taken & fill_now) begin
+          rob_data[16 * slot +: 16] <= fill_entry;
+        end else if (|hit) begin
+          rob_data[16 * slot +: 16] <= entry;
         end
-      end
-
-      always @(posedge clk) begin
-        assert (!((hit_0 | hit_1 | hit_remote) & rob_ready[slot]));
       end
 
       always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           rob_ready[slot] <= 1'b0;
-        end else if (hit_0 | hit_1 | hit_remote) begin
+        end else if (taken) begin
+          rob_ready[slot] <= fill_now;
+        end else if (|hit) begin
           rob_ready[slot] <= 1'b1;
         end else if (release_slot) begin
           rob_ready[slot] <= 1'b0;
         end
+      end
+
+      always @(posedge clk) begin
+        assert (!(waiting[slot] & rob_ready[slot]));
+        assert (!(taken & (waiting[slot] | rob_ready[slot])));
       end
     end
   endgenerate
@@ -588,6 +697,7 @@ module stripe_jump (
   always @(posedge clk) begin
     assert (!(remote_valid & ~active));
     assert (!(start & running));
+    assert (!(last_arrived & last_arriving));
   end
 
 endmodule

@@ -3,37 +3,37 @@ module stripe_xbar_port (
   input  wire        clk,
   input  wire        rst_n,
   output wire        xbar_req_valid,
-  output wire [13:0] xbar_req_addr,
+  output wire [11:0] xbar_req_addr,
   output wire [3:0]  xbar_req_tag,
   input  wire        xbar_req_credit,
   input  wire        xbar_rsp_valid,
   input  wire [3:0]  xbar_rsp_tag,
-  input  wire [15:0] xbar_rsp_data,
+  input  wire [63:0] xbar_rsp_data,
   input  wire        remote_req_valid,
-  input  wire [11:0] remote_req_addr,
+  input  wire [9:0]  remote_req_addr,
   input  wire [1:0]  remote_req_src,
   input  wire [3:0]  remote_req_tag,
   output wire        remote_rsp_valid,
-  output wire [15:0] remote_rsp_data,
+  output wire [63:0] remote_rsp_data,
   output wire [1:0]  remote_rsp_src,
   output wire [3:0]  remote_rsp_tag,
   input  wire        req_valid,
-  input  wire [13:0] req_addr,
+  input  wire [11:0] req_addr,
   input  wire [3:0]  req_tag,
   output wire        req_ready,
   output wire        rsp_valid,
   output wire [3:0]  rsp_tag,
-  output wire [15:0] rsp_data,
+  output wire [63:0] rsp_data,
   output wire        remote_valid,
-  output wire [11:0] remote_addr,
-  input  wire [15:0] remote_data
+  output wire [9:0]  remote_addr,
+  input  wire [63:0] remote_data
 );
 
   localparam [2:0] CREDITS = 3'd6;
 
   // REQUEST REGISTER
   reg        request_valid;
-  reg [13:0] request_addr;
+  reg [11:0] request_addr;
   reg [3:0]  request_tag;
 
   wire request_take = req_valid & req_ready;
@@ -48,7 +48,7 @@ module stripe_xbar_port (
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      request_addr <= 14'd0;
+      request_addr <= 12'd0;
       request_tag  <= 4'd0;
     end else if (request_take) begin
       request_addr <= req_addr;
@@ -83,7 +83,7 @@ module stripe_xbar_port (
   // RESPONSE REGISTER
   reg        response_valid;
   reg [3:0]  response_tag;
-  reg [15:0] response_data;
+  reg [63:0] response_data;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -96,7 +96,7 @@ module stripe_xbar_port (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       response_tag  <= 4'd0;
-      response_data <= 16'd0;
+      response_data <= 64'd0;
     end else if (xbar_rsp_valid) begin
       response_tag  <= xbar_rsp_tag;
       response_data <= xbar_rsp_data;
@@ -108,16 +108,16 @@ module stripe_xbar_port (
   assign rsp_data  = response_data;
 
   // TARGET SIDE
-  // The entry is read two cycles after the pin register, so source and tag ride along three stages.
+  // The word is read two cycles after the pin register, so source and tag ride along three stages.
   reg        target_valid_1;
   reg        target_valid_2;
   reg        target_valid_3;
-  reg [11:0] target_addr_1;
+  reg [9:0]  target_addr_1;
   reg [5:0]  target_route_1;              // {src, tag}
   reg [5:0]  target_route_2;
   reg [5:0]  target_route_3;
   reg        answer_valid;
-  reg [15:0] answer_data;
+  reg [63:0] answer_data;
   reg [5:0]  answer_route;
 
   always @(posedge clk or negedge rst_n) begin
@@ -136,7 +136,7 @@ module stripe_xbar_port (
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      target_addr_1  <= 12'd0;
+      target_addr_1  <= 10'd0;
       target_route_1 <= 6'd0;
     end else if (remote_req_valid) begin
       target_addr_1  <= remote_req_addr;
@@ -162,7 +162,7 @@ module stripe_xbar_port (
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      answer_data  <= 16'd0;
+      answer_data  <= 64'd0;
       answer_route <= 6'd0;
     end else if (target_valid_3) begin
       answer_data  <= remote_data;

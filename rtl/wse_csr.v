@@ -17,9 +17,14 @@ module wse_csr (
 
   // CONFIGURATION
   output reg         config_line_scan,
-  output reg         config_bank,
-  output reg  [8:0]  seed_count0,
-  output reg  [8:0]  seed_count1,
+
+  // SEED LISTS
+  input  wire        seed_list_hold,          // BIST, hold list writes and clear the lists
+  input  wire        list_take,               // a seed phase starts on the oldest list
+  input  wire        list_free,               // that seed phase has ended
+  output wire        list_waiting,
+  output wire        list_bank,
+  output wire [8:0]  list_count,
 
   // MARKER WRITES
   output reg         marker_write_request,
@@ -45,14 +50,14 @@ module wse_csr (
   localparam [7:0] ADDRESS_CONFIG      = 8'h04;
   localparam [7:0] ADDRESS_MARKER_ADDR = 8'h08;
   localparam [7:0] ADDRESS_MARKER_DATA = 8'h0C;
-  localparam [7:0] ADDRESS_SEED_COUNT0 = 8'h10;
-  localparam [7:0] ADDRESS_SEED_COUNT1 = 8'h14;
+  localparam [7:0] ADDRESS_SEED_COUNT  = 8'h10;
   localparam [7:0] ADDRESS_STATUS      = 8'h18;
   localparam [7:0] ADDRESS_ERROR       = 8'h1C;
   localparam [7:0] ADDRESS_BIST_RESULT = 8'h20;
   localparam [7:0] ADDRESS_TILE_COUNT  = 8'h24;
   localparam [7:0] ADDRESS_PASS_COUNT  = 8'h28;
   localparam [7:0] ADDRESS_SCRATCH     = 8'h2C;
+  localparam [7:0] ADDRESS_COMMIT      = 8'h30;
 
   localparam [31:0] IDENTIFICATION = 32'h5753_0100;
 
@@ -130,6 +135,9 @@ module wse_csr (
       error_cut     <= 1'b0;
     end else begin
       case (port_state)
+        // The core side holds its acknowledge high from its reset until it has seen the request
+        // low, so waiting for a low acknowledge here keeps a new request from reaching a core
+        // side that is still in reset, whichever domain leaves reset first.
         PORT_IDLE: begin
           if (request_in && !cross_ack_seen && core_ready) begin
             cross_request <= 1'b1;
@@ -209,9 +217,17 @@ module wse_csr (
   reg [7:0]  transfer_address;
   reg [31:0] transfer_wdata;
 
-  reg        marker_bank;
+  reg        write_bank;
+  reg        write_open;                 // a bank is writable
   reg [7:0]  marker_entry;
+  reg [8:0]  seed_count;
+  reg [1:0]  committed;                  // bank holds a list not yet taken
+  reg [8:0]  committed_count0;
+  reg [8:0]  committed_count1;
+  reg        take_bank;                  // bank of the oldest committed list
+  reg        reading;                    // a seed phase reads bank ~take_bank
   reg [1:0]  error_bits;
+  reg        error_list;                 // ERROR bit 3
   reg [31:0] tile_count;
   reg [15:0] pass_count;
   reg [31:0] scratch;
@@ -225,18 +241,19 @@ module wse_csr (
     .data_out (request_seen)
   );
 
+  wire [1:0] lists_waiting = {committed[1] & committed[0], committed[1] ^ committed[0]};
+
   // Read data
   reg [31:0] read_value;
 
   always @(*) begin
     case (transfer_address)
       ADDRESS_ID:          read_value = IDENTIFICATION;
-      ADDRESS_CONFIG:      read_value = {30'd0, config_bank, config_line_scan};
-      ADDRESS_MARKER_ADDR: read_value = {23'd0, marker_bank, marker_entry};
-      ADDRESS_SEED_COUNT0: read_value = {23'd0, seed_count0};
-      ADDRESS_SEED_COUNT1: read_value = {23'd0, seed_count1};
-      ADDRESS_STATUS:      read_value = {29'd0, mbist_fail, mbist_done, tile_in_flight};
-      ADDRESS_ERROR:       read_value = {30'd0, error_bits};
+      ADDRESS_CONFIG:      read_value = {31'd0, config_line_scan};
+      ADDRESS_MARKER_ADDR: read_value = {23'd0, write_bank, marker_entry};
+      ADDRESS_SEED_COUNT:  read_value = {23'd0, seed_count};
+      ADDRESS_STATUS:      read_value = {26'd0, lists_waiting, write_open, mbist_fail, mbist_done, tile_in_flight};
+      ADDRESS_ERROR:       read_value = {28'd0, error_list, 1'b0, error_bits};
       ADDRESS_BIST_RESULT: read_value = {14'd0, bist_result};
       ADDRESS_TILE_COUNT:  read_value = tile_count;
       ADDRESS_PASS_COUNT:  read_value = {16'd0, pass_count};
@@ -252,19 +269,30 @@ module wse_csr (
   wire transfer_executes = (core_state == CORE_EXECUTE);
   wire register_write    = transfer_executes & transfer_write;
 
+  // Seed list writes wait while BIST holds them, and have no effect while no bank is writable
+  wire list_access   = (transfer_address == ADDRESS_MARKER_ADDR) | (transfer_address == ADDRESS_MARKER_DATA)
+                     | (transfer_address == ADDRESS_SEED_COUNT) | (transfer_address == ADDRESS_COMMIT);
+  wire list_held     = list_access & seed_list_hold;
+  wire list_write    = register_write & list_access & ~seed_list_hold;
+  wire list_refused  = list_write & ~write_open;
+  wire list_accepted = list_write & write_open;
+
+  // The acknowledge is high in reset and until the request has been seen low, which tells the
+  // register port that this side is ready.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_state           <= CORE_WAIT_LOW;
       transfer_write       <= 1'b0;
       transfer_address     <= 8'h00;
       transfer_wdata       <= 32'h0000_0000;
-      cross_ack            <= 1'b0;
+      cross_ack            <= 1'b1;
       cross_rdata          <= 32'h0000_0000;
       marker_write_request <= 1'b0;
     end else begin
       case (core_state)
         CORE_WAIT_LOW: begin
           if (!request_seen) begin
+            cross_ack  <= 1'b0;
             core_state <= CORE_IDLE;
           end
         end
@@ -291,7 +319,11 @@ module wse_csr (
             cross_rdata <= read_value;
             cross_ack   <= 1'b1;
             core_state  <= CORE_ACK;
-          end else if (transfer_address == ADDRESS_MARKER_DATA) begin
+          end else if (list_held) begin
+            // A register port reset drops the request, so a held write is dropped with it rather
+            // than finishing later and acknowledging the port's next request
+            core_state <= request_seen ? CORE_EXECUTE : CORE_IDLE;
+          end else if (transfer_address == ADDRESS_MARKER_DATA && write_open) begin
             if (!marker_write_ack) begin
               marker_write_request <= 1'b1;
               core_state           <= CORE_MARKER;
@@ -326,26 +358,8 @@ module wse_csr (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       config_line_scan <= 1'b0;
-      config_bank      <= 1'b0;
     end else if (register_write && transfer_address == ADDRESS_CONFIG) begin
       config_line_scan <= transfer_wdata[0];
-      config_bank      <= transfer_wdata[1];
-    end
-  end
-
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      seed_count0 <= 9'd0;
-    end else if (register_write && transfer_address == ADDRESS_SEED_COUNT0) begin
-      seed_count0 <= transfer_wdata[8:0];
-    end
-  end
-
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      seed_count1 <= 9'd0;
-    end else if (register_write && transfer_address == ADDRESS_SEED_COUNT1) begin
-      seed_count1 <= transfer_wdata[8:0];
     end
   end
 
@@ -357,22 +371,106 @@ module wse_csr (
     end
   end
 
-  // Marker address, the entry steps on every accepted data write
+  // ---------------------------------------------------------------------------
+  // SEED LISTS
+  // ---------------------------------------------------------------------------
+
+  wire commit        = list_accepted & (transfer_address == ADDRESS_COMMIT);
+  wire data_written  = (core_state == CORE_MARKER) & marker_write_ack;
+  wire reading_bank  = ~take_bank;
+  wire other_bank    = ~write_bank;
+  wire [8:0] count_taken = seed_count[8] ? 9'd256 : seed_count;
+
+  // A bank that a seed phase takes in this cycle counts as committed, and one freed in this
+  // cycle counts as free
+  wire other_busy    = committed[other_bank] | (reading & ~list_free & (reading_bank == other_bank));
+
+  // Commits alternate between the banks, so the write bank after a commit is always the other
+  // one, even while it is still busy, and a seed phase that ends with no bank writable frees it.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      marker_bank  <= 1'b0;
+      write_bank   <= 1'b0;
+      write_open   <= 1'b1;
       marker_entry <= 8'd0;
-    end else if (register_write && transfer_address == ADDRESS_MARKER_ADDR) begin
-      marker_bank  <= transfer_wdata[8];
-      marker_entry <= transfer_wdata[7:0];
-    end else if (core_state == CORE_MARKER && marker_write_ack) begin
-      marker_entry <= marker_entry + 8'd1;
+      seed_count   <= 9'd0;
+    end else if (seed_list_hold) begin
+      write_bank   <= 1'b0;
+      write_open   <= 1'b1;
+      marker_entry <= 8'd0;
+      seed_count   <= 9'd0;
+    end else if (commit) begin
+      write_bank   <= other_bank;
+      write_open   <= ~other_busy;
+      marker_entry <= 8'd0;
+      seed_count   <= 9'd0;
+    end else begin
+      if (list_free && !write_open) begin
+        write_bank <= reading_bank;
+        write_open <= 1'b1;
+      end
+      if (list_accepted && transfer_address == ADDRESS_MARKER_ADDR) begin
+        marker_entry <= transfer_wdata[7:0];
+      end else if (data_written) begin
+        marker_entry <= marker_entry + 8'd1;
+      end
+      if (list_accepted && transfer_address == ADDRESS_SEED_COUNT) begin
+        seed_count <= transfer_wdata[8:0];
+      end
     end
   end
 
-  assign marker_write_bank  = marker_bank;
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      committed <= 2'b00;
+      take_bank <= 1'b0;
+      reading   <= 1'b0;
+    end else if (seed_list_hold) begin
+      committed <= 2'b00;
+      take_bank <= 1'b0;
+      reading   <= 1'b0;
+    end else begin
+      if (list_take) begin
+        take_bank <= ~take_bank;
+        reading   <= 1'b1;
+      end else if (list_free) begin
+        reading   <= 1'b0;
+      end
+      if (commit) begin
+        committed[write_bank] <= 1'b1;
+      end
+      if (list_take) begin
+        committed[take_bank] <= 1'b0;
+      end
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      committed_count0 <= 9'd0;
+    end else if (commit && !write_bank) begin
+      committed_count0 <= count_taken;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      committed_count1 <= 9'd0;
+    end else if (commit && write_bank) begin
+      committed_count1 <= count_taken;
+    end
+  end
+
+  assign list_waiting = committed[take_bank];
+  assign list_bank    = take_bank;
+  assign list_count   = take_bank ? committed_count1 : committed_count0;
+
+  assign marker_write_bank  = write_bank;
   assign marker_write_entry = marker_entry;
   assign marker_write_data  = transfer_wdata[13:0];
+
+  // ---------------------------------------------------------------------------
+  // ERRORS AND COUNTERS
+  // ---------------------------------------------------------------------------
 
   // Error bits, a new event wins over a clear in the same cycle
   wire [1:0] error_clear = (register_write && transfer_address == ADDRESS_ERROR) ? transfer_wdata[1:0] : 2'b00;
@@ -383,6 +481,16 @@ module wse_csr (
       error_bits <= 2'b00;
     end else if (error_set != 2'b00 || error_clear != 2'b00) begin
       error_bits <= (error_bits & ~error_clear) | error_set;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_list <= 1'b0;
+    end else if (list_refused) begin
+      error_list <= 1'b1;
+    end else if (register_write && transfer_address == ADDRESS_ERROR && transfer_wdata[3]) begin
+      error_list <= 1'b0;
     end
   end
 

@@ -13,13 +13,8 @@ module wse_loader (
   input  wire         load_enable,         // level from the sequencer, cleared after load_done
   input  wire         abort,
   input  wire         config_line_scan,
-  input  wire         config_bank,
-  input  wire [8:0]   seed_count0,
-  input  wire [8:0]   seed_count1,
   output reg          tile_start,          // pulse with the tile's own settings
   output reg          tile_line_scan,
-  output reg          tile_bank,
-  output reg  [8:0]   tile_seed_count,
   output reg          load_done,           // pulse once the last beat has left for its stripe
   output reg          length_error,        // pulse
   output wire [3:0]   load_stripes,        // stripes that need their clock for this load
@@ -114,8 +109,6 @@ module wse_loader (
   end
 
   // Tile settings
-  wire [8:0] selected_count = config_bank ? seed_count1 : seed_count0;
-
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tile_start <= 1'b0;
@@ -126,13 +119,9 @@ module wse_loader (
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tile_line_scan  <= 1'b0;
-      tile_bank       <= 1'b0;
-      tile_seed_count <= 9'd0;
+      tile_line_scan <= 1'b0;
     end else if (beat && first_beat) begin
-      tile_line_scan  <= config_line_scan;
-      tile_bank       <= config_bank;
-      tile_seed_count <= selected_count[8] ? 9'd256 : selected_count;
+      tile_line_scan <= config_line_scan;
     end
   end
 

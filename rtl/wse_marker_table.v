@@ -100,9 +100,9 @@ module wse_marker_table (
   // BANK PORTS
   // ---------------------------------------------------------------------------
 
-  // A write waits while its bank is read by the seed phase and while writes are held
-  wire write_blocked = write_hold | abort | write_ack
-                     | ((broadcasting | start_broadcast) & (write_bank == (start_broadcast ? seed_bank : read_bank)));
+  // The register port writes only the bank that no seed phase reads, so a write waits only
+  // while writes are held
+  wire write_blocked = write_hold | abort | write_ack;
   wire write_now     = write_request & ~write_blocked;
 
   reg [1:0]  port_en;

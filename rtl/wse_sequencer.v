@@ -15,10 +15,15 @@ module wse_sequencer (
   output reg         load_enable,
   input  wire        tile_start,
   input  wire        tile_line_scan,
-  input  wire        tile_bank,
-  input  wire [8:0]  tile_seed_count,
   input  wire        load_done,
   input  wire [3:0]  load_stripes,
+
+  // SEED LISTS
+  input  wire        list_waiting,
+  input  wire        list_bank,
+  input  wire [8:0]  list_count,
+  output reg         list_take,
+  output reg         list_free,
 
   // MARKER TABLE
   output reg         seed_go,
@@ -149,8 +154,6 @@ module wse_sequencer (
 
   reg [2:0] proc_state;
   reg       proc_line_scan;
-  reg       proc_bank;
-  reg [8:0] proc_seed_count;
   reg       jumping;
   reg [3:0] done_seen;
   reg       more_seen;
@@ -176,13 +179,9 @@ module wse_sequencer (
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      proc_line_scan  <= 1'b0;
-      proc_bank       <= 1'b0;
-      proc_seed_count <= 9'd0;
+      proc_line_scan <= 1'b0;
     end else if (tile_start) begin
-      proc_line_scan  <= tile_line_scan;
-      proc_bank       <= tile_bank;
-      proc_seed_count <= tile_seed_count;
+      proc_line_scan <= tile_line_scan;
     end
   end
 
@@ -194,6 +193,8 @@ module wse_sequencer (
       seed_bank         <= 1'b0;
       seed_count        <= 9'd0;
       seed_line_scan    <= 1'b0;
+      list_take         <= 1'b0;
+      list_free         <= 1'b0;
       jumping           <= 1'b0;
       done_seen         <= 4'd0;
       more_seen         <= 1'b0;
@@ -214,6 +215,8 @@ module wse_sequencer (
       proc_state        <= PROC_IDLE;
       load_enable       <= 1'b0;
       seed_go           <= 1'b0;
+      list_take         <= 1'b0;
+      list_free         <= 1'b0;
       jumping           <= 1'b0;
       done_seen         <= 4'd0;
       more_seen         <= 1'b0;
@@ -225,6 +228,8 @@ module wse_sequencer (
       pass_count_update <= 1'b0;
       jump_error        <= 1'b0;
       seq_start         <= 4'd0;
+      list_take         <= 1'b0;
+      list_free         <= 1'b0;
 
       // Output slot
       if (output_reads_done) begin
@@ -239,13 +244,15 @@ module wse_sequencer (
           end
         end
 
-        // Seeds write the pointer memories, so the previous tile must have read them all
+        // Seeds write the pointer memories, so the previous tile must have read them all, and the
+        // tile waits here for a committed seed list
         PROC_WAIT_OUTPUT: begin
-          if (!output_active && !output_reads_done && !seed_done) begin
+          if (!output_active && !output_reads_done && !seed_done && list_waiting) begin
             seed_go        <= 1'b1;
-            seed_bank      <= proc_bank;
-            seed_count     <= proc_seed_count;
+            seed_bank      <= list_bank;
+            seed_count     <= list_count;
             seed_line_scan <= proc_line_scan;
+            list_take      <= 1'b1;
             proc_state     <= PROC_SEED;
           end
         end
@@ -253,6 +260,7 @@ module wse_sequencer (
         PROC_SEED: begin
           if (seed_done) begin
             seed_go        <= 1'b0;
+            list_free      <= 1'b1;
             jumping        <= 1'b0;
             seq_first      <= 1'b1;
             seq_residue    <= 2'd0;

@@ -38,18 +38,18 @@ module wse_stripe #(
   input  wire         halo_dn_in_valid,
   input  wire [63:0]  halo_dn_in_data,
   output wire         xbar_req_valid,
-  output wire [13:0]  xbar_req_addr,
+  output wire [11:0]  xbar_req_addr,
   output wire [3:0]   xbar_req_tag,
   input  wire         xbar_req_credit,
   input  wire         xbar_rsp_valid,
   input  wire [3:0]   xbar_rsp_tag,
-  input  wire [15:0]  xbar_rsp_data,
+  input  wire [63:0]  xbar_rsp_data,
   input  wire         remote_req_valid,
-  input  wire [11:0]  remote_req_addr,
+  input  wire [9:0]   remote_req_addr,
   input  wire [1:0]   remote_req_src,
   input  wire [3:0]   remote_req_tag,
   output wire         remote_rsp_valid,
-  output wire [15:0]  remote_rsp_data,
+  output wire [63:0]  remote_rsp_data,
   output wire [1:0]   remote_rsp_src,
   output wire [3:0]   remote_rsp_tag,
   input  wire         bist_valid,
@@ -447,15 +447,15 @@ module wse_stripe #(
   wire [63:0] jump_pointer1_wdata;
   wire [63:0] jump_pointer1_wmask;
   wire        jump_req_valid;
-  wire [13:0] jump_req_addr;
+  wire [11:0] jump_req_addr;
   wire [3:0]  jump_req_tag;
   wire        jump_req_ready;
   wire        jump_rsp_valid;
   wire [3:0]  jump_rsp_tag;
-  wire [15:0] jump_rsp_data;
+  wire [63:0] jump_rsp_data;
   wire        remote_valid;
-  wire [11:0] remote_addr;
-  wire [15:0] remote_data;
+  wire [9:0]  remote_addr;
+  wire [63:0] remote_data;
 
   stripe_jump u_jump (
     .clk          (jump_clk),

@@ -1,20 +1,20 @@
-// Four-by-four crossbar for pointer entry reads between the stripes.
+// Four-by-four crossbar for pointer word reads between the stripes.
 module wse_xbar (
   input  wire         clk,
   input  wire         rst_n,
   input  wire [3:0]   req_valid,
-  input  wire [55:0]  req_addr,
+  input  wire [47:0]  req_addr,
   input  wire [15:0]  req_tag,
   output wire [3:0]   req_credit,
   output wire [3:0]   rsp_valid,
   output wire [15:0]  rsp_tag,
-  output wire [63:0]  rsp_data,
+  output wire [255:0] rsp_data,
   output wire [3:0]   remote_req_valid,
-  output wire [47:0]  remote_req_addr,
+  output wire [39:0]  remote_req_addr,
   output wire [7:0]   remote_req_src,
   output wire [15:0]  remote_req_tag,
   input  wire [3:0]   remote_rsp_valid,
-  input  wire [63:0]  remote_rsp_data,
+  input  wire [255:0] remote_rsp_data,
   input  wire [7:0]   remote_rsp_src,
   input  wire [15:0]  remote_rsp_tag
 );
@@ -26,18 +26,18 @@ module wse_xbar (
   // REQUEST QUEUES
   // The queue entries are the input register, written straight from the pins. Six credits keep
   // an initiator within the six entries.
-  wire [71:0] request_front;              // 4 x {addr, tag}
+  wire [63:0] request_front;              // 4 x {addr, tag}
   wire [3:0]  request_pending;
   wire [15:0] request_win;                // [4 * target + source]
   wire [3:0]  request_leave;
 
   generate
     for (source = 0; source < 4; source = source + 1) begin : g_request_queue
-      reg [107:0] entries;                // 6 x {addr, tag}
+      reg [95:0]  entries;                // 6 x {addr, tag}
       reg [2:0]   head;
       reg [2:0]   tail;
       reg [2:0]   fill;
-      reg [17:0]  front;
+      reg [15:0]  front;
 
       wire push = req_valid[source];
       wire pop  = request_leave[source];
@@ -45,9 +45,9 @@ module wse_xbar (
       for (entry = 0; entry < 6; entry = entry + 1) begin : g_entry
         always @(posedge clk or negedge rst_n) begin
           if (!rst_n) begin
-            entries[18 * entry +: 18] <= 18'd0;
+            entries[16 * entry +: 16] <= 16'd0;
           end else if (push & (tail == entry)) begin
-            entries[18 * entry +: 18] <= {req_addr[14 * source +: 14], req_tag[4 * source +: 4]};
+            entries[16 * entry +: 16] <= {req_addr[12 * source +: 12], req_tag[4 * source +: 4]};
           end
         end
       end
@@ -70,16 +70,16 @@ module wse_xbar (
 
       always @(*) begin
         case (head)
-          3'd0:    front = entries[17:0];
-          3'd1:    front = entries[35:18];
-          3'd2:    front = entries[53:36];
-          3'd3:    front = entries[71:54];
-          3'd4:    front = entries[89:72];
-          default: front = entries[107:90];
+          3'd0:    front = entries[15:0];
+          3'd1:    front = entries[31:16];
+          3'd2:    front = entries[47:32];
+          3'd3:    front = entries[63:48];
+          3'd4:    front = entries[79:64];
+          default: front = entries[95:80];
         endcase
       end
 
-      assign request_front[18 * source +: 18] = front;
+      assign request_front[16 * source +: 16] = front;
       assign request_pending[source]          = (fill != 3'd0);
       assign request_leave[source]            = |{request_win[12 + source], request_win[8 + source],
                                                   request_win[4 + source], request_win[source]};
@@ -95,7 +95,7 @@ module wse_xbar (
     for (target = 0; target < 4; target = target + 1) begin : g_arbiter
       reg  [1:0]  last;                   // source served last
       reg         out_valid;
-      reg  [11:0] out_addr;
+      reg  [9:0]  out_addr;
       reg  [1:0]  out_src;
       reg  [3:0]  out_tag;
       reg  [3:0]  grant;
@@ -107,7 +107,7 @@ module wse_xbar (
       wire [3:0] asking;
 
       for (entry = 0; entry < 4; entry = entry + 1) begin : g_asking
-        assign asking[entry] = request_pending[entry] & (request_front[18 * entry + 16 +: 2] == target);
+        assign asking[entry] = request_pending[entry] & (request_front[16 * entry + 14 +: 2] == target);
       end
 
       // round robin from the source after the last one served
@@ -126,7 +126,7 @@ module wse_xbar (
         end
       end
 
-      wire [15:0] chosen = request_front[18 * grant_index +: 16];
+      wire [13:0] chosen = request_front[16 * grant_index +: 14];
 
       assign request_win[4 * target +: 4] = grant;
 
@@ -144,18 +144,18 @@ module wse_xbar (
 
       always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-          out_addr <= 12'd0;
+          out_addr <= 10'd0;
           out_src  <= 2'd0;
           out_tag  <= 4'd0;
         end else if (found) begin
-          out_addr <= chosen[15:4];
+          out_addr <= chosen[13:4];
           out_src  <= grant_index;
           out_tag  <= chosen[3:0];
         end
       end
 
       assign remote_req_valid[target]          = out_valid;
-      assign remote_req_addr[12 * target +: 12] = out_addr;
+      assign remote_req_addr[10 * target +: 10] = out_addr;
       assign remote_req_src[2 * target +: 2]    = out_src;
       assign remote_req_tag[4 * target +: 4]    = out_tag;
     end
@@ -175,10 +175,10 @@ module wse_xbar (
   assign req_credit = credit;
 
   // RESPONSE INPUT REGISTERS
-  reg [3:0]  answer_valid;
-  reg [63:0] answer_data;
-  reg [7:0]  answer_src;
-  reg [15:0] answer_tag;
+  reg [3:0]   answer_valid;
+  reg [255:0] answer_data;
+  reg [7:0]   answer_src;
+  reg [15:0]  answer_tag;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -192,11 +192,11 @@ module wse_xbar (
     for (target = 0; target < 4; target = target + 1) begin : g_answer
       always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-          answer_data[16 * target +: 16] <= 16'd0;
+          answer_data[64 * target +: 64] <= 64'd0;
           answer_src[2 * target +: 2]    <= 2'd0;
           answer_tag[4 * target +: 4]    <= 4'd0;
         end else if (remote_rsp_valid[target]) begin
-          answer_data[16 * target +: 16] <= remote_rsp_data[16 * target +: 16];
+          answer_data[64 * target +: 64] <= remote_rsp_data[64 * target +: 64];
           answer_src[2 * target +: 2]    <= remote_rsp_src[2 * target +: 2];
           answer_tag[4 * target +: 4]    <= remote_rsp_tag[4 * target +: 4];
         end
@@ -204,19 +204,15 @@ module wse_xbar (
     end
   endgenerate
 
-  // RESPONSE BUFFERS
-  // Up to three answers can reach one initiator in a cycle and one leaves, so each initiator
-  // has a buffer indexed by tag. Tags are unique among an initiator's reads in flight, and
-  // sixteen entries hold all of them. The entry after the last tag sent is served first,
-  // which keeps the order close to the order of the requests.
+  // RESPONSE OUTPUT REGISTERS
+  // An initiator shows only its oldest request to the arbiters, so at most one target grants
+  // it in a cycle, and every target answers at the same latency. Answers to one initiator
+  // therefore never arrive together, and the output register needs no buffer in front.
   generate
-    for (source = 0; source < 4; source = source + 1) begin : g_response_buffer
-      reg [255:0] held_data;              // 16 x data, by tag
-      reg [15:0]  held;
-      reg [3:0]   next_tag;
-      reg         out_valid;
-      reg [3:0]   out_tag;
-      reg [15:0]  out_data;
+    for (source = 0; source < 4; source = source + 1) begin : g_response
+      reg        out_valid;
+      reg [3:0]  out_tag;
+      reg [63:0] out_data;
 
       wire [3:0] arriving;
 
@@ -229,104 +225,40 @@ module wse_xbar (
         end
       end
 
-      // an empty buffer passes its first arrival straight to the output register
-      wire       empty = ~(|held);
-      wire [3:0] first;
-      wire [3:0] stored;
-
-      assign first[0] = arriving[0];
-      assign first[1] = arriving[1] & ~arriving[0];
-      assign first[2] = arriving[2] & ~arriving[1] & ~arriving[0];
-      assign first[3] = arriving[3] & ~arriving[2] & ~arriving[1] & ~arriving[0];
-      assign stored   = empty ? (arriving & ~first) : arriving;
-
-      wire [3:0]  first_tag  = ({4{first[0]}} & answer_tag[3:0]) |
-                               ({4{first[1]}} & answer_tag[7:4]) |
-                               ({4{first[2]}} & answer_tag[11:8]) |
-                               ({4{first[3]}} & answer_tag[15:12]);
-      wire [15:0] first_data = ({16{first[0]}} & answer_data[15:0]) |
-                               ({16{first[1]}} & answer_data[31:16]) |
-                               ({16{first[2]}} & answer_data[47:32]) |
-                               ({16{first[3]}} & answer_data[63:48]);
-
-      // pick the first held tag from next_tag upwards, else from 0
-      wire [15:0] upper = held & ~((16'd1 << next_tag) - 16'd1);
-      wire [15:0] scan  = (|upper) ? upper : held;
-      reg  [3:0]  pick;
-      integer     index;
-
-      always @(*) begin
-        pick = 4'd0;
-        for (index = 15; index >= 0; index = index - 1) begin
-          if (scan[index]) begin
-            pick = index[3:0];
-          end
-        end
-      end
-
-      for (entry = 0; entry < 16; entry = entry + 1) begin : g_entry
-        localparam [3:0] TAG = entry;
-
-        wire [3:0] write;
-
-        assign write[0] = stored[0] & (answer_tag[3:0] == TAG);
-        assign write[1] = stored[1] & (answer_tag[7:4] == TAG);
-        assign write[2] = stored[2] & (answer_tag[11:8] == TAG);
-        assign write[3] = stored[3] & (answer_tag[15:12] == TAG);
-
-        always @(posedge clk or negedge rst_n) begin
-          if (!rst_n) begin
-            held_data[16 * entry +: 16] <= 16'd0;
-          end else if (|write) begin
-            held_data[16 * entry +: 16] <= ({16{write[0]}} & answer_data[15:0]) |
-                                           ({16{write[1]}} & answer_data[31:16]) |
-                                           ({16{write[2]}} & answer_data[47:32]) |
-                                           ({16{write[3]}} & answer_data[63:48]);
-          end
-        end
-
-        always @(posedge clk or negedge rst_n) begin
-          if (!rst_n) begin
-            held[entry] <= 1'b0;
-          end else if (|write) begin
-            held[entry] <= 1'b1;
-          end else if (~empty & (pick == TAG)) begin
-            held[entry] <= 1'b0;
-          end
-        end
-
-        always @(posedge clk) begin
-          assert (!((|write) & held[entry]));
-        end
-      end
+      wire [3:0]  arriving_tag  = ({4{arriving[0]}} & answer_tag[3:0]) |
+                                  ({4{arriving[1]}} & answer_tag[7:4]) |
+                                  ({4{arriving[2]}} & answer_tag[11:8]) |
+                                  ({4{arriving[3]}} & answer_tag[15:12]);
+      wire [63:0] arriving_data = ({64{arriving[0]}} & answer_data[63:0]) |
+                                  ({64{arriving[1]}} & answer_data[127:64]) |
+                                  ({64{arriving[2]}} & answer_data[191:128]) |
+                                  ({64{arriving[3]}} & answer_data[255:192]);
 
       always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           out_valid <= 1'b0;
         end else begin
-          out_valid <= ~empty | (|arriving);
+          out_valid <= |arriving;
         end
       end
 
       always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           out_tag  <= 4'd0;
-          out_data <= 16'd0;
-          next_tag <= 4'd0;
-        end else if (~empty) begin
-          out_tag  <= pick;
-          out_data <= held_data[16 * pick +: 16];
-          next_tag <= pick + 4'd1;
+          out_data <= 64'd0;
         end else if (|arriving) begin
-          out_tag  <= first_tag;
-          out_data <= first_data;
-          next_tag <= first_tag + 4'd1;
+          out_tag  <= arriving_tag;
+          out_data <= arriving_data;
         end
+      end
+
+      always @(posedge clk) begin
+        assert ((arriving & (arriving - 4'd1)) == 4'd0);
       end
 
       assign rsp_valid[source]           = out_valid;
       assign rsp_tag[4 * source +: 4]    = out_tag;
-      assign rsp_data[16 * source +: 16] = out_data;
+      assign rsp_data[64 * source +: 64] = out_data;
     end
   endgenerate
 

@@ -1,4 +1,4 @@
-// Remote pointer read through the initiator's port, the crossbar and the target's port and jump unit.
+// Remote pointer word read through the initiator's port, the crossbar and the target's port and jump unit.
 module xbar_latency_tb;
 
   localparam int EXPECTED_LATENCY = 9;
@@ -15,27 +15,27 @@ module xbar_latency_tb;
 
   // INITIATOR SIDE, DRIVEN BY THE TESTBENCH
   logic [3:0]  ask_valid = 4'd0;
-  logic [55:0] ask_addr = 56'd0;
-  logic [15:0] ask_tag = 16'd0;
-  logic [3:0]  ask_ready;
-  logic [3:0]  answer_valid;
-  logic [15:0] answer_tag;
-  logic [63:0] answer_data;
+  logic [47:0]  ask_addr = 48'd0;
+  logic [15:0]  ask_tag = 16'd0;
+  logic [3:0]   ask_ready;
+  logic [3:0]   answer_valid;
+  logic [15:0]  answer_tag;
+  logic [255:0] answer_data;
 
   // CROSSBAR PINS
-  logic [3:0]  xbar_req_valid;
-  logic [55:0] xbar_req_addr;
-  logic [15:0] xbar_req_tag;
-  logic [3:0]  xbar_req_credit;
-  logic [3:0]  xbar_rsp_valid;
-  logic [15:0] xbar_rsp_tag;
-  logic [63:0] xbar_rsp_data;
-  logic [3:0]  remote_req_valid;
-  logic [47:0] remote_req_addr;
-  logic [7:0]  remote_req_src;
-  logic [15:0] remote_req_tag;
-  logic [3:0]  remote_rsp_valid;
-  logic [63:0] remote_rsp_data;
+  logic [3:0]   xbar_req_valid;
+  logic [47:0]  xbar_req_addr;
+  logic [15:0]  xbar_req_tag;
+  logic [3:0]   xbar_req_credit;
+  logic [3:0]   xbar_rsp_valid;
+  logic [15:0]  xbar_rsp_tag;
+  logic [255:0] xbar_rsp_data;
+  logic [3:0]   remote_req_valid;
+  logic [39:0]  remote_req_addr;
+  logic [7:0]   remote_req_src;
+  logic [15:0]  remote_req_tag;
+  logic [3:0]   remote_rsp_valid;
+  logic [255:0] remote_rsp_data;
   logic [7:0]  remote_rsp_src;
   logic [15:0] remote_rsp_tag;
 
@@ -68,12 +68,12 @@ module xbar_latency_tb;
   // STRIPES
   for (genvar stripe = 0; stripe < 4; stripe++) begin : g_stripe
     logic        remote_valid;
-    logic [11:0] remote_addr;
-    logic [15:0] remote_data;
+    logic [9:0]  remote_addr;
+    logic [63:0] remote_data;
     logic        jump_done;
     logic        jump_more;
     logic        jump_req_valid;
-    logic [13:0] jump_req_addr;
+    logic [11:0] jump_req_addr;
     logic [3:0]  jump_req_tag;
     logic [1:0]  mem_en;
     logic [1:0]  mem_we;
@@ -86,27 +86,27 @@ module xbar_latency_tb;
       .clk              (clk),
       .rst_n            (rst_n),
       .xbar_req_valid   (xbar_req_valid[stripe]),
-      .xbar_req_addr    (xbar_req_addr[14 * stripe +: 14]),
+      .xbar_req_addr    (xbar_req_addr[12 * stripe +: 12]),
       .xbar_req_tag     (xbar_req_tag[4 * stripe +: 4]),
       .xbar_req_credit  (xbar_req_credit[stripe]),
       .xbar_rsp_valid   (xbar_rsp_valid[stripe]),
       .xbar_rsp_tag     (xbar_rsp_tag[4 * stripe +: 4]),
-      .xbar_rsp_data    (xbar_rsp_data[16 * stripe +: 16]),
+      .xbar_rsp_data    (xbar_rsp_data[64 * stripe +: 64]),
       .remote_req_valid (remote_req_valid[stripe]),
-      .remote_req_addr  (remote_req_addr[12 * stripe +: 12]),
+      .remote_req_addr  (remote_req_addr[10 * stripe +: 10]),
       .remote_req_src   (remote_req_src[2 * stripe +: 2]),
       .remote_req_tag   (remote_req_tag[4 * stripe +: 4]),
       .remote_rsp_valid (remote_rsp_valid[stripe]),
-      .remote_rsp_data  (remote_rsp_data[16 * stripe +: 16]),
+      .remote_rsp_data  (remote_rsp_data[64 * stripe +: 64]),
       .remote_rsp_src   (remote_rsp_src[2 * stripe +: 2]),
       .remote_rsp_tag   (remote_rsp_tag[4 * stripe +: 4]),
       .req_valid        (ask_valid[stripe]),
-      .req_addr         (ask_addr[14 * stripe +: 14]),
+      .req_addr         (ask_addr[12 * stripe +: 12]),
       .req_tag          (ask_tag[4 * stripe +: 4]),
       .req_ready        (ask_ready[stripe]),
       .rsp_valid        (answer_valid[stripe]),
       .rsp_tag          (answer_tag[4 * stripe +: 4]),
-      .rsp_data         (answer_data[16 * stripe +: 16]),
+      .rsp_data         (answer_data[64 * stripe +: 64]),
       .remote_valid     (remote_valid),
       .remote_addr      (remote_addr),
       .remote_data      (remote_data)
@@ -139,7 +139,7 @@ module xbar_latency_tb;
       .req_ready    (1'b0),
       .rsp_valid    (1'b0),
       .rsp_tag      (4'd0),
-      .rsp_data     (16'd0),
+      .rsp_data     (64'd0),
       .remote_valid (remote_valid),
       .remote_addr  (remote_addr),
       .remote_data  (remote_data)
@@ -159,7 +159,7 @@ module xbar_latency_tb;
   end
 
   // ENTRY PATTERN
-  // Every entry holds its own pixel index, so a wrong word, lane or stripe shows in the data.
+  // Every entry holds its own pixel index, so a wrong word, memory or stripe shows in the data.
   function automatic logic [15:0] entry_of(input logic [13:0] pixel);
     return {2'b10, pixel};
   endfunction
@@ -176,13 +176,18 @@ module xbar_latency_tb;
     return word;
   endfunction
 
+  // tile word index: stripe, local row and word within the row
+  function automatic logic [63:0] word_at(input logic [11:0] index);
+    return word_of(int'(index[11:10]), int'(index[0]), int'(index[9:5]) * 16 + int'(index[4:1]));
+  endfunction
+
   // LATENCY MONITOR
   // Both ends are sampled at the same clock edge: the request register at the initiator's pins
   // and the initiator's response register. Without contention the answers come back in order.
   typedef struct {
     int          cycle;
     logic [3:0]  tag;
-    logic [13:0] pixel;
+    logic [11:0] word;
   } read_t;
 
   read_t asked_reads [4][$];
@@ -215,16 +220,16 @@ module xbar_latency_tb;
           read_t sent;
           sent = sent_reads[stripe].pop_front();
           if (cycle - sent.cycle != EXPECTED_LATENCY) begin
-            $error("stripe %0d: pixel %0d answered after %0d cycles, expected %0d", stripe,
-                   sent.pixel, cycle - sent.cycle, EXPECTED_LATENCY);
+            $error("stripe %0d: word %0d answered after %0d cycles, expected %0d", stripe,
+                   sent.word, cycle - sent.cycle, EXPECTED_LATENCY);
             errors++;
           end
           if (answer_tag[4 * stripe +: 4] != sent.tag) begin
             $error("stripe %0d: tag %0d returned, %0d sent", stripe, answer_tag[4 * stripe +: 4], sent.tag);
             errors++;
           end
-          if (answer_data[16 * stripe +: 16] != entry_of(sent.pixel)) begin
-            $error("stripe %0d: pixel %0d read as %h", stripe, sent.pixel, answer_data[16 * stripe +: 16]);
+          if (answer_data[64 * stripe +: 64] != word_at(sent.word)) begin
+            $error("stripe %0d: word %0d read as %h", stripe, sent.word, answer_data[64 * stripe +: 64]);
             errors++;
           end
           checked++;
@@ -235,9 +240,9 @@ module xbar_latency_tb;
 
   // SEQUENCE
   // A burst sends one read a cycle from one initiator to one target while credits allow, so
-  // the target pipeline holds several reads at once but nothing contends. Column bits [2:0]
-  // pick the memory and lane, random when column_low is negative.
-  task automatic burst(input int initiator, input int target, input int count, input int column_low);
+  // the target pipeline holds several reads at once but nothing contends. Bit 0 of the word
+  // index picks the memory, random when memory is negative.
+  task automatic burst(input int initiator, input int target, input int count, input int memory);
     int sent;
     int waited;
     sent = 0;
@@ -248,13 +253,13 @@ module xbar_latency_tb;
         read_t read;
         read.cycle = 0;
         read.tag = 4'(sent);
-        read.pixel = {2'(target), 5'($urandom_range(0, 31)), 4'($urandom_range(0, 15)), 3'($urandom_range(0, 7))};
-        if (column_low >= 0) begin
-          read.pixel[2:0] = 3'(column_low);
+        read.word = {2'(target), 5'($urandom_range(0, 31)), 5'($urandom_range(0, 31))};
+        if (memory >= 0) begin
+          read.word[0] = 1'(memory);
         end
         asked_reads[initiator].push_back(read);
         ask_valid[initiator] = 1'b1;
-        ask_addr[14 * initiator +: 14] = read.pixel;
+        ask_addr[12 * initiator +: 12] = read.word;
         ask_tag[4 * initiator +: 4] = read.tag;
         sent++;
       end
@@ -298,11 +303,11 @@ module xbar_latency_tb;
     for (int initiator = 0; initiator < 4; initiator++) begin
       for (int target = 0; target < 4; target++) begin
         if (target != initiator) begin
-          for (int column_low = 0; column_low < 8; column_low++) begin
-            burst(initiator, target, 1, column_low);
+          for (int memory = 0; memory < 2; memory++) begin
+            burst(initiator, target, 1, memory);
           end
           burst(initiator, target, 16, -1);
-          asked += 24;
+          asked += 18;
         end
       end
     end
