@@ -86,14 +86,14 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after placement, while the RTL has the scan ports with scan_out tied low"
 
 # SUPPLY TAPS
-# Centres of the ten TopMetal2 tap pins that the top's floorplan places on the edge straps (die 6,215.52 x 1,821.96 um).
-# They move with the floorplan and must be read again from its DEF when the die changes.
+# Written by flow/neiva_wse/supply_taps.py from the top's DEF: the ten TopMetal2 tap pins that the
+# floorplan places on the edge straps. Run it again whenever the die changes.
 [power]
 sources.VDD = [
-    ["TopMetal2", 310.776, 1803.18], ["TopMetal2", 1553.88, 48.78], ["TopMetal2", 2796.984, 1803.18],
-    ["TopMetal2", 4040.088, 48.78], ["TopMetal2", 5283.192, 1803.18]
+    ["TopMetal2", 322.872, 1863.66], ["TopMetal2", 1614.36, 48.78], ["TopMetal2", 2905.848, 1863.66],
+    ["TopMetal2", 4197.336, 48.78], ["TopMetal2", 5488.824, 1863.66]
 ]
 sources.VSS = [
-    ["TopMetal2", 932.328, 18.78], ["TopMetal2", 2175.432, 1773.18], ["TopMetal2", 3418.536, 18.78],
-    ["TopMetal2", 4661.64, 1773.18], ["TopMetal2", 5904.744, 18.78]
+    ["TopMetal2", 968.616, 18.78], ["TopMetal2", 2260.104, 1833.66], ["TopMetal2", 3551.592, 18.78],
+    ["TopMetal2", 4843.08, 1833.66], ["TopMetal2", 6134.568, 18.78]
 ]

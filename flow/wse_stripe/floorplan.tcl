@@ -1,12 +1,13 @@
 # DIE
-# The core holds the four SRAMs (600,000 um2) and the cells expected after scan, clock
-# tree and repair (about 630,000 um2: 444,000 from synthesis, 92,000 for the scan flops,
-# 17% for tree and repair) at 54% utilization. 400 rows of 3,150 sites make a square
-# core of 1,512 um. The core starts on a track of every layer, so no snapping moves it.
+# The core holds the four SRAMs (600,000 um2) and the cells after scan, clock tree and
+# repair (about 725,000 um2: 567,000 from synthesis with whole-word pointer reads, the
+# scan flops and about 12% for tree and repair) at 54% utilization. 416 rows of 3,276
+# sites make a square core of 1,572.5 um. The core starts on a track of every layer, so
+# no snapping moves it.
 set row_height 3.78
 set site_width 0.48
-set core_rows 400
-set core_sites 3150
+set core_rows 416
+set core_sites 3276
 set margin_x 4.8
 set margin_y 3.78
 set die_width [expr {2 * $margin_x + $core_sites * $site_width}]
@@ -18,12 +19,13 @@ make_kit_tracks
 
 # SRAM COLUMN
 # The SRAMs stand in one column against the east edge of the core, all R0 with their
-# pins down. Each sits over a band of 37 rows (140 um) that holds its output register
-# and BIST collar. The pointer pair is nearest the south edge and its pins.
+# pins down. Each sits over a band of 45 rows (170 um) that holds its output register
+# and BIST collar, since the pointer pair's whole-word reads crowded a band of 37 rows to
+# 133% of its routing. The pointer pair is nearest the south edge and its pins.
 set macro_orientations R0
 set macro_halo 10.0
-set band_rows 37
-set pitch_rows 88
+set band_rows 45
+set pitch_rows 92
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set slot 0
