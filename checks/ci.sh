@@ -56,6 +56,11 @@ step place_both make wse_stripe-place neiva_wse-place
 step floorplan make check-floorplan
 step clock_gating make check-clock-gating
 
+# BOTH LEVELS TO GDS, THEN THE OWN CHECKS OF THE FINAL NETLISTS
+step flow_full make wse_stripe neiva_wse
+step scan_shift make check-scan-shift check-scan-shift-faults
+step flat_timing make check-flat-timing
+
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
