@@ -1,10 +1,11 @@
 # POWER
 # The three bench runs go on the netlists of the whole design. Each window is simulated again
-# up to its end with activity counted from its start, and the timer reads it at the typical corner.
+# up to its end with activity counted from its start, and the timer reads it at the typical corner
+# with the final layouts' parasitics.
 POWER_PARTITION_NETLIST ?= $(BUILD)/wse_stripe/eco/wse_stripe.v
-POWER_TOP_NETLIST ?= $(BUILD)/neiva_wse/place/neiva_wse.v
-POWER_PARTITION_SPEF ?=
-POWER_TOP_SPEF ?=
+POWER_TOP_NETLIST ?= $(BUILD)/neiva_wse/eco/neiva_wse.v
+POWER_PARTITION_SPEF ?= $(BUILD)/wse_stripe/eco/wse_stripe_typ.spef
+POWER_TOP_SPEF ?= $(BUILD)/neiva_wse/eco/neiva_wse_typ.spef
 POWER_BENCH_FILES ?= tb/wse_stream_checker.sv tb/wse_csr_checker.sv tb/neiva_wse_tb.sv
 POWER_OUT := $(BUILD)/power
 # POWER_FLAGS=--reuse judges the last run again without simulating.
