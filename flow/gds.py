@@ -53,7 +53,10 @@ for cell in layout.each_cell():
 if empty:
     fail(f"{len(empty)} cells have no layout, such as {' '.join(sorted(empty)[:10])}.")
 
-layout.write(os.path.join(out, design + ".gds"))
+# Without time stamps the GDS depends on its inputs alone, so a rebuild gives the same file.
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(os.path.join(out, design + ".gds"), save)
 
 # RESULTS
 with open(os.path.join(out, "summary.txt"), "w") as summary:
