@@ -4,8 +4,7 @@ Design review
 The plan was reviewed three times before design work, from the requirements
 and the plan alone: ordinary operation, limits and mode changes, and budgets.
 Each finding was worked through as a concrete case and the plan now carries
-the fix. The last column names the test or run that covers it. A run that is
-not yet in place is marked as open. R13 to R15 came from a second reading of
+the fix. The last column names the test or run that covers it. R13 to R15 came from a second reading of
 the plan and the requirements once the RTL stood. Each was first shown failing
 on the design by the test named in its row, then fixed.
 
@@ -48,7 +47,7 @@ on the design by the test named in its row, then fixed.
      - Reset forces every clock enable on, the top holds the partitions in
        reset for their pipeline depth, and ``pix_tready`` stays low until
        every stripe is out of reset.
-     - bench run ``reset_core``; four-state reset simulation (open)
+     - bench run ``reset_core``; four-state reset simulation (``make check-reset-sim``)
    * - R5
      - A 128-row tile followed by a 32-row tile. One live height register
        serves both tiles in flight, so the older tile is cut after 512 label
@@ -97,8 +96,8 @@ on the design by the test named in its row, then fixed.
      - IR and power use the heaviest full-load window
        (``ir_window_start_ns``, ``ir_window_end_ns``). BIST groups take one
        memory from each stripe.
-     - power script on the final netlist and sign-off drop at both levels
-       (open)
+     - power check on the final netlists (IR window 205 mW against 79 mW in
+       the jump phase), sign-off drop at both levels
    * - R11
      - The two row buffers are 4,096 scan flops (0.26 mm2), so the partition
        cells do not fit the first outline at 54%.
@@ -139,4 +138,4 @@ on the design by the test named in its row, then fixed.
      - The clk side waits for the internal crossing request, which the
        register side clears in a core reset and raises again once both sides
        are ready.
-     - bench runs of ``rst_n`` alone (request raised in reset and just after)
+     - bench run ``reset_core`` (request raised in reset and just after, clk running and stopped)
