@@ -43,13 +43,13 @@ step xbar_latency make -f tests/xbar_latency/xbar_latency.mk xbar_latency XBAR_L
 # FLOW THROUGH GLOBAL PLACEMENT OF THE PARTITION, AND ITS EQUIVALENCE WITH THE RTL
 step flow_partition make ci-flow
 
-# FOUR-STATE RESET SIMULATION OF THE PARTITION'S SYNTHESIZED NETLIST
-step reset_sim make check-reset-sim
-
 # EARLY SIGN-OFF OF EVERY LEVEL
 step early_stripe signoff run signoff/wse_stripe.toml --early build/wse_stripe/global/wse_stripe.def --out "$LOGS/early_wse_stripe"
 step top_synthesis make neiva_wse-synth
 step early_top signoff run signoff/neiva_wse.toml --early build/neiva_wse/synth/neiva_wse.v --out "$LOGS/early_neiva_wse"
+
+# FOUR-STATE RESET SIMULATION OF THE RTL AND OF BOTH SYNTHESIZED NETLISTS
+step reset_sim make check-reset-sim
 
 # PLACED LEVELS AGAINST THE FLOORPLAN, SCAN AND CLOCK-GATING TARGETS
 step place_both make wse_stripe-place neiva_wse-place
