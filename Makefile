@@ -12,7 +12,7 @@ ROUTE_THREADS := 8
 include tools/tools.mk
 
 # KIT
-PDK_ROOT ?= /opt/pdk
+export PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
