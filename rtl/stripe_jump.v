@@ -659,10 +659,8 @@ module stripe_jump (
         end
       end
 
-      always @(posedge clk) begin
-        assert (!(waiting[slot] & rob_ready[slot]));
-        assert (!(taken & (waiting[slot] | rob_ready[slot])));
-      end
+      assert property (@(posedge clk) disable iff (!rst_n) !(waiting[slot] & rob_ready[slot]));
+      assert property (@(posedge clk) disable iff (!rst_n) !(taken & (waiting[slot] | rob_ready[slot])));
     end
   endgenerate
 
@@ -694,10 +692,8 @@ module stripe_jump (
   end
 
   // CHECKS
-  always @(posedge clk) begin
-    assert (!(remote_valid & ~active));
-    assert (!(start & running));
-    assert (!(last_arrived & last_arriving));
-  end
+  assert property (@(posedge clk) disable iff (!rst_n) !(remote_valid & ~active));
+  assert property (@(posedge clk) disable iff (!rst_n) !(start & running));
+  assert property (@(posedge clk) disable iff (!rst_n) !(last_arrived & last_arriving));
 
 endmodule

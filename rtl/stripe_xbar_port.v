@@ -76,9 +76,7 @@ module stripe_xbar_port (
 
   assign req_ready = (credits != 3'd0);
 
-  always @(posedge clk) begin
-    assert (!(credit_return & ~request_take & (credits == CREDITS)));
-  end
+  assert property (@(posedge clk) disable iff (!rst_n) !(credit_return & ~request_take & (credits == CREDITS)));
 
   // RESPONSE REGISTER
   reg        response_valid;

@@ -84,9 +84,7 @@ module wse_xbar (
       assign request_leave[source]            = |{request_win[12 + source], request_win[8 + source],
                                                   request_win[4 + source], request_win[source]};
 
-      always @(posedge clk) begin
-        assert (!(push && !pop && fill == 3'd6));
-      end
+      assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && fill == 3'd6));
     end
   endgenerate
 
@@ -252,9 +250,7 @@ module wse_xbar (
         end
       end
 
-      always @(posedge clk) begin
-        assert ((arriving & (arriving - 4'd1)) == 4'd0);
-      end
+      assert property (@(posedge clk) disable iff (!rst_n) (arriving & (arriving - 4'd1)) == 4'd0);
 
       assign rsp_valid[source]           = out_valid;
       assign rsp_tag[4 * source +: 4]    = out_tag;
