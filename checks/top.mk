@@ -21,7 +21,8 @@ check-flat-timing:
 	done; done; exit $$failed
 
 # HAND-OFF
-# Each level's layout, abstract, timing views, netlists, parasitics and constraints.
+# Each level's layout, abstract, timing views, netlists, parasitics and constraints, and the
+# power check's report on the final netlists.
 HANDOFF := $(BUILD)/handoff
 .PHONY: handoff
 handoff: wse_stripe neiva_wse
@@ -32,4 +33,6 @@ handoff: wse_stripe neiva_wse
 	cp $(BUILD)/neiva_wse/final/neiva_wse.gds $(BUILD)/neiva_wse/eco/neiva_wse.v \
 	  $(BUILD)/neiva_wse/eco/neiva_wse_{slow,typ,fast}.spef constraints/neiva_wse/*.sdc \
 	  $(BUILD)/neiva_wse/final/neiva_wse_small.png $(HANDOFF)/neiva_wse/
+	@test -r $(POWER_OUT)/run.log || { echo "handoff: no power report in $(POWER_OUT), run make check-power first"; exit 1; }
+	cp $(POWER_OUT)/run.log $(HANDOFF)/power_report.txt
 	@cd $(HANDOFF) && sha256sum */* > contents.sha256 && echo "handoff: $$(wc -l < contents.sha256) files in $(HANDOFF)"
