@@ -35,4 +35,4 @@ handoff: wse_stripe neiva_wse
 	  $(BUILD)/neiva_wse/final/neiva_wse_small.png $(HANDOFF)/neiva_wse/
 	@test -r $(POWER_OUT)/run.log || { echo "handoff: no power report in $(POWER_OUT), run make check-power first"; exit 1; }
 	cp $(POWER_OUT)/run.log $(HANDOFF)/power_report.txt
-	@cd $(HANDOFF) && sha256sum */* > contents.sha256 && echo "handoff: $$(wc -l < contents.sha256) files in $(HANDOFF)"
+	@cd $(HANDOFF) && sha256sum */* power_report.txt > contents.sha256 && echo "handoff: $$(wc -l < contents.sha256) files in $(HANDOFF)"
