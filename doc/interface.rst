@@ -319,12 +319,29 @@ of cycles, so a stripe receives at most one response a cycle.
 BIST port
 ~~~~~~~~~
 
-A read compares the memory word with the pattern bit repeated over the word,
-and sets the memory's fail bit on a mismatch. The collar switches the
-memories to their BIST ports 2 cycles after ``mbist_en`` rises at the pin
-and back 3 cycles after it falls, which leaves an idle cycle on each side.
-The top therefore sends the first ``bist_valid`` at least 3 cycles after it
-raises ``mbist_en`` at the pin, sends none after it lowers it, and sends no
-load, seed or output access until 4 cycles after it lowers it. The jump
-unit serves remote reads whenever a jump pass has started and no plateau pass
-has, also after its own pass is done, so its clock stays on for that time.
+An operation is one cycle of ``bist_valid`` with ``bist_sel``,
+``bist_write``, ``bist_addr`` and ``bist_data``, and operations can follow
+each other in every cycle. A write stores the pattern bit in every bit of
+the word. A read compares the memory word with the pattern bit repeated over
+the word, and sets the memory's fail bit on a mismatch. The fail bits are
+cleared when the collar switches the memories to their BIST ports and by
+``rst_n``. They keep their value after ``mbist_en`` falls, until the next
+BIST starts.
+
+The collar switches the memories back after ``mbist_en`` falls, which leaves
+an idle cycle on each side of the operations. The top sends no
+``bist_valid`` while ``mbist_en`` is low.
+
+========================================================== ======
+Event at the pins                                          Cycles
+========================================================== ======
+``mbist_en`` rises to memories switched, ``bist_fail`` 0   2
+``mbist_en`` rises to the first ``bist_valid``             at least 3
+read ``bist_valid`` to its fail bit at ``bist_fail``       4
+``mbist_en`` falls to memories switched back               3
+``mbist_en`` falls to the first load, seed or output       at least 4
+========================================================== ======
+
+The jump unit serves remote reads whenever a jump pass has started and no
+plateau pass has, also after its own pass is done, so its clock stays on for
+that time.

@@ -27,6 +27,18 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# EXTRA BENCHES
+# The top's memory models never fail a compare, and the top resets the partition before every BIST, so
+# the collar's fail bits and their clear are driven at the partition's own BIST port.
+[[extra_bench]]
+top = "stripe_bist_tb"
+files = [
+    "rtl/wse_sram_512x64.v", "rtl/wse_clock_gate.v", "rtl/wse_reset_sync.v", "rtl/stripe_window.v",
+    "rtl/stripe_arrow.v", "rtl/stripe_plateau.v", "rtl/stripe_halo.v", "rtl/stripe_jump.v",
+    "rtl/stripe_xbar_port.v", "rtl/stripe_io.v", "rtl/stripe_control.v", "rtl/stripe_bist.v",
+    "rtl/wse_stripe.v", "tests/stripe_bist/stripe_bist_tb.sv"
+]
+
 # PORT BUDGETS
 # The top takes 60% of the period on functional ports and 25% on scan ports, as derived beside the partition's port
 # constraints.
