@@ -90,10 +90,10 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 # floorplan places on the edge straps. Run it again whenever the die changes.
 [power]
 sources.VDD = [
-    ["TopMetal2", 322.872, 1863.66], ["TopMetal2", 1614.36, 48.78], ["TopMetal2", 2905.848, 1863.66],
-    ["TopMetal2", 4197.336, 48.78], ["TopMetal2", 5488.824, 1863.66]
+    ["TopMetal2", 322.87, 1863.66], ["TopMetal2", 1614.36, 48.78], ["TopMetal2", 2905.85, 1863.66],
+    ["TopMetal2", 4197.34, 48.78], ["TopMetal2", 5488.82, 1863.66]
 ]
 sources.VSS = [
-    ["TopMetal2", 968.616, 18.78], ["TopMetal2", 2260.104, 1833.66], ["TopMetal2", 3551.592, 18.78],
-    ["TopMetal2", 4843.08, 1833.66], ["TopMetal2", 6134.568, 18.78]
+    ["TopMetal2", 968.62, 18.78], ["TopMetal2", 2260.1, 1833.66], ["TopMetal2", 3551.59, 18.78],
+    ["TopMetal2", 4843.08, 1833.66], ["TopMetal2", 6134.57, 18.78]
 ]

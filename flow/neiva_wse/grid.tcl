@@ -81,12 +81,13 @@ foreach {supply type first_edge} {VDD POWER north VSS GROUND south} {
   set edge $first_edge
   foreach tap {0 1 2 3 4} {
     set slot [expr {2 * $tap + ($supply eq "VDD" ? 0 : 1)}]
-    set centre [expr {$die_width * ($slot + 0.5) / 10}]
+    # The centre is snapped to 10 nm, since the kit's rules keep every shape on a 5 nm grid.
+    set centre [ord::microns_to_dbu [expr {$die_width * ($slot + 0.5) / 10}]]
+    set centre [expr {10 * round($centre / 10.0)}]
+    set half [ord::microns_to_dbu [expr {$tap_length / 2}]]
     set strap [expr {$edge eq "north" ? $north : $south}]
     set bpin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $bpin $layer \
-      [ord::microns_to_dbu [expr {$centre - $tap_length / 2}]] [$strap yMin] \
-      [ord::microns_to_dbu [expr {$centre + $tap_length / 2}]] [$strap yMax]
+    odb::dbBox_create $bpin $layer [expr {$centre - $half}] [$strap yMin] [expr {$centre + $half}] [$strap yMax]
     $bpin setPlacementStatus FIRM
     set edge [expr {$edge eq "north" ? "south" : "north"}]
   }
