@@ -4,9 +4,26 @@ Runs
 One row per run that decided something, newest last. WNS, TNS and hold are
 at the slow corner (hold at the corner the stage times), in ns. Area is the
 standard-cell area in um2. Each record beside this table gives the paths,
-the diagnosis and the fix. From run 3 on, WNS and hold are the sign-off
-command's worst over every mode and corner where it was run (runs 3 to 5),
+the diagnosis and the fix. ``signoff.csv`` is written by ``signoff run
+--record`` (runs 7 and 8) and holds the figures that later runs are held to.
+From run 3 on, WNS and hold are the sign-off
+command's worst over every mode and corner where it was run (runs 3 to 5, 7 and 8),
 and the flow's own figures otherwise.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 1a37b92, after the whole-word pointer reads,
+the seed-list commit register and the register port's reset fix. The die
+reached with it is 6,457.44 x 1,882.44 um (12.16 mm2), with the partition at
+1,582.08 x 1,580.04 um (2.50 mm2). From the freeze on, an RTL change needs a
+reason from a report, a review or a failing test, named in its commit. One
+has gone in since: commit d63eacb put reset guards on the jump unit's and the
+crossbar's assertions, after sign-off's netlist simulation stopped on them in
+reset from random start states. It changes no logic.
+
+Table
+-----
 
 .. list-table::
    :header-rows: 1
@@ -103,9 +120,9 @@ and the flow's own figures otherwise.
      - 7cd5cdf
      - wse_stripe
      - ECO
-     - +0.361
+     - +0.340
      - 0
-     - +0.135
+     - +0.128
      - 0
      - 0
      - 729,686
@@ -121,3 +138,25 @@ and the flow's own figures otherwise.
      - 0
      - 429,371
      - Whole-word pointer reads and the larger partition
+   * - 7
+     - 73336f6
+     - wse_stripe
+     - sign-off
+     - +0.361
+     - 0
+     - +0.135
+     - 0
+     - 0
+     - 729,686
+     - Full sign-off of both levels
+   * - 8
+     - 05d9304
+     - neiva_wse
+     - sign-off
+     - +0.751
+     - 0
+     - +0.134
+     - 0
+     - 0
+     - 429,371
+     - Full sign-off of both levels
