@@ -1,0 +1,709 @@
+Neiva-WSE integration
+=====================
+
+``neiva_wse`` is placed in the SoC as one hard block of 6,457.44 x
+1,882.44 um. It contains the top level's spine along the south edge, the four
+``wse_stripe`` partitions in a row along the north edge, and the two marker
+banks. It has one supply pair (VDD, VSS), two clocks (``clk`` at 115 MHz and
+``reg_clk`` at 25 MHz), and every signal pin is on the west edge. Both levels
+passed a whole sign-off run, the partition in sign-off run 7 and the top in
+sign-off run 8.
+
+Port behaviour and the registers are in the interface description
+(Neiva-WSE interface), and the floorplan's reasoning is in the specification
+(Neiva-WSE specification, Floorplan). Run numbers are those of the table of
+runs in ``runs/``, as the README names them. The corners are slow (1.08 V,
+125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C).
+
+Outline and pins
+----------------
+
+The partitions stand at the north edge with 39.84 um channels between them.
+The top's logic sits in a spine of 67 rows (253.26 um) along the south edge,
+with a gap of 11 rows (41.58 um) below the partitions for the port registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - Item
+     - Value
+     - Source
+   * - Die
+     - 6,457.44 x 1,882.44 um (12.16 mm2)
+     - sign-off run 8
+   * - Aspect
+     - 3.43 : 1
+     - sign-off run 8
+   * - Core
+     - 6,447.84 x 1,874.88 um
+     - sign-off run 8
+   * - Margins, die to core
+     - 4.80 um east and west, 3.78 um north and south
+     - top floorplan script
+   * - Partition (four placed, all R0)
+     - 1,582.08 x 1,580.04 um
+     - sign-off run 7
+   * - Channels between partitions
+     - 39.84 um
+     - run 6
+   * - Top's standard cells, placed
+     - 25,648
+     - sign-off run 8
+
+All 298 signal pins are on the west edge, inside the spine's height, in the
+order of the table below. Pin shapes are 0.72 x 0.20 um, centred 0.36 um in
+from the edge. Neighbouring pins alternate between Metal3 and Metal5 at a
+0.42 um pitch, so each layer has a pin every 0.84 um. ``clk`` is the lowest
+pin, at the southwest corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 10 18 18 18
+
+   * - Ports
+     - Pins
+     - First pin, y um
+     - Last pin, y um
+     - First layer
+   * - ``clk``, ``rst_n``
+     - 2
+     - 8.40
+     - 8.82
+     - Metal3
+   * - ``pix_*``
+     - 67
+     - 9.24
+     - 36.96
+     - Metal3
+   * - ``lab_*``
+     - 131
+     - 37.38
+     - 91.98
+     - Metal5
+   * - ``reg_clk``, ``reg_rst_n``
+     - 2
+     - 92.40
+     - 92.82
+     - Metal3
+   * - ``csr_*``
+     - 75
+     - 93.24
+     - 124.32
+     - Metal3
+   * - ``mbist_*``
+     - 3
+     - 124.74
+     - 125.58
+     - Metal5
+   * - ``test_mode``
+     - 1
+     - 126.00
+     - 126.00
+     - Metal3
+   * - ``scan_*``
+     - 17
+     - 126.42
+     - 133.14
+     - Metal5
+
+Pin positions were read from the DEF of the layout signed off in sign-off
+run 8. Within a group the bits follow the floorplan's port order.
+
+Layers
+~~~~~~
+
+Both levels route signals on Metal2 to TopMetal1. TopMetal2 carries power
+only, and no signal wire of either level uses it. The top's grid has Metal1
+rails in the spine, pairs of 5 um TopMetal1 stripes in the spine and the
+channels, and 17 pairs of horizontal TopMetal2 straps (20 um wide, 10 um apart,
+at a 113.43 um pitch in the layout of sign-off run 8) across the whole die.
+The clock trunk runs on Metal5 and TopMetal1 at double width and spacing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Layer
+     - Top's signal wire, um (sign-off run 8)
+     - Partition's signal wire, um (sign-off run 7)
+   * - Metal2
+     - 345,799
+     - 574,092
+   * - Metal3
+     - 1,625,762
+     - 912,686
+   * - Metal4
+     - 594,860
+     - 767,996
+   * - Metal5
+     - 2,010,828
+     - 617,491
+   * - TopMetal1
+     - 9,818
+     - 79,504
+   * - TopMetal2
+     - 0
+     - 0
+
+We deliver no abstract of the top (see Hand-off), so the chip should treat
+the whole die as blocked on every layer. Chip routing over the block has not
+been planned or checked.
+
+Clock
+-----
+
+``clk`` enters at the southwest corner. A placed trunk of ``sg13g2_buf_16``
+buffers every 600 um runs east along the spine to its middle, then an H-tree
+feeds the four partition clock gates, so all four partitions see the same wire
+length. The top's registers hang on a tap buffer beside each gate, and each
+branch is delayed to the middle of the partitions' register latency.
+``reg_clk`` reaches 120 register clock pins of the register port through the
+test clock multiplexer (flat timing, run 6).
+
+Each port budget counts from the mean clock arrival at the block's port
+registers, not from the clock pin. The chip's registers that talk to the
+block must therefore be clocked at the same latency as the block's port
+registers, measured from the point where the chip's tree drives ``clk``. That
+arrival is the window the camera front end and the fabric balance to.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Arrival after the pin, ns
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk``, mean at the top's port registers (sign-off run 8)
+     - 3.803
+     - 2.453
+     - 1.701
+   * - ``clk``, spread of port registers about that mean (sign-off run 8)
+     - 0.131
+     - 0.081
+     - 0.046
+   * - ``clk``, all registers of both levels, flat (flat timing, run 6)
+     - 3.951 to 4.472, mean 4.116
+     - not recorded
+     - not recorded
+   * - ``clk``, skew over all registers, flat (flat timing, run 6)
+     - 0.521
+     - not recorded
+     - not recorded
+   * - ``reg_clk``, mean at the port registers (sign-off run 8)
+     - 0.905
+     - 0.571
+     - 0.383
+   * - ``reg_clk``, all registers, flat (flat timing, run 6)
+     - 0.963 to 0.984
+     - not recorded
+     - not recorded
+
+The requirement bounds insertion at 5.1 ns and skew at 0.7 ns at the slow
+corner. The flat check measures insertion and skew at the slow corner only,
+so no flat insertion figure exists for the typical or fast corner. The
+per-level figures above are the sign-off command's readings of the top with
+the partition's timing views, which leave out the registers inside the
+partitions.
+
+Inside the block the clocks carry 0.26 ns of setup and 0.05 ns of hold
+uncertainty and 5% early and late derates on cells and wires. The chip adds
+the uncertainty of its tree up to the pin.
+
+Port budgets
+------------
+
+The budgets below are the specification's locked limits for the top, and the
+constraints of each mode set these values. Input budgets are the time
+the chip may take from its clock edge to the block's pin (the maximum) and
+the least time before the pin may change (the minimum). Output budgets are the
+time the chip needs from the block's pin to its capture register, and the
+least hold it can ask for. All times count from the mean arrival given under
+Clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 14 14 14 14
+
+   * - Ports
+     - Signals
+     - Clock
+     - Input, max / min ns
+     - Output, max / min ns
+     - Assumed neighbour
+   * - ``pix_*``
+     - ``pix_tvalid``, ``pix_tlast``, ``pix_tdata`` in, ``pix_tready`` out
+     - ``clk``
+     - 3.5 / 0.0
+     - 3.5 / 0.0
+     - camera front end next to the west edge
+   * - ``lab_*``
+     - ``lab_tready`` in, ``lab_tvalid``, ``lab_tlast``, ``lab_tdata`` out
+     - ``clk``
+     - 4.4 / 0.0
+     - 4.4 / 0.0
+     - fabric across the die
+   * - ``csr_*``
+     - ``csr_req``, ``csr_write``, ``csr_addr``, ``csr_wdata`` in,
+       ``csr_ack``, ``csr_rdata`` out
+     - ``reg_clk`` (``clk`` in test mode)
+     - 18.0 / 0.0
+     - 18.0 / 0.0
+     - register host
+   * - ``mbist_*``
+     - ``mbist_en`` in, ``mbist_done``, ``mbist_fail`` out
+     - ``clk``
+     - 4.4 / 0.0
+     - 4.4 / 0.0
+     - test controller
+   * - ``scan_*``
+     - ``scan_en``, ``scan_in`` in, ``scan_out`` out
+     - ``clk``
+     - 25% of the period / 0.0
+     - 25% of the period / 0.0
+     - tester
+
+Each budget holds in all modes of the table below, against that mode's clock
+period. The ``scan_*`` budget is 2.174 ns at 8.695 ns and 10.0 ns at 40 ns.
+In the shift mode the register port runs on ``clk``, so the tester times
+``csr_*`` against ``clk`` with the same 18 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Mode
+     - Clocks
+     - Held by case analysis
+   * - ``func``
+     - ``clk`` 8.695 ns, ``reg_clk`` 40 ns, asynchronous
+     - ``test_mode`` 0, ``scan_en`` 0
+   * - ``mbist``
+     - ``clk`` 8.695 ns, ``reg_clk`` 40 ns
+     - ``test_mode`` 0, ``scan_en`` 0, ``mbist_en`` 1
+   * - ``scan_shift``
+     - ``clk`` 40 ns, ``reg_clk`` unused
+     - ``test_mode`` 1, ``scan_en`` 1, ``rst_n`` and ``reg_rst_n`` 1
+   * - ``scan_capture``
+     - every clock 40 ns
+     - sign-off of this mode is being added, see the README for its figures
+
+Every input is assumed to be driven by an ``sg13g2_buf_4``, clocks included,
+and each output to carry 10 fF. The chip must drive each input at least that
+strongly and keep each output's load, wire and gate together, within 10 fF. A
+``lab_*`` output that crosses the die therefore needs a buffer or register
+close to the pin.
+
+The other inputs have no clocked budget:
+
+* ``rst_n`` and ``reg_rst_n`` are asynchronous. Inside the block their wires
+  are bounded to 8 ns from the pin, and each release passes a two-flop
+  synchronizer in each domain that it clears.
+* ``test_mode`` is static. It must change only while ``clk`` and ``reg_clk``
+  are stopped, because it switches the register port's clock through a plain
+  multiplexer.
+* ``scan_en`` must change within the first 10 ns after a ``clk`` edge at the
+  40 ns test period. The layout bounds its paths inside the block to the
+  remaining 30 ns, but no sign-off mode times a switching ``scan_en``, so this
+  rests on the test protocol alone.
+
+Supply and IR drop
+------------------
+
+The supply enters only at ten TopMetal2 taps, five a rail. Each tap is a
+20 x 20 um pin square on one of the two outermost strap pairs. The die width
+is cut into ten equal slots, and each tap is centred in its slot and snapped
+to 10 nm, VDD in the even slots and VSS in the odd ones. VDD taps alternate
+north, south, north, south, north, and VSS taps the other way round. The
+sign-off configuration's sources are written from the layout's DEF by the tap
+script, and the table shows the positions of sign-off run 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Rail
+     - x um
+     - y um
+     - Edge
+     - Strap pair
+   * - VDD
+     - 322.87
+     - 1,863.66
+     - north
+     - outermost
+   * - VDD
+     - 1,614.36
+     - 48.78
+     - south
+     - outermost
+   * - VDD
+     - 2,905.85
+     - 1,863.66
+     - north
+     - outermost
+   * - VDD
+     - 4,197.34
+     - 48.78
+     - south
+     - outermost
+   * - VDD
+     - 5,488.82
+     - 1,863.66
+     - north
+     - outermost
+   * - VSS
+     - 968.62
+     - 18.78
+     - south
+     - outermost
+   * - VSS
+     - 2,260.10
+     - 1,833.66
+     - north
+     - outermost
+   * - VSS
+     - 3,551.59
+     - 18.78
+     - south
+     - outermost
+   * - VSS
+     - 4,843.08
+     - 1,833.66
+     - north
+     - outermost
+   * - VSS
+     - 6,134.57
+     - 18.78
+     - south
+     - outermost
+
+The requirement allows 2% of static drop at 1.25 times the jump-phase power.
+We split 1.6% of it between the levels, 0.9% for the top (taps to partition
+pins) and 0.7% for the partition (pins to cells). Both levels are judged at
+the heaviest full-load window of the workload (the IR window, 205.4 mW in the
+power check of run 6), which is 2.07 times 1.25 x jump, so the drop at
+1.25 x jump is lower than the figures below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 40 24
+
+   * - Level
+     - Limit
+     - Worst static drop
+     - Run
+   * - Top
+     - 0.9%
+     - VSS 0.859% (10.3 mV, at ``u_stripe0``), VDD 0.714% (8.56 mV, at
+       ``u_stripe2``)
+     - sign-off run 8
+   * - Partition
+     - 0.7%
+     - VSS 0.041% (0.488 mV), VDD 0.039% (0.467 mV)
+     - sign-off run 7
+   * - Both
+     - 1.6%
+     - 0.90%
+     - runs 7 and 8
+
+The drops assume ideal supplies at the ten taps. The chip's drop up to
+the taps is not in these figures, and no record assigns it a share of the
+2%. The top has 0.04 points left under its share, at the partition centres
+farthest from the taps, so the chip should feed all ten taps with low
+resistance rather than a subset.
+
+Power by phase
+--------------
+
+The power check simulates the final netlists of both levels through the
+workload, line-scan and idle runs of the bench, and reads each window at the
+typical corner with the final layouts' typical parasitics. The figures are
+from the power check of run 6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Phase
+     - Cells, mW
+     - SRAMs, mW
+     - Total, mW
+   * - Full load, one whole 128-row tile interval
+     - 85.86
+     - 18.78
+     - 104.65
+   * - IR window (plateau passes of a 128-row tile)
+     - 144.91
+     - 60.52
+     - 205.43
+   * - Jump phase
+     - 65.50
+     - 13.96
+     - 79.46
+   * - Load and output
+     - 46.37
+     - 8.35
+     - 54.72
+   * - One partition busy (32-row tiles)
+     - 29.58
+     - 6.90
+     - 36.48
+   * - Idle, clocks running, no tile
+     - 9.38
+     - 0.01
+     - 9.39
+   * - Memory BIST
+     - not recorded
+     - not recorded
+     - not recorded
+   * - Scan shift
+     - not recorded
+     - not recorded
+     - not recorded
+
+For the SoC budget we suggest 104.65 mW as the average at full load and
+205.43 mW, about 171 mA at 1.20 V (our estimate from that figure), as the
+peak window. Idle cell power is 10.9% of full load (limit 15%), and one
+partition is 34.9% (limit 40%).
+
+Sign-off run 8 reads 199.8 mW over the same IR window. It counts each
+partition at the 47.66 mW of its own run (sign-off run 7), where the power
+check annotates all four copies, so the two figures differ slightly.
+
+Note the limits of these figures:
+
+* They are at the typical corner only. Leakage at the slow, hot corner is
+  not in any record.
+* Activity comes from simulation without cell delays, so glitch power is
+  left out.
+* BIST was planned to draw no more in a partition than the plateau passes,
+  by testing one memory of each stripe at a time (Neiva-WSE specification,
+  Test). That is not measured. Scan shift, with all clock gates forced on, is
+  not measured either.
+
+Resets
+------
+
+The block has two asynchronous active-low resets. Each asserts at once and is
+released through two-flop synchronizers. What each reset clears is in the
+interface description (Neiva-WSE interface, Resets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - Reset
+     - Domain
+     - Release
+   * - ``rst_n``
+     - ``clk`` domain, the four partitions, the ``clk`` side of the register
+       port
+     - two ``clk`` edges, then the partitions are held 6 more cycles and pass
+       the partition's synchronizer, all within 16 cycles of the rise of
+       ``rst_n`` (Neiva-WSE interface, Resets)
+   * - ``reg_rst_n``
+     - ``reg_clk`` side of the register port
+     - two ``reg_clk`` edges
+   * - ``test_mode`` high
+     - all of the above
+     - the synchronizers are bypassed, and the pins reach the flops directly
+
+At power-on the SoC should take these steps:
+
+#. Hold ``rst_n`` and ``reg_rst_n`` low, and ``test_mode``, ``scan_en`` and
+   ``mbist_en`` low, until the supply and both clocks are stable.
+#. Release the two resets in either order with the clocks running, because
+   the partitions leave reset only on ``clk`` edges.
+#. Wait for ``pix_tready``, then write and commit a seed list before sending
+   the first tile.
+
+Memory contents are undefined at power-on and are not used before a tile has
+been loaded. Memory BIST may be run first (see Memory BIST).
+
+A core-only reset is ``rst_n`` low with ``reg_rst_n`` high. ``clk`` may be
+stopped during it. The SoC must then expect a label stream in progress to end
+without ``lab_tlast``, write and commit the seed lists again, and read
+``ERROR`` bit 2, which is set if the reset cut a register transfer. A core
+reset also clears ``BIST_RESULT``, so the result must be read before it.
+
+In a gate-level chip simulation that starts from random or unknown states,
+the resets need a falling edge. Our bench drops both resets 1 ns into the run
+with ``test_mode`` high, so the edge passes the synchronizers' bypass, and
+then lowers ``test_mode``. With both resets low from time zero, the
+partitions' synchronizers ran from their random state (Full sign-off of
+both levels, Before them).
+
+Scan
+----
+
+The block has full scan with 8 chains from ``scan_in[n]`` to
+``scan_out[n]``. Each chain enters ``u_stripe0``, runs through the same chain
+of each partition in turn, and ends in a segment of the top's flops whose
+last flop drives ``scan_out[n]`` near the west pins. Each partition chain
+ends in a lockup latch (``sg13g2_dllrq_1``, open while the clock is low), so
+the next segment takes the last bit half a cycle later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Chain
+     - Flops in each partition
+     - Flops in the top's segment
+     - Flops in all
+   * - 0, 1
+     - 822
+     - 474
+     - 3,762
+   * - 2, 3
+     - 823
+     - 474
+     - 3,766
+   * - 4 to 7
+     - 823
+     - 475
+     - 3,767
+
+The lengths are from the stitching reports, and the scan shift check of
+run 6 shifted a code through each chain at these lengths. The chains differ
+by 0.13%. By calculation, one load at the 40 ns shift period takes 3,767
+cycles, or 150.7 us.
+
+The tester must keep to these settings:
+
+* ``test_mode`` is high for the whole test, and the clocks are stopped while
+  it changes. It bypasses the reset synchronizers, feeds the partitions'
+  reset from ``rst_n`` and runs the register port on ``clk``, so ``reg_clk``
+  is unused.
+* ``rst_n`` and ``reg_rst_n`` are held high, and ``mbist_en`` low.
+* ``scan_en`` is high to shift and low to capture, and changes within the
+  first 10 ns after a ``clk`` edge (see Port budgets). In shift it forces all
+  clock gates on, and in capture the gates follow their functional enables.
+* Shift and capture both run at 40 ns.
+* Both resets are asserted after the test, before functional use.
+
+The shift and capture periods are both 40 ns in the locked limits. The
+sign-off figures of the capture mode will come from the release run, see the
+README.
+
+Some of scan is not covered. The scan shift check runs the final netlists
+without cell delays and has no capture cycle. We have no test patterns and
+no fault coverage figure, and the SRAMs are on no chain.
+
+Memory BIST
+-----------
+
+BIST runs March C- on all 18 SRAMs, in four groups of one memory from each
+stripe and then the two marker banks together. The sequence and the register
+fields are in the interface description (Neiva-WSE interface, Memory BIST,
+and Registers).
+
+The SoC runs it as follows:
+
+#. With ``clk`` running at 8.695 ns, ``rst_n`` high and ``test_mode`` low,
+   raise ``mbist_en`` and hold it static. A tile in flight is dropped.
+#. Wait for ``mbist_done``. ``mbist_fail`` is valid with it, and both stay
+   until ``mbist_en`` falls. ``STATUS`` bits 1 and 2 copy them.
+#. Read ``BIST_RESULT`` if ``mbist_fail`` is high. It has one fail bit per
+   memory.
+#. Lower ``mbist_en``, then write and commit the seed lists again, because
+   BIST clears them and overwrites all memories.
+
+A full run takes 23,082 ``clk`` cycles from the rise of ``mbist_en`` to
+``mbist_done``, or 200.7 us at 8.695 ns. The figure is from the bench's
+``mbist`` run in sign-off run 8, on the RTL and on the synthesized and final
+netlists. March C- has 10 operations an address, so the element count alone
+gives 10 x (4 x 512 + 256) = 23,040 cycles. By the controller's RTL, the
+other 42 go to the partition reset at the start, the collars' mode switch
+and the drain of the last fail bits.
+
+A failure is reported only as a fail bit per memory. BIST gives no failing
+address or bit, and the memories have no repair. ``BIST_RESULT`` keeps its
+value until the next BIST starts or a core reset.
+
+No bench at the top has a failing memory, because the top's memory models
+never fail a compare. The partition's collar fail bits are checked by the
+partition-level bench of the collar. The way from a fail to ``mbist_fail``
+and ``BIST_RESULT`` at the top, and the marker banks' compare, have not been
+simulated with a fail.
+
+Hand-off
+--------
+
+``make handoff`` builds both levels and copies their views into
+``build/handoff``, one folder a level, with a SHA-256 list of the files.
+It stops if the power check has not been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - ``neiva_wse/``
+     - ``wse_stripe/``
+   * - GDS
+     - ``neiva_wse.gds``, merged with the partitions and SRAMs
+     - ``wse_stripe.gds``
+   * - LEF
+     - none
+     - ``wse_stripe.lef``
+   * - Liberty, per corner
+     - none
+     - ``wse_stripe_slow_1p08V_125C.lib``,
+       ``wse_stripe_typ_1p20V_25C.lib``,
+       ``wse_stripe_fast_1p32V_m40C.lib``
+   * - Netlist after the routed ECO
+     - ``neiva_wse.v``
+     - ``wse_stripe.v``
+   * - SPEF, per corner
+     - ``neiva_wse_{slow,typ,fast}.spef``
+     - ``wse_stripe_{slow,typ,fast}.spef``
+   * - SDC, per mode
+     - ``func.sdc``, ``scan_shift.sdc``, ``mbist.sdc``, the layout's
+       ``flow.sdc`` and the files they read
+     - the same, and ``views.sdc``
+   * - Picture
+     - ``neiva_wse_small.png``
+     - none
+
+Beside the folders are ``power_report.txt``, the power check's report, and
+``contents.sha256``.
+
+The hand-off lacks several things the chip needs:
+
+* There is no abstract (LEF) and no timing view (Liberty) of ``neiva_wse``.
+  The chip can time the block only flat, from both netlists and the SPEF of
+  each level, as our flat timing check does.
+* The IR drop reports stay in the sign-off run's folder.
+* The flat timing logs stay in ``build/own_checks/flat_timing``, and no
+  summary of them is copied.
+* There is no SDC of the ``scan_capture`` mode yet.
+
+The mode SDCs also source a Tcl file of the sign-off command, whose
+``at_mean_arrival`` procedure sets the port delays against the mean clock
+arrival. A chip flow without that file must set the same delays against
+``clk`` with the arrivals given under Clock.
+
+Checks on the chip side
+-----------------------
+
+The chip team must check these points, which our runs do not cover:
+
+* The chip's registers on ``pix_*``, ``lab_*``, ``csr_*``, ``mbist_*`` and
+  ``scan_*`` are clocked at the block's port-register arrival at each corner
+  and meet the budgets under Port budgets, timed flat with the hand-off
+  netlists and SPEF.
+* Each input is driven at least like an ``sg13g2_buf_4``, and each output
+  sees at most 10 fF.
+* ``clk`` runs no faster than 115 MHz and ``reg_clk`` no faster than 25 MHz,
+  asynchronous to each other. The bench ran only these two frequencies.
+* All ten taps are fed, and the chip's drop up to them fits its budget.
+* ``test_mode`` is low in functional use and changes only with the clocks
+  stopped.
+* The merged layout passes DRC with the SRAMs drawn, and density and fill
+  are met. Our DRC and LVS treat the SRAMs as the kit's black boxes, and
+  density was not checked.
+* The chip's nets into the west pins meet the antenna rule, which our checks
+  do not see.
