@@ -105,7 +105,8 @@ and carried with that tile, so a write during a tile affects the next one.
 clears it and ``rst_n`` does not. ``BIST_RESULT`` bit ``4s + m`` is memory
 ``m`` of stripe ``s`` (0 ``u_mem_height0``, 1 ``u_mem_height1``, 2
 ``u_mem_pointer0``, 3 ``u_mem_pointer1``), bit 16 is ``u_marker_bank0`` and
-bit 17 ``u_marker_bank1``. It keeps its value until the next BIST starts.
+bit 17 ``u_marker_bank1``. It keeps its value until the next BIST starts or
+``rst_n`` clears it.
 
 Marker table
 ~~~~~~~~~~~~
