@@ -4,6 +4,8 @@ SYNTH_SCRIPT := tools/synth.tcl
 FLOW_HOOKS := tools/hooks
 SYNTH_VERSION := $(shell gatesyn --version 2>&1)
 synthesize = gatesyn $(SYNTH_SCRIPT)
+# The same synthesis with module borders kept, for the cells of each unit.
+unit_size = gatesyn tools/unit_size.tcl
 
 # LAYOUT
 LAYOUT_VERSION := $(shell laypnr --version 2>&1)
