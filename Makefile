@@ -189,6 +189,22 @@ wse_stripe-views: $(BUILD)/wse_stripe/views/done.sha256
 # The partition through global placement, then its netlist proved against the RTL.
 ci-flow: $(BUILD)/wse_stripe/global/done.sha256 $(BUILD)/wse_stripe/equivalence/done.sha256
 
+# SIZE BY UNIT
+# Each level synthesized again with its module borders kept, for its cells by unit in
+# build/DESIGN/units/units.txt. UNIT_PARAMETERS overrides parameters of the level for a
+# study (LANES=2), and UNIT_OUT names the folder of such a run.
+UNIT_PARAMETERS ?=
+UNIT_OUT ?= units
+define unit_rule
+.PHONY: $1-units
+$1-units:
+	@mkdir -p $(BUILD)/$1/$(UNIT_OUT)
+	@( export $(call stage_env,$1,$(UNIT_OUT)) UNIT_PARAMETERS="$(UNIT_PARAMETERS)"; \
+	  $(unit_size) $(call log,$1,$(UNIT_OUT),units) ) || { tail -n 30 $(BUILD)/$1/$(UNIT_OUT)/units.log; exit 1; }
+	@cat $(BUILD)/$1/$(UNIT_OUT)/units.txt
+endef
+$(foreach design,$(DESIGNS),$(eval $(call unit_rule,$(design))))
+
 # OWN CHECKS
 include checks/checks.mk
 include checks/own.mk
