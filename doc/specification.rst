@@ -267,6 +267,112 @@ Unit                         Job
 one read and one write a cycle, eight would need two of each, which two
 single-port memories cannot give, and two lanes miss the cycle budget.
 
+Planned size
+------------
+
+We plan cells as synthesis counts them at ``LANES`` = 4, without buffers and tie
+cells, as the sign-off size check does. Placement removes and rebuilds most
+buffers, so they are not planned. The partition is planned at 30,400 cells
+and the top's own logic at 14,200. The first estimates of 16,000 and 12,000
+were 53% and 84% of what the frozen RTL needs. No function is cut to approach
+them, so the requirement of about 16,000 partition cells is not met.
+
+The figures below come from the planned-size run. Synthesis of each level is
+flat, so the cells by unit come from a second synthesis with the module
+borders kept but optimized across. Its cells other than buffers equal those
+of the level's own synthesis, and the level's buffers are added from that
+synthesis.
+
+================================= ========= ====== ===== ========
+Partition unit                    Instances Cells  Flops Area um2
+================================= ========= ====== ===== ========
+``stripe_window``                 1         14,295 3,645  270,192
+``stripe_jump``                   1          9,091 1,476  143,026
+``stripe_arrow``                  4          1,668   328   28,496
+``stripe_plateau``                4          1,135   140   17,557
+``wse_sram_512x64`` (wrappers)    4          1,481   260   23,374
+``stripe_halo``                   1            570   234   14,757
+``stripe_io``                     1            513   237   14,298
+``stripe_xbar_port``              1            448   192   12,019
+``stripe_bist``                   1            424    46    5,797
+``stripe_control``                1             33    16      947
+``wse_clock_gate``                8             19     0      368
+``wse_reset_sync``                1              2     2       98
+Own logic of ``wse_stripe``                    733     6    5,788
+Planned cells                               30,412 6,582  536,718
+Tie cells                                        2            15
+Buffers                                      3,350         30,248
+Synthesized                                 33,764        566,980
+================================= ========= ====== ===== ========
+
+================================= ========= ====== ===== ========
+Top unit                          Instances Cells  Flops Area um2
+================================= ========= ====== ===== ========
+``wse_labeler``                   1          4,382 1,114   82,217
+``wse_xbar``                      1          4,274 1,060   80,274
+``wse_loader``                    1          2,402   775   51,164
+``wse_csr``                       1          1,146   321   22,814
+``wse_marker_table``              1            830   245   16,969
+``wse_mbist``                     1            615   154   11,539
+``wse_sequencer``                 1            481   121    9,076
+``wse_clock_gate``                8             16     0      288
+``wse_reset_sync``                3              6     6      294
+``wse_clock_mux``                 1              1     0       20
+Own logic of ``neiva_wse``                      51     0      372
+Planned cells                               14,204 3,796  275,030
+Tie cells                                        2            15
+Buffers                                      1,178         10,367
+Synthesized                                 15,384        285,412
+================================= ========= ====== ===== ========
+
+The wrappers' rows hold the logic beside each memory (its read register
+and selects), and the area of the memories themselves is left out of both
+tables.
+
+Lane count
+~~~~~~~~~~
+
+``LANES`` is accepted from 2 to 8. The window steps through a row one memory
+word of four pixels at a time, so a lane count must divide the word (2 or 4)
+or be a whole number of words (8). Settings 3, 5, 6 and 7 leave no whole step
+and are not candidates.
+
+Eight lanes would need two reads and two writes a cycle on the height pair,
+which two single-port memories cannot give. Of the candidates, that leaves 2
+and 4.
+
+============================= =============== ===========================
+Figure                        ``LANES`` = 4   ``LANES`` = 2
+============================= =============== ===========================
+Synthesized cells             33,764          24,330
+Planned cells                 30,412          21,846, with half of each
+                                              word dropped
+Area um2, with buffers        566,980         402,554
+Flops                         6,582           4,568
+Worst benchmark tile, cycles  40,184          47,352, estimated
+============================= =============== ===========================
+
+The cycles at 2 lanes are estimated, because the RTL does not run at that
+setting. The window's read schedule, write-back addresses and column numbers
+stay at four pixels a word, while the row buffers, the write data and the
+masks shrink to ``16 * LANES`` bits. Pixels 2 and 3 of every word are
+therefore never examined nor written, their pointer entries stay unwritten,
+and the first tile never finishes. For the same reason the 2-lane cell count
+is not that of a working partition.
+
+A plateau pass takes 1,084 cycles from start to start at 4 lanes, of which
+1,024 are window steps, one word of 32 in each of 32 rows. At 2 lanes each
+word takes two steps, so a pass grows by 1,024 cycles and every other phase
+stays as it is. The worst tile, ``bench6``, has 7 plateau passes:
+
+   40,184 + 7 x 1,024 = 47,352 cycles, above the 46,000 allowed.
+
+A working 2-lane partition would keep the two full row buffers and drop two
+lanes, which the two builds put at 1,391 cells (2,803 against 1,412), for
+about 29,000 cells. No lane count comes near 16,000 cells, since everything
+but the lanes takes 27,609 of the 30,412. We therefore keep
+``LANES`` at 4, the only candidate that meets the cycle budget.
+
 Remote reads
 ------------
 
@@ -409,8 +515,8 @@ Budgets
 =========================== ====================== ==================
 Item                        Plan                   Requirement
 =========================== ====================== ==================
-Partition cells             16,000 at 4 lanes      about 16,000
-Top's own cells             12,000                 about 12,000
+Partition cells             30,400 at 4 lanes      about 16,000
+Top's own cells             14,200                 about 12,000
 Tile cycles                 about 43,000           at most 46,000
 Remote read                 9 cycles               within 9
 Clock insertion             4.0 ns                 at most 5.1 ns
