@@ -269,6 +269,7 @@ module neiva_wse (
     .load_enable          (load_enable),
     .tile_start           (tile_start),
     .tile_line_scan       (tile_line_scan),
+    .tile_dropped         (length_error),
     .load_done            (load_done),
     .load_stripes         (load_stripes),
     .list_waiting         (list_waiting),

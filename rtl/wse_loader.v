@@ -16,7 +16,7 @@ module wse_loader (
   output reg          tile_start,          // pulse with the tile's own settings
   output reg          tile_line_scan,
   output reg          load_done,           // pulse once the last beat has left for its stripe
-  output reg          length_error,        // pulse
+  output reg          length_error,        // pulse, the tile is dropped
   output wire [3:0]   load_stripes,        // stripes that need their clock for this load
 
   // LOAD BUS, STRIPE s IN BITS OF INDEX s
@@ -74,16 +74,24 @@ module wse_loader (
 
   reg [11:0] beat_count;                 // beats already passed on
   reg        count_line_scan;            // height of the tile being counted
+  reg        discard;                    // after a missing pix_tlast, until the next one
 
+  wire        take             = beat & ~discard;
   wire        first_beat       = (beat_count == 12'd0);
   wire        line_scan_now    = first_beat ? config_line_scan : count_line_scan;
   wire [11:0] tile_beats       = line_scan_now ? 12'd512 : 12'd2048;
   wire        last_beat        = (beat_count == tile_beats - 12'd1);
-  wire [11:0] beats_through    = beat_count + {11'd0, beat};
+  wire [11:0] beats_through    = beat_count + {11'd0, take};
+
+  // A pix_tlast off the tile's last beat drops the tile, so that the stream realigns on it
+  wire        early_last       = take & last_in & ~last_beat;
+  wire        missing_last     = take & ~last_in & last_beat;
+  wire        drop             = early_last | missing_last;
 
   // The ready for the next cycle is decided before this cycle's beat is seen, so it is dropped
-  // as soon as the beat that could arrive now would complete the tile.
-  wire        room_for_next    = (beats_through + {11'd0, pix_tready}) < tile_beats;
+  // as soon as the beat that could arrive now would complete the tile. A drop restarts the
+  // count, and ready rises again in the next cycle.
+  wire        room_for_next    = drop | ((beats_through + {11'd0, pix_tready}) < tile_beats);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -97,14 +105,26 @@ module wse_loader (
     if (!rst_n) begin
       beat_count      <= 12'd0;
       count_line_scan <= 1'b0;
-    end else if (!load_enable || abort) begin
+    end else if (!load_enable || abort || drop) begin
       beat_count      <= 12'd0;
       count_line_scan <= 1'b0;
-    end else if (beat) begin
+    end else if (take) begin
       beat_count <= beats_through;
       if (first_beat) begin
         count_line_scan <= config_line_scan;
       end
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      discard <= 1'b0;
+    end else if (!load_enable || abort) begin
+      discard <= 1'b0;
+    end else if (discard) begin
+      discard <= ~(beat & last_in);
+    end else begin
+      discard <= missing_last;
     end
   end
 
@@ -113,14 +133,14 @@ module wse_loader (
     if (!rst_n) begin
       tile_start <= 1'b0;
     end else begin
-      tile_start <= beat & first_beat;
+      tile_start <= take & first_beat;
     end
   end
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tile_line_scan <= 1'b0;
-    end else if (beat && first_beat) begin
+    end else if (take && first_beat) begin
       tile_line_scan <= config_line_scan;
     end
   end
@@ -129,7 +149,7 @@ module wse_loader (
     if (!rst_n) begin
       length_error <= 1'b0;
     end else begin
-      length_error <= beat & (last_in ^ last_beat);
+      length_error <= drop;
     end
   end
 
@@ -145,7 +165,7 @@ module wse_loader (
       load_done  <= 1'b0;
     end else begin
       load_done <= (done_delay == 4'd1);
-      if (beat && last_beat) begin
+      if (take && last_beat && last_in) begin
         done_delay <= DONE_DELAY;
       end else if (done_delay != 4'd0) begin
         done_delay <= done_delay - 4'd1;
@@ -153,7 +173,7 @@ module wse_loader (
     end
   end
 
-  assign load_stripes = (valid_in || beat_count != 12'd0) ? (line_scan_now ? 4'b0001 : 4'b1111) : 4'b0000;
+  assign load_stripes = ((valid_in && !discard) || beat_count != 12'd0) ? (line_scan_now ? 4'b0001 : 4'b1111) : 4'b0000;
 
   // ---------------------------------------------------------------------------
   // LOAD BUS
@@ -166,7 +186,7 @@ module wse_loader (
 
   generate
     for (stripe = 0; stripe < 4; stripe = stripe + 1) begin : g_load_stage
-      wire select = beat && (beat_stripe == stripe);
+      wire select = take && (beat_stripe == stripe);
       reg [8:0]  stage_addr;
       reg [63:0] stage_data;
 
@@ -243,5 +263,9 @@ module wse_loader (
   assign halo_up_in_data[63:0]     = 64'd0;
   assign halo_dn_in_valid[3]       = 1'b0;
   assign halo_dn_in_data[255:192]  = 64'd0;
+
+  // CHECKS
+  assert property (@(posedge clk) disable iff (!rst_n) !(discard && beat_count != 12'd0));
+  assert property (@(posedge clk) disable iff (!rst_n) !(discard && (tile_start || load_done)));
 
 endmodule

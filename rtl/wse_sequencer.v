@@ -15,6 +15,7 @@ module wse_sequencer (
   output reg         load_enable,
   input  wire        tile_start,
   input  wire        tile_line_scan,
+  input  wire        tile_dropped,
   input  wire        load_done,
   input  wire [3:0]  load_stripes,
 
@@ -328,16 +329,18 @@ module wse_sequencer (
     end
   end
 
-  // Tiles between their first pixel beat and their last label beat
-  reg [1:0] tiles_in_flight;
+  // Tiles between their first pixel beat and their last label beat, or their drop by the loader.
+  // A tile of one beat starts and is dropped in the same cycle.
+  reg  [1:0] tiles_in_flight;
+  wire [1:0] tiles_ending = {1'b0, tile_sent} + {1'b0, tile_dropped};
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tiles_in_flight <= 2'd0;
     end else if (!flow_ready) begin
       tiles_in_flight <= 2'd0;
-    end else if (tile_start != tile_sent) begin
-      tiles_in_flight <= tile_start ? tiles_in_flight + 2'd1 : tiles_in_flight - 2'd1;
+    end else begin
+      tiles_in_flight <= tiles_in_flight + {1'b0, tile_start} - tiles_ending;
     end
   end
 
