@@ -43,16 +43,69 @@ Pixel stream
 
 A tile is sent in raster order, 16 beats a row: beat ``b`` carries row
 ``b / 16``, columns ``8 * (b mod 16)`` to ``8 * (b mod 16) + 7``. A 128-row
-tile has 2,048 beats and a 32-row tile 512. ``pix_tlast`` is expected on the
-last beat. A tile always ends after its expected number of beats. If
-``pix_tlast`` is high on another beat, or low on the last one, the length
-error bit is set and nothing else changes.
+tile has 2,048 beats and a 32-row tile 512. ``pix_tlast`` is high on the
+last beat and low on every other one.
 
 ``pix_tready`` is high only while the engine can take the current tile's
 beats. It is low during reset, while a loaded tile waits for a seed list,
 during the seed, plateau and jump phases, while ``mbist_en`` is high and for
-two cycles after it falls. The next tile can be sent as soon as the previous
-one has finished its jump phase, while that tile's labels are being sent.
+two cycles after it falls. It also falls in the cycle after a tile's last
+beat has been taken. The next tile can be sent as soon as the previous one
+has finished its jump phase, while that tile's labels are being sent.
+
+Tile length errors
+~~~~~~~~~~~~~~~~~~
+
+The engine counts the beats of each tile and realigns on ``pix_tlast``
+whenever the count and ``pix_tlast`` disagree:
+
+* An early ``pix_tlast``, on a beat before the tile's last, ends the tile on
+  that beat. The tile is dropped, and the next beat is the first beat of a
+  new tile.
+* A missing ``pix_tlast``, low on the tile's last beat, drops the tile. The
+  beats that follow are taken with ``pix_tready`` high and discarded, up to
+  and including the next beat with ``pix_tlast`` high. The beat after that
+  is the first beat of a new tile.
+
+Both cases set ``ERROR`` bit 0. A dropped tile sends nothing on the label
+stream. Its seed phase and passes are never started, it takes no seed list
+and it is not counted in ``TILE_COUNT``. The labels of the tile before it
+are sent as usual. Discarded beats are not written anywhere, and
+``CONFIG`` is taken again at the first beat of the new tile.
+
+================ ====================== ========================================== ========= ======================
+Tile             ``pix_tlast``          Outcome                                    ERROR[0]  Label stream
+================ ====================== ========================================== ========= ======================
+128 rows         on beat 2,047 only     loaded                                     unchanged 2,048 beats
+128 rows         high on beat k < 2,047 dropped, beat k + 1 starts a new tile      set       nothing for this tile
+128 rows         low on beat 2,047      dropped, beats discarded through the next  set       nothing for this tile
+                                        ``pix_tlast``
+32 rows          on beat 511 only       loaded                                     unchanged 512 beats
+32 rows          high on beat k < 511   dropped, beat k + 1 starts a new tile      set       nothing for this tile
+32 rows          low on beat 511        dropped, beats discarded through the next  set       nothing for this tile
+                                        ``pix_tlast``
+================ ====================== ========================================== ========= ======================
+
+A tile loaded with ``pix_tlast`` exactly on its last beat takes as many
+cycles as it did before this rule. After an early ``pix_tlast`` the ready
+does not fall. After a missing one, ``pix_tready`` falls as at the end of
+every tile, in the cycle after the tile's last beat is taken, and is high
+again from the next cycle until the discard ends. ``STATUS`` bit 0 counts a
+dropped tile from its first beat until the drop.
+
+Seed lists pair with the tiles that are loaded in full, in order. The list
+waiting for a dropped tile therefore stays waiting and goes to the next tile
+that is loaded in full. Software that sends the dropped tile again needs no
+new list. Software that goes on with the next tile instead leaves every
+later tile with the list committed for the tile before it, until ``rst_n``
+or a BIST clears the lists.
+
+A tile that ``rst_n`` or ``mbist_en`` cuts is dropped without a length
+error. If the sender goes on with the rest of that tile, the rest ends with
+an early ``pix_tlast`` and is dropped with a length error, and the tile
+after it is loaded normally. A 128-row tile sent while ``CONFIG`` selects
+line scan has a missing ``pix_tlast`` at beat 511 and is discarded through
+its own ``pix_tlast``. A 32-row tile sent as a 128-row tile ends early.
 
 Label stream
 ~~~~~~~~~~~~
@@ -151,6 +204,7 @@ Seed list write with no writable bank     acknowledged, no effect, sets ``ERROR`
 Tile height change                        each tile keeps the height taken at its first beat;
                                           a 128-row and a 32-row tile can follow each other directly
 Write to a read-only register or field    ignored, acknowledged
+``pix_tlast`` off a tile's last beat      tile dropped, sets ``ERROR`` bit 0, see Tile length errors
 ========================================= =========================================================
 
 Resets

@@ -254,7 +254,8 @@ Unit                         Job
 ``stripe_io``                load, output and seed ports
 ``stripe_control``           pass sequencing, status and unit clock enables
 ``stripe_bist``              BIST collar of the four memories
-``wse_loader``               pixel stream, tile length check, load bus, halo exchange
+``wse_loader``               pixel stream, tile length check and realignment on
+                             ``pix_tlast``, load bus, halo exchange
 ``wse_xbar``                 4 x 4 crossbar for remote pointer word reads
 ``wse_marker_table``         the two marker banks and the seed broadcast
 ``wse_labeler``              output reads, terminal entry to label, label stream

@@ -300,6 +300,99 @@ def test_visit_order_does_not_matter():
             expect_equal(other, engine, f"result in {order} order")
 
 
+# PIXEL STREAM
+
+def shape(split):
+    """(first, rows, beats) of each tile, and (first, cause, beats, discarded) of each drop."""
+    tiles = [(tile.first, tile.rows, len(tile.beats)) for tile in split.tiles]
+    dropped = [(tile.first, tile.cause, len(tile.beats), tile.discarded) for tile in split.dropped]
+    return tiles, dropped
+
+
+def test_stream_correct_tiles():
+    stream = model.tile_beats(128) + model.tile_beats(32, 5000) + model.tile_beats(128, 9000)
+    settings = [False] * 2048 + [True] * 512 + [False] * 2048
+    split = model.split_stream(stream, settings)
+    expect_equal(shape(split), ([(0, 128, 2048), (2048, 32, 512), (2560, 128, 2048)], []), "tiles")
+    expect_equal(split.tiles[1].beats, list(range(5000, 5512)), "beats of the 32-row tile")
+    expect_equal(split.pending, None, "open tile")
+
+
+def test_stream_line_scan_taken_at_first_beat():
+    # CONFIG changes in the middle of a tile and only counts from the next one.
+    stream = model.tile_beats(128) + model.tile_beats(32)
+    settings = [False] * 100 + [True] * (len(stream) - 100)
+    split = model.split_stream(stream, settings)
+    expect_equal(shape(split), ([(0, 128, 2048), (2048, 32, 512)], []), "tiles")
+
+
+def test_stream_early_last():
+    for rows in model.TILE_HEIGHTS:
+        beats = rows * model.BEATS_PER_ROW
+        # pix_tlast also on beat 7: beats 8 onwards form a tile that ends early at the real last beat
+        stream = model.tile_beats(rows, last_at=(7, beats - 1)) + model.tile_beats(rows, 10000)
+        split = model.split_stream(stream, rows == 32)
+        expect_equal(shape(split), ([(beats, rows, beats)], [(0, "early", 8, 0), (8, "early", beats - 8, 0)]),
+                     f"{rows}-row tiles")
+        expect_equal(split.tiles[0].beats[0], 10000, "first beat of the realigned tile")
+        # one beat short: the beat after the early pix_tlast starts the next tile
+        stream = model.tile_beats(rows)[:-1]
+        stream[-1] = (stream[-1][0], True)
+        split = model.split_stream(stream + model.tile_beats(rows, 10000), rows == 32)
+        expect_equal(shape(split), ([(beats - 1, rows, beats)], [(0, "early", beats - 1, 0)]),
+                     f"{rows}-row tile one beat short")
+        expect_equal(split.tiles[0].beats[0], 10000, "first beat after the short tile")
+
+
+def test_stream_missing_last():
+    for rows in model.TILE_HEIGHTS:
+        beats = rows * model.BEATS_PER_ROW
+        extra = [(20000 + number, number == 99) for number in range(100)]
+        stream = model.tile_beats(rows, last_at=()) + extra + model.tile_beats(rows, 30000)
+        split = model.split_stream(stream, rows == 32)
+        expect_equal(shape(split), ([(beats + 100, rows, beats)], [(0, "missing", beats, 100)]),
+                     f"{rows}-row tiles")
+        # the discard ends at the next pix_tlast, even one early in the next tile
+        stream = model.tile_beats(rows, last_at=()) + model.tile_beats(rows, last_at=(3, beats - 1))
+        split = model.split_stream(stream + model.tile_beats(rows), rows == 32)
+        expect_equal(shape(split), ([(2 * beats, rows, beats)],
+                                    [(0, "missing", beats, 4), (beats + 4, "early", beats - 4, 0)]),
+                     f"{rows}-row tile, discard to beat 3")
+        # a stream that ends while discarding leaves the drop open
+        split = model.split_stream(model.tile_beats(rows, last_at=()) + extra[:10], rows == 32)
+        expect_equal((shape(split), split.pending.discarded), (([], []), 10), "open drop")
+
+
+def test_stream_resumes_after_abort():
+    # mbist_en or rst_n cut a 128-row tile after beat 1,000, and the sender goes on with
+    # beat 1,001. Only the rest of that tile is lost.
+    first = model.tile_beats(128)
+    stream = first[1001:] + model.tile_beats(128, 4000) + model.tile_beats(128, 8000)
+    split = model.split_stream(stream)
+    expect_equal(shape(split), ([(1047, 128, 2048), (3095, 128, 2048)], [(0, "early", 1047, 0)]), "tiles")
+    expect_equal([tile.beats[0] for tile in split.tiles], [4000, 8000], "first beats")
+    # the same on 32-row tiles, cut after beat 100
+    stream = model.tile_beats(32)[101:] + model.tile_beats(32, 4000)
+    split = model.split_stream(stream, True)
+    expect_equal(shape(split), ([(411, 32, 512)], [(0, "early", 411, 0)]), "32-row tiles")
+
+
+def test_stream_height_mismatch():
+    # A 128-row tile while CONFIG says line scan: the missing pix_tlast at beat 511 discards to
+    # the tile's own pix_tlast. A 32-row tile while CONFIG says 128 rows ends early.
+    stream = model.tile_beats(128) + model.tile_beats(32)
+    split = model.split_stream(stream, True)
+    expect_equal(shape(split), ([(2048, 32, 512)], [(0, "missing", 512, 1536)]), "128-row tile in line scan")
+    split = model.split_stream(model.tile_beats(32) + model.tile_beats(128), False)
+    expect_equal(shape(split), ([(512, 128, 2048)], [(0, "early", 512, 0)]), "32-row tile as 128 rows")
+
+
+def test_stream_one_beat_tile():
+    stream = [(7, True)] + model.tile_beats(32)
+    split = model.split_stream(stream, True)
+    expect_equal(shape(split), ([(1, 32, 512)], [(0, "early", 1, 0)]), "tiles")
+
+
 # CASE FILES
 
 def test_case_files():
