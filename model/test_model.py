@@ -231,6 +231,88 @@ def test_seed_on_flat_tile_takes_all():
     expect_equal(result.jump_passes, 7, "jump passes")
 
 
+# UNIFORM TILES
+
+# NW N NE W E SW S SE, as the specification lists them
+SPECIFIED_ORDER = ((-1, -1), (-1, 0), (-1, 1), (0, -1), (0, 1), (1, -1), (1, 0), (1, 1))
+
+def nearest_seed_labels(rows, seeds):
+    """Labels of a tile of one height, from the Chebyshev distance to the nearest seed and the
+    first neighbour one step nearer, worked out without the model."""
+    label_at = {}
+    for number, (row, column) in enumerate(seeds):
+        label_at[(row, column)] = number + 1
+    depth = {}
+    for row in range(rows):
+        for column in range(COLUMNS):
+            depth[(row, column)] = min(max(abs(row - a), abs(column - b)) for a, b in label_at)
+    labels = {}
+    for pixel in sorted(depth, key=depth.get):
+        if pixel in label_at:
+            labels[pixel] = label_at[pixel]
+            continue
+        row, column = pixel
+        for row_offset, column_offset in SPECIFIED_ORDER:
+            other = (row + row_offset, column + column_offset)
+            if depth.get(other) == depth[pixel] - 1:
+                labels[pixel] = labels[other]
+                break
+    return [labels[(row, column)] for row in range(rows) for column in range(COLUMNS)], depth
+
+
+def test_uniform_tile_one_seed():
+    import generate
+    rows, heights, seeds = generate.uniform_one_case()
+    expect_equal((rows, set(heights), seeds), (128, {200}, [(64, 64)]), "case")
+    result = run(heights, rows, seeds)
+    expect_equal(set(result.labels), {1}, "labels present")
+    expect_equal((result.plateau_passes, result.largest_distance), (66, 64), "plateau figures")
+    expect_equal(result.jump_passes, 7, "jump passes")
+    expect_equal(result.distance[index(0, 0)], 0xC0 | 64 % 3, "corner byte")
+    expect_equal(result.distance[index(127, 127)], 0xC0 | 63 % 3, "far corner byte")
+    expect_equal(result.entries[index(64, 65)], index(64, 64), "west arrow into the seed")
+    expect_equal(result.entries[index(63, 63)], index(64, 64), "south-east arrow into the seed")
+    expect_equal(result.entries[index(64, 66)], index(63, 65), "first of three neighbours at distance 1")
+
+
+def test_uniform_tile_tie_goes_by_neighbour_order():
+    # (10, 15) lies 5 steps from both seeds, and NW, its first neighbour, is nearer the west one
+    heights = [200] * (32 * COLUMNS)
+    for seeds, west in (([(10, 10), (10, 20)], 1), ([(10, 20), (10, 10)], 2)):
+        result = run(heights, 32, seeds)
+        expect_equal(result.labels[index(10, 15)], west, f"tie between seeds {seeds}")
+        expect_equal(result.entries[index(10, 15)], index(9, 14), "tie arrow")
+    # and between a north and a south seed, the north one
+    result = run(heights, 32, [(20, 40), (10, 40)])
+    expect_equal(result.labels[index(15, 40)], 2, "tie between rows")
+
+
+def test_uniform_tile_nearest_seed():
+    import generate
+    rows, heights, seeds = generate.uniform_many_case()
+    edge_rows = {31, 32, 63, 64, 95, 96}
+    expect_equal(len(seeds) >= 3 and any(row in edge_rows for row, _ in seeds), True,
+                 "three seeds or more, one on a stripe edge row")
+    result = run(heights, rows, seeds)
+    expected, depth = nearest_seed_labels(rows, seeds)
+    expect_equal(result.labels, expected, "labels against the nearest-seed rule")
+    expect_equal(result.largest_distance, max(depth.values()), "largest distance")
+    expect_equal([byte & 3 for byte in result.distance], [depth[divmod(pixel, COLUMNS)] % 3
+                                                          for pixel in range(rows * COLUMNS)], "residues")
+
+    # The case must hold ties that the rule settles, on stripe edge rows too, and some that
+    # go against the lower seed number.
+    ties = edge_ties = against_order = 0
+    for (row, column), distance in depth.items():
+        nearest = [number + 1 for number, (a, b) in enumerate(seeds) if max(abs(row - a), abs(column - b)) == distance]
+        if len(nearest) > 1:
+            ties += 1
+            edge_ties += row in edge_rows
+            against_order += expected[index(row, column)] != min(nearest)
+    expect_equal(ties > 100 and edge_ties > 20 and against_order > 5, True,
+                 f"{ties} ties, {edge_ties} on edge rows, {against_order} against the seed order")
+
+
 def test_pointer_encoding():
     result = run(ramp(128), 128, [(0, 0)])
     entry = result.entries[index(97, 30)]

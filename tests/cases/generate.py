@@ -20,6 +20,7 @@ VALLEY_BENCHES = {"bench0": (1, 8, 5), "bench1": (1, 8, 0), "bench2": (0, 7, 5),
 # drawn benchmark tiles: plateau passes and jump passes required
 DRAWN_BENCHES = {"bench6": (7, 8)}
 RESIDUE_PASS_LIMIT = 45
+UNIFORM_HEIGHT = 200
 CANDIDATE_LIMIT = 200
 
 
@@ -309,6 +310,16 @@ def flat_case():
     return 128, [0x80] * (128 * COLUMNS), []
 
 
+def uniform_one_case():
+    return 128, [UNIFORM_HEIGHT] * (128 * COLUMNS), [(64, 64)]
+
+
+def uniform_many_case():
+    """Four seeds on stripe edge rows, so many ties fall on the rows that the halo carries."""
+    seeds = [(32, 30), (31, 97), (64, 64), (96, 30), (95, 97)]
+    return 128, [UNIFORM_HEIGHT] * (128 * COLUMNS), seeds
+
+
 CASES = {
     "bench0": lambda: valley_bench_case("bench0", 1000),
     "bench1": lambda: valley_bench_case("bench1", 1001),
@@ -329,6 +340,8 @@ CASES = {
     "seeds_long": seeds_long_case,
     "seeds_short": seeds_short_case,
     "flat": flat_case,
+    "uniform_one": uniform_one_case,
+    "uniform_many": uniform_many_case,
 }
 
 
@@ -370,6 +383,10 @@ def check_limits(name, rows, seeds, result):
         problems.append("labels beyond the 12 seeds")
     if name == "flat" and any(result.labels):
         problems.append("flat tile has a nonzero label")
+    if name == "uniform_one" and set(result.labels) != {1}:
+        problems.append("a pixel of the uniform tile misses the seed's label")
+    if name == "uniform_many" and set(result.labels) != set(range(1, len(seeds) + 1)):
+        problems.append("the uniform tile's labels are not exactly its seeds' labels")
     if result.jump_error:
         problems.append("jump pass limit reached")
     return problems
