@@ -7,10 +7,26 @@ check_constraints
 
 # EXTRACTED WIRES
 # Estimates foretold long nets' slews short by up to half, so the ECO reads the routed metal.
+# The kit's rules hold one nominal model. The slow corner's max RC and the fast corner's
+# min RC are that extraction with every capacitance 12% up and down, by the file's unit.
+# Each repair corner reads its own scaled copy: timed at the nominal one, a 6 mm seed
+# broadcast met setup by 0.26 ns and missed by 0.32 ns at sign-off.
 proc read_extraction {} {
   extract_parasitics -ext_model_file $::env(KIT_EXTRACTION)
   write_spef $::out/extracted.spef
-  read_spef $::out/extracted.spef
+  file copy -force $::out/extracted.spef $::out/${::design}_typ.spef
+  set channel [open $::out/extracted.spef]
+  set nominal [read $channel]
+  close $channel
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    if {![regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT $scale PF" scaled]} {
+      utl::error FLW 603 "The parasitics give no capacitance unit of 1 PF."
+    }
+    set channel [open $::out/${::design}_$corner.spef w]
+    puts -nonewline $channel $scaled
+    close $channel
+    read_spef -corner $corner $::out/${::design}_$corner.spef
+  }
 }
 read_extraction
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/limits_before.txt
@@ -30,6 +46,7 @@ set before [cell_places]
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 set locked {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -83,22 +100,7 @@ save_stage
 write_verilog $out/$design.v
 
 # PARASITICS BY CORNER
-# The kit's rules hold one nominal model. The slow corner's max RC and the fast corner's
-# min RC are that extraction with every capacitance 12% up and down, by the file's unit.
 read_extraction
-file copy -force $out/extracted.spef $out/${design}_typ.spef
-set channel [open $out/${design}_typ.spef]
-set nominal [read $channel]
-close $channel
-foreach {corner scale} {slow 1.12 fast 0.88} {
-  if {![regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT $scale PF" scaled]} {
-    utl::error FLW 603 "The parasitics give no capacitance unit of 1 PF."
-  }
-  set channel [open $out/${design}_$corner.spef w]
-  puts -nonewline $channel $scaled
-  close $channel
-}
-unset nominal scaled
 report_area_summary $out/summary.txt
 report_timing_summary $out/summary.txt
 report_clock_summary $out/summary.txt

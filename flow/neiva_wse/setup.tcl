@@ -35,6 +35,8 @@ set delay_cells {sg13g2_dlygate4sd3_1 0.75 sg13g2_dlygate4sd1_1 0.35 sg13g2_buf_
 # Long spine wires routed slower than their global routes foretold (2.68 ns against a 2.507 ns
 # limit), so slew repair keeps 15% in hand.
 set hold_margin 0.1
+# The ECO's setup repair on the extracted wires keeps this much in hand of sign-off's extraction.
+set setup_margin 0.1
 set slew_margin 15
 # Extracted, an unbuffered net across 4 mm of the spine reached a 2.94 ns slew where the
 # estimates gave 1.2 ns, so long wires get repeaters every 800 um however they estimate.

@@ -14,6 +14,8 @@ set scan_unsafe_ends {*sync*.stage1*}
 # REPAIR
 # Hold into the SRAMs needs 0.1 ns in hand, which every hold repair keeps at all ends.
 set hold_margin 0.1
+# The ECO's setup repair on the extracted wires keeps this much in hand of sign-off's extraction.
+set setup_margin 0.1
 # Routed wires come out slower than global routes foretell, so slew repair keeps 10% in hand.
 set slew_margin 10
 # No wire length bound: the partition has no net long enough to need one.
