@@ -4,7 +4,7 @@ Design review
 The plan was reviewed three times before design work, from the requirements
 and the plan alone: ordinary operation, limits and mode changes, and budgets.
 Each finding was worked through as a concrete case and the plan now carries
-the fix. The last column names the test or run that covers it. R13 to R15 came from a second reading of
+the fix. The last column names the test or run that covers it. R13 to R18 came from a second reading of
 the plan and the requirements once the RTL stood. Each was first shown failing
 on the design by the test named in its row, then fixed.
 
@@ -139,3 +139,27 @@ on the design by the test named in its row, then fixed.
        register side clears in a core reset and raises again once both sides
        are ready.
      - bench run ``reset_core`` (request raised in reset and just after, clk running and stopped)
+   * - R16
+     - A tile of one height (every height 200). Pass 1 reaches no pixel, so a
+       sequencer that stopped after the first pass that reaches nothing would
+       leave every pixel but the seeds at label 0.
+     - serious
+     - Pass 2 always runs, and the phase ends after the first pass from pass 2
+       on that reaches nothing. The RTL already did so, and the test held
+       without a change.
+     - bench run ``uniform`` (one seed at (64, 64), 66 plateau passes; five
+       seeds, four on stripe edge rows, 35 passes) and the model's tests
+       against a separate nearest-seed computation
+   * - R17
+     - ``mbist_en`` or ``rst_n`` alone cuts a 128-row tile at beat 1,000, and
+       the sender goes on with beat 1,001. The loader ended tiles by count
+       alone, so it took that beat as the first of a new tile, and every
+       later tile was shifted for good with only ``ERROR`` bit 0 raised.
+     - serious
+     - The loader realigns on ``pix_tlast``. An early ``pix_tlast`` drops the
+       tile and the next beat starts a new one. A missing one drops the tile
+       and discards beats through the next ``pix_tlast``. A dropped tile sets
+       ``ERROR`` bit 0, takes no seed list and sends no labels.
+     - bench run ``realign`` (cut by BIST and by ``rst_n``, missing and early
+       ``pix_tlast``, 128-row and 32-row tiles), which failed in all four parts
+       before the fix, and the model's stream tests
