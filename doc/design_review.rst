@@ -5,8 +5,9 @@ The plan was reviewed three times before design work, from the requirements
 and the plan alone: ordinary operation, limits and mode changes, and budgets.
 Each finding was worked through as a concrete case and the plan now carries
 the fix. The last column names the test or run that covers it. R13 to R18 came from a second reading of
-the plan and the requirements once the RTL stood. Each was first shown failing
-on the design by the test named in its row, then fixed.
+the plan and the requirements once the RTL stood. Each but R16 was first shown
+failing on the design by the test named in its row, then fixed. R16's test
+passed on the design as it stood.
 
 .. list-table::
    :header-rows: 1
