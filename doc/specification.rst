@@ -291,17 +291,20 @@ filled from two return paths: the local memories and the crossbar.
 Clocks, resets and modes
 ------------------------
 
-=============== ============================= ================================
-Mode            Clocks                        Settings
-=============== ============================= ================================
-``func``        ``clk`` 8.695 ns, ``reg_clk`` ``test_mode`` and ``scan_en`` low
-                40 ns, asynchronous
-``scan_shift``  every clock 40 ns             ``test_mode`` and ``scan_en``
-                                              high, ``reg_clk``'s domain on
-                                              ``clk``
-``mbist``       ``clk`` 8.695 ns, ``reg_clk`` ``mbist_en`` high and static
-                40 ns
-=============== ============================= ================================
+================ ============================= ================================
+Mode             Clocks                        Settings
+================ ============================= ================================
+``func``         ``clk`` 8.695 ns, ``reg_clk`` ``test_mode`` and ``scan_en`` low
+                 40 ns, asynchronous
+``scan_shift``   every clock 40 ns             ``test_mode`` and ``scan_en``
+                                               high, ``reg_clk``'s domain on
+                                               ``clk``
+``scan_capture`` ``clk`` 40 ns                 ``test_mode`` high, ``scan_en``
+                                               switching, ``reg_clk``'s domain
+                                               on ``clk``
+``mbist``        ``clk`` 8.695 ns, ``reg_clk`` ``mbist_en`` high and static
+                 40 ns
+================ ============================= ================================
 
 The register port crosses between the domains by a four-phase handshake with
 two-flop synchronizers. The behaviour of each reset alone is in the interface

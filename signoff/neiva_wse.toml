@@ -19,6 +19,10 @@ name = "scan_shift"
 sdc = ["constraints/neiva_wse/scan_shift.sdc"]
 
 [[mode]]
+name = "scan_capture"
+sdc = ["constraints/neiva_wse/scan_capture.sdc"]
+
+[[mode]]
 name = "mbist"
 sdc = ["constraints/neiva_wse/mbist.sdc"]
 

@@ -16,6 +16,10 @@ name = "scan_shift"
 sdc = ["constraints/wse_stripe/scan_shift.sdc"]
 
 [[mode]]
+name = "scan_capture"
+sdc = ["constraints/wse_stripe/scan_capture.sdc"]
+
+[[mode]]
 name = "mbist"
 sdc = ["constraints/wse_stripe/mbist.sdc"]
 

@@ -8,6 +8,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # TIMING VIEWS
 # The top supplies the drive, load, uncertainty and derates of the views, so none are set here. test_mode only switches
-# the reset bypass inside the partition, and the top's one mode with test_mode high holds the resets inactive. Holding
-# it low keeps the bypass to every flop out of the rst_n arcs that the top reads in all of its modes.
+# the reset bypass inside the partition, and the top's modes with test_mode high hold the resets inactive. Holding it
+# low keeps the bypass to every flop out of the rst_n arcs that the top reads in all of its modes.
 set_case_analysis 0 [get_ports test_mode]
