@@ -189,6 +189,19 @@ wse_stripe-views: $(BUILD)/wse_stripe/views/done.sha256
 # The partition through global placement, then its netlist proved against the RTL.
 ci-flow: $(BUILD)/wse_stripe/global/done.sha256 $(BUILD)/wse_stripe/equivalence/done.sha256
 
+# CAPTURE HOLD REPORT
+# Hold between the register port's flops and the core's on the routed top, in one mode at
+# one corner, from the layout tool's own timer. It reports and judges nothing.
+CAPTURE_MODE ?= scan_capture
+CAPTURE_CORNER ?= fast
+.PHONY: report-capture
+report-capture: neiva_wse
+	@mkdir -p $(BUILD)/neiva_wse/capture
+	@( export $(call stage_env,neiva_wse,capture) FLOW_MODE=$(CAPTURE_MODE) FLOW_CORNER=$(CAPTURE_CORNER); \
+	  $(layout) flow/capture_paths.tcl > $(BUILD)/neiva_wse/capture/$(CAPTURE_MODE)_$(CAPTURE_CORNER).log 2>&1 ) \
+	  || { tail -n 20 $(BUILD)/neiva_wse/capture/$(CAPTURE_MODE)_$(CAPTURE_CORNER).log; exit 1; }
+	@cat $(BUILD)/neiva_wse/capture/capture_hold_$(CAPTURE_CORNER).txt
+
 # OWN CHECKS
 include checks/checks.mk
 include checks/own.mk

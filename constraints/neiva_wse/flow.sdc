@@ -6,7 +6,8 @@ source $constraints/core_clock.sdc
 source $constraints/register_clock.sdc
 
 # No case analysis here. With test_mode and scan_en free, the shift paths and the clk branch of the register port's
-# clock mux are timed and repaired with the functional ones.
+# clock mux are timed and repaired with the functional ones. On that branch the paths between the register port's
+# flops and the core's are clk to clk, as in the scan_capture mode, so their hold is repaired here too.
 source $constraints/environment.sdc
 source /opt/signoff/sdc.tcl
 set core_arrival [at_mean_arrival clk]
@@ -32,7 +33,7 @@ set_clock_uncertainty -hold 0.30 [get_clocks reg_clk]
 # SCAN ENABLE AND TEST MODE
 # test_mode is static, and scan_en switches only between shift and capture at the tester's 40 ns shift period, so
 # their paths are bounded by the three quarters of that period that the scan ports leave inside, instead of one core
-# period. No sign-off mode times these paths, since every mode holds both by case analysis (scan_shift too), so the
-# bound rests on the test protocol alone.
+# period. Sign-off times the switch of scan_en in the scan_capture mode, against that period with the scan ports'
+# budget.
 set shift_period 40.0
 set_max_delay [expr {0.75 * $shift_period}] -from [get_ports {scan_en test_mode}]

@@ -15,7 +15,7 @@ source $constraints/scan.sdc
 # SCAN ENABLE AND TEST MODE
 # test_mode is static, and scan_en switches only between shift and capture at the tester's 40 ns shift period, so
 # their paths are bounded by the three quarters of that period that the scan ports leave inside, instead of one core
-# period. No sign-off mode times these paths, since every mode holds both by case analysis (scan_shift too), so the
-# bound rests on the test protocol alone.
+# period. Sign-off times the switch of scan_en in the scan_capture mode, against that period with the scan ports'
+# budget.
 set shift_period 40.0
 set_max_delay [expr {0.75 * $shift_period}] -from [get_ports {scan_en test_mode}]
