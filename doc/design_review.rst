@@ -5,9 +5,9 @@ The plan was reviewed three times before design work, from the requirements
 and the plan alone: ordinary operation, limits and mode changes, and budgets.
 Each finding was worked through as a concrete case and the plan now carries
 the fix. The last column names the test or run that covers it. R13 to R18 came from a second reading of
-the plan and the requirements once the RTL stood. Each but R16 was first shown
-failing on the design by the test named in its row, then fixed. R16's test
-passed on the design as it stood.
+the plan and the requirements once the RTL stood. Each but R16 and R18 was first
+shown failing on the design by the test named in its row, then fixed. R16's
+test and R18's timing passed on the design as it stood.
 
 .. list-table::
    :header-rows: 1
@@ -164,3 +164,19 @@ passed on the design as it stood.
      - bench run ``realign`` (cut by BIST and by ``rst_n``, missing and early
        ``pix_tlast``, 128-row and 32-row tiles), which failed in all four parts
        before the fix, and the model's stream tests
+   * - R18
+     - In test mode the register port's flops run on ``clk`` through the clock
+       mux, so capture paths between them and the core's flops are real
+       synchronous paths with different insertion delays, and ``scan_en``
+       switches between the last shift edge and the capture edge. ``func``
+       cuts ``clk`` from ``reg_clk`` and ``scan_shift`` holds ``scan_en``
+       high, so no mode timed either.
+     - serious
+     - Mode ``scan_capture`` at both levels: ``clk`` at 40 ns through the mux,
+       ``test_mode`` high, resets held, ``scan_en`` timed from its port with
+       the scan budget, and no crossing exception. The flow's constraints
+       already timed these paths ``clk`` to ``clk``, and its hold repair
+       covered them (0.199 ns worst at the fast corner before the mode was
+       added), so nothing failed and no repair changed.
+     - sign-off ``slack`` in mode ``scan_capture`` at both levels, flat timing
+       in that mode, and ``make report-capture``
