@@ -184,9 +184,11 @@ if {$level eq $top_name && [dict size $partitions]} {
 # PARTITION UTILIZATION
 if {$level eq $partition_name} {
   check utilization {
+    # Filler cells are left out, so a routed DEF reads as its placement plus tree and repair.
     set area 0.0
     foreach inst [$block getInsts] {
       set master [$inst getMaster]
+      if {[$master getType] eq "CORE_SPACER"} { continue }
       set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
     }
     set percent [expr {100.0 * $area / (double($core_x1 - $core_x0) * ($core_y1 - $core_y0))}]
