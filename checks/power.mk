@@ -12,7 +12,7 @@ POWER_OUT := $(BUILD)/power
 POWER_FLAGS ?=
 # Runs go side by side on one thread each.
 POWER_JOBS := 4
-check-power check-power-faults: THREADS := 1
+check-power check-power-faults: override THREADS := 1
 
 power_files = $(POWER_BENCH_FILES) checks/power/power_harness.sv $(POWER_OUT)/run/wse_stripe.v \
   $(POWER_OUT)/run/neiva_wse.v
