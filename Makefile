@@ -195,6 +195,7 @@ include checks/own.mk
 include checks/top.mk
 include checks/power.mk
 include checks/scan_shift.mk
+include checks/release.mk
 
 # CONTINUOUS INTEGRATION
 # The steps, their order and the closing count are in checks/ci.sh.

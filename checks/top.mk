@@ -45,20 +45,3 @@ check-flat-timing-faults:
 	line=$$(grep -E '^FAIL flat_timing\.views\.hold\.func\.fast ' $(FLAT_OUT)/func.fast.slow_view.log || true); \
 	if [ -n "$$line" ] && [ $$failed -ne 0 ]; then echo "slow view at the fast corner: $$line"; \
 	else echo "slow view at the fast corner: MISSED, exit $$failed and no hold FAIL line in $(FLAT_OUT)/func.fast.slow_view.log"; exit 1; fi
-
-# HAND-OFF
-# Each level's layout, abstract, timing views, netlists, parasitics and constraints, and the
-# power check's report on the final netlists.
-HANDOFF := $(BUILD)/handoff
-.PHONY: handoff
-handoff: wse_stripe neiva_wse
-	@rm -rf $(HANDOFF); mkdir -p $(HANDOFF)/wse_stripe $(HANDOFF)/neiva_wse
-	cp $(BUILD)/wse_stripe/final/wse_stripe.gds $(BUILD)/wse_stripe/views/wse_stripe.lef \
-	  $(BUILD)/wse_stripe/views/wse_stripe_*.lib $(BUILD)/wse_stripe/eco/wse_stripe.v \
-	  $(BUILD)/wse_stripe/eco/wse_stripe_{slow,typ,fast}.spef constraints/wse_stripe/*.sdc $(HANDOFF)/wse_stripe/
-	cp $(BUILD)/neiva_wse/final/neiva_wse.gds $(BUILD)/neiva_wse/eco/neiva_wse.v \
-	  $(BUILD)/neiva_wse/eco/neiva_wse_{slow,typ,fast}.spef constraints/neiva_wse/*.sdc \
-	  $(BUILD)/neiva_wse/final/neiva_wse_small.png $(HANDOFF)/neiva_wse/
-	@test -r $(POWER_OUT)/run.log || { echo "handoff: no power report in $(POWER_OUT), run make check-power first"; exit 1; }
-	cp $(POWER_OUT)/run.log $(HANDOFF)/power_report.txt
-	@cd $(HANDOFF) && sha256sum */* power_report.txt > contents.sha256 && echo "handoff: $$(wc -l < contents.sha256) files in $(HANDOFF)"

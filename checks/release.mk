@@ -1,0 +1,76 @@
+# SIGN-OFF
+# Both levels rebuilt, each signed off in turn with its figures recorded, and every own check
+# on the final layouts, with the summary in build/signoff_run/summary.txt. SIGNOFF_ONLY runs
+# only the groups given, without recording, to try the sequence.
+SIGNOFF_JOBS := 8
+SIGNOFF_ONLY :=
+
+.PHONY: signoff release check-faults handoff
+signoff:
+	@THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_ONLY="$(SIGNOFF_ONLY)" \
+	  bash checks/signoff.sh
+
+# RELEASE
+# The release bars at each level, partition first, on the build that make signoff left, then
+# the own checks' fault cases.
+RELEASE_OUT := $(BUILD)/release
+
+release:
+	@mkdir -p $(RELEASE_OUT); failed=0; \
+	for design in wse_stripe neiva_wse; do \
+	  log=$(RELEASE_OUT)/signoff_$$design.log; start=$$SECONDS; \
+	  signoff run signoff/$$design.toml -j $(SIGNOFF_JOBS) --release > $$log 2>&1 && status=0 || status=$$?; \
+	  line=$$(grep -E '^SIGNOFF ' $$log | tail -n 1); \
+	  if [ $$status -eq 0 ] && [ "$$(cut -d' ' -f2 <<< "$$line")" = PASS ]; then \
+	    echo "RELEASE $$design PASS ($$((SECONDS - start)) s): $$line"; \
+	  else echo "RELEASE $$design FAIL ($$((SECONDS - start)) s): exit $$status, $${line:-no verdict line}, log in $$log"; failed=1; fi; \
+	done; \
+	$(MAKE) --no-print-directory check-faults || failed=1; \
+	exit $$failed
+
+# FAULT CASES OF THE OWN CHECKS
+# Each target plants its faults in copies and passes only if its check fails as expected. The
+# netlist cases read the final netlists.
+FAULT_TARGETS := check-floorplan-faults check-scan-shift-faults check-reset-sim-faults check-clock-gating-faults \
+  check-flat-timing-faults check-power-faults
+FAULTS_OUT := $(BUILD)/own_checks/fault_targets
+
+check-faults:
+	@rm -rf $(FAULTS_OUT); mkdir -p $(FAULTS_OUT); failed=0; \
+	for target in $(FAULT_TARGETS); do \
+	  log=$(FAULTS_OUT)/$$target.log; start=$$SECONDS; \
+	  $(MAKE) --no-print-directory $$target CHECK_PARTITION_NETLIST=$(BUILD)/wse_stripe/eco/wse_stripe.v \
+	    CHECK_TOP_NETLIST=$(BUILD)/neiva_wse/eco/neiva_wse.v > $$log 2>&1 && status=0 || status=$$?; \
+	  if [ $$status -eq 0 ] && ! grep -q MISSED $$log; then verdict=PASS; else verdict=FAIL; failed=1; fi; \
+	  echo "FAULTS $$target $$verdict ($$((SECONDS - start)) s), log in $$log"; sed 's/^/  /' $$log; \
+	done; \
+	exit $$failed
+
+# HAND-OFF
+# Each level's layout, final netlist, parasitics at every corner and the constraints of every
+# mode, the partition's abstract and timing views, the power check's report on the final
+# netlists, each level's static drop from its sign-off run, and the flat timing summary.
+# The mode constraints source the other files of their folder, which go with them.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_MODES := func scan_shift scan_capture mbist
+HANDOFF_wse_stripe := $(BUILD)/wse_stripe/final/wse_stripe.gds $(BUILD)/wse_stripe/views/wse_stripe.lef \
+  $(foreach corner,$(CORNERS),$(BUILD)/wse_stripe/views/wse_stripe_$(CELL_CORNER_$(corner)).lib)
+HANDOFF_neiva_wse := $(BUILD)/neiva_wse/final/neiva_wse.gds
+handoff_items = $(HANDOFF_$1) $(BUILD)/$1/eco/$1.v $(foreach corner,$(CORNERS),$(BUILD)/$1/eco/$1_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),constraints/$1/$(mode).sdc) $(BUILD)/signoff/$1/report.json
+HANDOFF_REPORTS := $(POWER_OUT)/run.log $(FLAT_OUT)/summary.txt
+
+handoff: wse_stripe neiva_wse
+	@missing=0; \
+	for item in $(foreach design,$(DESIGNS),$(call handoff_items,$(design))) $(HANDOFF_REPORTS); do \
+	  test -s $$item || { echo "handoff: missing $$item"; missing=1; }; \
+	done; \
+	if [ $$missing -ne 0 ]; then echo "handoff: failed, nothing delivered"; exit 1; fi
+	@rm -rf $(HANDOFF)
+	@$(foreach design,$(DESIGNS),mkdir -p $(HANDOFF)/$(design) \
+	  && cp $(filter-out %.sdc %/report.json,$(call handoff_items,$(design))) constraints/$(design)/*.sdc $(HANDOFF)/$(design)/ \
+	  && python3 checks/ir_report.py --run $(BUILD)/signoff/$(design) --out $(HANDOFF)/$(design)/ir_drop.txt &&) true
+	@cp $(POWER_OUT)/run.log $(HANDOFF)/power_report.txt
+	@cp $(FLAT_OUT)/summary.txt $(HANDOFF)/flat_timing.txt
+	@cd $(HANDOFF) && find . -type f ! -name contents.sha256 | sort | xargs sha256sum > contents.sha256
+	@echo "handoff: $$(wc -l < $(HANDOFF)/contents.sha256) files in $(HANDOFF), listed in contents.sha256"
