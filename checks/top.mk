@@ -32,8 +32,8 @@ check-flat-timing:
 	exit $$failed
 
 # FAULT CASE
-# The functional mode at the fast corner, compared through the slow corner's view: its slower
-# clock-to-output hides hold misses at the top, and the comparison must fail on hold.
+# The functional mode at the fast corner, compared through the slow corner's view, as a view
+# written with several corners loaded would be. The comparison must fail on hold.
 FLAT_FAULT_OUT := $(FLAT_OUT)/faults
 
 check-flat-timing-faults: FLAT_OUT := $(FLAT_FAULT_OUT)
