@@ -15,18 +15,22 @@ signoff:
 # the own checks' fault cases.
 RELEASE_OUT := $(BUILD)/release
 
+# The fault cases run on their own line, since make -n runs a line that calls make, and must
+# not start the sign-off runs.
 release:
-	@mkdir -p $(RELEASE_OUT); failed=0; \
+	@mkdir -p $(RELEASE_OUT); rm -f $(RELEASE_OUT)/failed; \
 	for design in wse_stripe neiva_wse; do \
 	  log=$(RELEASE_OUT)/signoff_$$design.log; start=$$SECONDS; \
 	  signoff run signoff/$$design.toml -j $(SIGNOFF_JOBS) --release > $$log 2>&1 && status=0 || status=$$?; \
 	  line=$$(grep -E '^SIGNOFF ' $$log | tail -n 1); \
 	  if [ $$status -eq 0 ] && [ "$$(cut -d' ' -f2 <<< "$$line")" = PASS ]; then \
 	    echo "RELEASE $$design PASS ($$((SECONDS - start)) s): $$line"; \
-	  else echo "RELEASE $$design FAIL ($$((SECONDS - start)) s): exit $$status, $${line:-no verdict line}, log in $$log"; failed=1; fi; \
-	done; \
-	$(MAKE) --no-print-directory check-faults || failed=1; \
-	exit $$failed
+	  else echo "RELEASE $$design FAIL ($$((SECONDS - start)) s): exit $$status, $${line:-no verdict line}, log in $$log"; \
+	    touch $(RELEASE_OUT)/failed; fi; \
+	done
+	@$(MAKE) --no-print-directory check-faults && status=0 || status=1; \
+	if [ -e $(RELEASE_OUT)/failed ]; then status=1; fi; \
+	exit $$status
 
 # FAULT CASES OF THE OWN CHECKS
 # Each target plants its faults in copies and passes only if its check fails as expected. The
