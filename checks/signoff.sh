@@ -44,7 +44,7 @@ status=$?
 for file in build/wse_stripe/final/wse_stripe.gds build/wse_stripe/views/done.sha256 build/neiva_wse/final/neiva_wse.gds; do
   [ -s "$file" ] || { echo "missing $file" >> "$OUT/flow.log"; status=1; }
 done
-echo "both levels to GDS, partition views written" >> "$OUT/flow.log"
+[ "$status" -eq 0 ] && echo "both levels to GDS, partition views written" >> "$OUT/flow.log"
 say "$(judge FLOW layouts $status $((SECONDS - start)) "$OUT/flow.log" "^both levels to GDS" "^both")"
 
 # SIGN-OFF
