@@ -39,15 +39,18 @@ FAULT_TARGETS := check-floorplan-faults check-scan-shift-faults check-reset-sim-
   check-flat-timing-faults check-power-faults
 FAULTS_OUT := $(BUILD)/own_checks/fault_targets
 
+# The clean-up stands on a line of its own, which make -n leaves alone.
 check-faults:
-	@rm -rf $(FAULTS_OUT); mkdir -p $(FAULTS_OUT); failed=0; \
+	@rm -rf $(FAULTS_OUT)
+	@mkdir -p $(FAULTS_OUT); failed=0; caught=0; \
 	for target in $(FAULT_TARGETS); do \
 	  log=$(FAULTS_OUT)/$$target.log; start=$$SECONDS; \
 	  $(MAKE) --no-print-directory $$target CHECK_PARTITION_NETLIST=$(BUILD)/wse_stripe/eco/wse_stripe.v \
 	    CHECK_TOP_NETLIST=$(BUILD)/neiva_wse/eco/neiva_wse.v > $$log 2>&1 && status=0 || status=$$?; \
-	  if [ $$status -eq 0 ] && ! grep -q MISSED $$log; then verdict=PASS; else verdict=FAIL; failed=1; fi; \
+	  if [ $$status -eq 0 ] && ! grep -q MISSED $$log; then verdict=PASS; caught=$$((caught + 1)); else verdict=FAIL; failed=1; fi; \
 	  echo "FAULTS $$target $$verdict ($$((SECONDS - start)) s), log in $$log"; sed 's/^/  /' $$log; \
 	done; \
+	echo "FAULTS $$([ $$failed -eq 0 ] && echo PASS || echo FAIL), $$caught of $(words $(FAULT_TARGETS)) fault targets saw their checks fail"; \
 	exit $$failed
 
 # HAND-OFF
