@@ -122,7 +122,7 @@ final_tools = $(GDS_VERSION)
 # The views come from the routed partition, with the GDS beside them for the top.
 views_after = $(BUILD)/$1/eco/done.sha256 $(BUILD)/$1/final/done.sha256
 views_reads = $(FLOW_LIBRARY) $(call hooks,$1) flow/views.tcl flow/$1/setup.tcl $(VIEWS_SDC_$1) $(KIT_FILES) \
-  $(BUILD)/$1/eco/$1.odb $(BUILD)/$1/final/$1.gds
+  $(BUILD)/$1/eco/$1.odb $(BUILD)/$1/final/$1.gds $(foreach corner,$(CORNERS),$(BUILD)/$1/eco/$1_$(corner).spef)
 views_tools = $(LAYOUT_VERSION)
 
 equivalence_after = $(BUILD)/$1/global/done.sha256

@@ -14,7 +14,8 @@ kit_settings
 set ::clock_tree_built 1
 read_constraints
 uplevel #0 [list source $flow_dir/$design/setup.tcl]
-extract_parasitics -for_timing -ext_model_file $::env(KIT_EXTRACTION)
+# The ECO's parasitics of this corner, scaled as sign-off and the flat timing read them
+read_spef $build/$design/eco/${design}_$corner.spef
 
 # TIMING VIEW
 write_timing_model -library_name ${design}_$::env(FLOW_CORNER_NAME) $out/${design}_$::env(FLOW_CORNER_NAME).lib
