@@ -54,9 +54,11 @@ read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
 # PARTITION PORTS
-# Worst setup and hold slack of the paths that pass a partition's port, its clock aside.
-# Flat these are hierarchical pins, and with the views the pins of the Liberty cell, where a
-# path may also end.
+# Worst setup and hold slack of the register-to-register paths that pass a partition's port,
+# its clock aside. Flat these are hierarchical pins, and with the views the pins of the Liberty
+# cell, where a path may also end. Paths from or to the top's own ports are left out: their
+# outside delays count from the mean clock arrival of the session's registers, which moves by
+# 0.15 ns between the two sessions without any error in a view.
 proc port_slacks {} {
   set pins {}
   foreach partition $::partitions {
@@ -67,7 +69,8 @@ proc port_slacks {} {
   set slacks [dict create pins [llength $pins]]
   foreach {label kind} {setup max hold min} {
     set worst ""
-    foreach end [find_timing_paths -through $pins -path_delay $kind -group_path_count 1 -endpoint_path_count 1] {
+    foreach end [find_timing_paths -from [all_registers] -through $pins -to [all_registers] -path_delay $kind \
+                   -group_path_count 1 -endpoint_path_count 1] {
       set slack [sta::time_sta_ui [$end slack]]
       if {$worst eq "" || $slack < $worst} { set worst $slack }
     }
