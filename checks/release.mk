@@ -15,11 +15,15 @@ signoff:
 # the own checks' fault cases.
 RELEASE_OUT := $(BUILD)/release
 
-# The fault cases run on their own line, since make -n runs a line that calls make, and must
-# not start the sign-off runs.
+# The fault cases run beside the partition's release run, and the top's run waits for them.
+# They are started as a plain make command, not through the MAKE variable, since make -n runs
+# every line that names that variable and would start the sign-off runs.
 release:
-	@mkdir -p $(RELEASE_OUT); rm -f $(RELEASE_OUT)/failed; \
+	@mkdir -p $(RELEASE_OUT); rm -f $(RELEASE_OUT)/failed $(RELEASE_OUT)/faults.log
+	@( make --no-print-directory THREADS=$(THREADS) check-faults > $(RELEASE_OUT)/faults.log 2>&1 || touch $(RELEASE_OUT)/failed ) & \
+	faults=$$!; \
 	for design in wse_stripe neiva_wse; do \
+	  if [ $$design = neiva_wse ]; then wait $$faults; fi; \
 	  log=$(RELEASE_OUT)/signoff_$$design.log; start=$$SECONDS; \
 	  signoff run signoff/$$design.toml -j $(SIGNOFF_JOBS) --release > $$log 2>&1 && status=0 || status=$$?; \
 	  line=$$(grep -E '^SIGNOFF ' $$log | tail -n 1); \
@@ -27,10 +31,9 @@ release:
 	    echo "RELEASE $$design PASS ($$((SECONDS - start)) s): $$line"; \
 	  else echo "RELEASE $$design FAIL ($$((SECONDS - start)) s): exit $$status, $${line:-no verdict line}, log in $$log"; \
 	    touch $(RELEASE_OUT)/failed; fi; \
-	done
-	@$(MAKE) --no-print-directory check-faults && status=0 || status=1; \
-	if [ -e $(RELEASE_OUT)/failed ]; then status=1; fi; \
-	exit $$status
+	done; \
+	grep -E '^FAULTS ' $(RELEASE_OUT)/faults.log || { echo "FAULTS FAIL no verdict, log in $(RELEASE_OUT)/faults.log"; touch $(RELEASE_OUT)/failed; }; \
+	if [ -e $(RELEASE_OUT)/failed ]; then echo "MAKE RELEASE FAIL"; exit 1; else echo "MAKE RELEASE PASS"; fi
 
 # FAULT CASES OF THE OWN CHECKS
 # Each target plants its faults in copies and passes only if its check fails as expected. The

@@ -47,33 +47,10 @@ done
 [ "$status" -eq 0 ] && echo "both levels to GDS, partition views written" >> "$OUT/flow.log"
 say "$(judge FLOW layouts $status $((SECONDS - start)) "$OUT/flow.log" "^both levels to GDS" "^both")"
 
-# SIGN-OFF
-# One level at a time, partition first, since the top's run takes most of the memory and reads
-# the partition's verdict. SIGNOFF_ONLY runs only some groups, without recording, for a trial.
-for design in wse_stripe neiva_wse; do
-  log=$OUT/signoff_$design.log
-  if [ -n "$SIGNOFF_ONLY" ]; then
-    options=(--only "$SIGNOFF_ONLY" --out "build/signoff/$design")
-    accepted="PASS|PARTIAL"
-  else
-    options=(--record)
-    accepted="PASS"
-  fi
-  start=$SECONDS
-  signoff run "signoff/$design.toml" -j "$SIGNOFF_JOBS" "${options[@]}" > "$log" 2>&1
-  status=$?
-  line=$(grep -E "^SIGNOFF " "$log" | tail -n 1)
-  word=$(awk '{print $2}' <<< "$line")
-  if [ "$status" -eq 0 ] && [[ "$word" =~ ^($accepted)$ ]]; then
-    say "SIGNOFF $design $word ($((SECONDS - start)) s): $line"
-  else
-    say "SIGNOFF $design FAIL ($((SECONDS - start)) s): exit $status, ${line:-no verdict line}, log in $log"
-  fi
-done
-
 # OWN CHECKS
 # Three groups side by side, each of at most THREADS threads: the power check's four runs, flat
-# timing, and the rest one after another.
+# timing, and the rest one after another. They read only the final layouts, so they run beside
+# the partition's sign-off, and the top's sign-off, which takes the most memory, waits for them.
 final_netlists="CHECK_PARTITION_NETLIST=build/wse_stripe/eco/wse_stripe.v CHECK_TOP_NETLIST=build/neiva_wse/eco/neiva_wse.v"
 final_defs="CHECK_DEF_wse_stripe=build/wse_stripe/eco/wse_stripe.def CHECK_DEF_neiva_wse=build/neiva_wse/eco/neiva_wse.def STITCHED=1"
 
@@ -95,7 +72,31 @@ own_check flat_timing "^FLAT TIMING " "^FLAT TIMING PASS" check-flat-timing &
   own_check floorplan "^(wse_stripe|neiva_wse): [0-9]+ passed|^check-floorplan: failed" "^neiva_wse: [0-9]+ passed, 0 failed, 0 skipped" \
     check-floorplan $final_defs
 } &
-wait
+
+# SIGN-OFF
+# One level at a time, partition first, since the top's run takes most of the memory and reads
+# the partition's verdict. SIGNOFF_ONLY runs only some groups, without recording, for a trial.
+for design in wse_stripe neiva_wse; do
+  [ "$design" = neiva_wse ] && wait
+  log=$OUT/signoff_$design.log
+  if [ -n "$SIGNOFF_ONLY" ]; then
+    options=(--only "$SIGNOFF_ONLY" --out "build/signoff/$design")
+    accepted="PASS|PARTIAL"
+  else
+    options=(--record)
+    accepted="PASS"
+  fi
+  start=$SECONDS
+  signoff run "signoff/$design.toml" -j "$SIGNOFF_JOBS" "${options[@]}" > "$log" 2>&1
+  status=$?
+  line=$(grep -E "^SIGNOFF " "$log" | tail -n 1)
+  word=$(awk '{print $2}' <<< "$line")
+  if [ "$status" -eq 0 ] && [[ "$word" =~ ^($accepted)$ ]]; then
+    say "SIGNOFF $design $word ($((SECONDS - start)) s): $line"
+  else
+    say "SIGNOFF $design FAIL ($((SECONDS - start)) s): exit $status, ${line:-no verdict line}, log in $log"
+  fi
+done
 
 # The verdicts go to the summary in a fixed order, whichever group ended first.
 for name in scan_shift reset_sim flat_timing floorplan clock_gating power; do
