@@ -60,7 +60,9 @@ check-faults:
 # Each level's layout, final netlist, parasitics at every corner and the constraints of every
 # mode, the partition's abstract and timing views, the power check's report on the final
 # netlists, each level's static drop from its sign-off run, and the flat timing summary.
-# The mode constraints source the other files of their folder, which go with them.
+# The mode constraints source the other files of their folder, which go with them, and the
+# sign-off command's helper, which does not: each mode is also written resolved, as
+# LEVEL_MODE.resolved.sdc, from the final netlist at the slow corner.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_MODES := func scan_shift scan_capture mbist
 HANDOFF_wse_stripe := $(BUILD)/wse_stripe/final/wse_stripe.gds $(BUILD)/wse_stripe/views/wse_stripe.lef \
@@ -69,6 +71,12 @@ HANDOFF_neiva_wse := $(BUILD)/neiva_wse/final/neiva_wse.gds
 handoff_items = $(HANDOFF_$1) $(BUILD)/$1/eco/$1.v $(foreach corner,$(CORNERS),$(BUILD)/$1/eco/$1_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),constraints/$1/$(mode).sdc) $(BUILD)/signoff/$1/report.json
 HANDOFF_REPORTS := $(POWER_OUT)/run.log $(FLAT_OUT)/summary.txt
+
+resolve_libs_wse_stripe = $(KIT_LIBS_slow)
+resolve_libs_neiva_wse = $(KIT_LIBS_slow) $(BUILD)/wse_stripe/views/wse_stripe_$(CELL_CORNER_slow).lib
+resolve_sdc = RESOLVE_LIBS="$(resolve_libs_$1)" RESOLVE_NETLIST=$(BUILD)/$1/eco/$1.v RESOLVE_DESIGN=$1 \
+  RESOLVE_SPEF=$(BUILD)/$1/eco/$1_slow.spef RESOLVE_SDC=constraints/$1/$2.sdc \
+  RESOLVE_OUT=$(HANDOFF)/$1/$1_$2.resolved.sdc sta -no_init -no_splash -exit checks/resolve_sdc.tcl
 
 handoff: wse_stripe neiva_wse
 	@missing=0; \
@@ -80,6 +88,10 @@ handoff: wse_stripe neiva_wse
 	@$(foreach design,$(DESIGNS),mkdir -p $(HANDOFF)/$(design) \
 	  && cp $(filter-out %.sdc %/report.json,$(call handoff_items,$(design))) constraints/$(design)/*.sdc $(HANDOFF)/$(design)/ \
 	  && python3 checks/ir_report.py --run $(BUILD)/signoff/$(design) --out $(HANDOFF)/$(design)/ir_drop.txt &&) true
+	@$(foreach design,$(DESIGNS),$(foreach mode,$(HANDOFF_MODES),\
+	  $(call resolve_sdc,$(design),$(mode)) > $(HANDOFF)/$(design)/$(design)_$(mode).resolved.log 2>&1 \
+	    || { tail -n 5 $(HANDOFF)/$(design)/$(design)_$(mode).resolved.log; echo "handoff: $(design) $(mode) not resolved"; exit 1; } \
+	  && rm $(HANDOFF)/$(design)/$(design)_$(mode).resolved.log &&)) true
 	@cp $(POWER_OUT)/run.log $(HANDOFF)/power_report.txt
 	@cp $(FLAT_OUT)/summary.txt $(HANDOFF)/flat_timing.txt
 	@cd $(HANDOFF) && find . -type f ! -name contents.sha256 | sort | xargs sha256sum > contents.sha256
