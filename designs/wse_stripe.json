@@ -54,17 +54,17 @@
     "instance": "dut.u_stripe0",
     "plusargs": [
       "+test=workload",
-      "+test=linescan",
+      "+test=linescan,mixed_height",
       "+test=idle",
       "+test=backpressure +seed=1",
-      "+test=mixed_height",
       "+test=seeds",
-      "+test=residue",
+      "+test=residue,uniform",
       "+test=reset_core",
       "+test=reset_reg",
       "+test=mbist",
       "+test=registers",
-      "+test=backpressure +seed=2"
+      "+test=backpressure +seed=2",
+      "+test=realign"
     ]
   },
   "spec": "doc/specification.rst",
