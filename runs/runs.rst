@@ -160,3 +160,80 @@ Table
      - 0
      - 429,371
      - Full sign-off of both levels
+   * - 9
+     - a730dc1
+     - wse_stripe, neiva_wse
+     - synthesis, LANES 4 and 2
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 536,732 (4 lanes), 380,582 (2 lanes), top 275,045, buffers left out
+     - Planned size
+   * - 10
+     - de976d6
+     - neiva_wse
+     - bench
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - Stream realignment bench run
+   * - 11
+     - cdb8c05
+     - neiva_wse
+     - sign-off timing
+     - +0.329
+     - 0
+     - +0.150
+     - 0
+     - --
+     - --
+     - Setup repair in the ECO stage
+   * - 11
+     - cdb8c05
+     - wse_stripe
+     - sign-off timing
+     - +0.357
+     - 0
+     - +0.136
+     - 0
+     - --
+     - --
+     - Setup repair in the ECO stage
+   * - 12
+     - d751bb2
+     - wse_stripe, neiva_wse
+     - sign-off timing, four modes
+     - +0.361, +0.751
+     - 0
+     - +0.135, +0.134
+     - 0
+     - --
+     - --
+     - Scan capture timing
+   * - 13
+     - bdb2d31
+     - wse_stripe, neiva_wse
+     - mutants, release reading
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - Mutants at a release
+   * - 14
+     - 3f934d8
+     - neiva_wse
+     - sign-off timing, flat timing
+     - +0.216
+     - 0
+     - +0.146
+     - 0
+     - --
+     - --
+     - Partition views against flat timing
