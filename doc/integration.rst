@@ -286,8 +286,9 @@ In the shift mode the register port runs on ``clk``, so the tester times
      - ``clk`` 40 ns, ``reg_clk`` unused
      - ``test_mode`` 1, ``scan_en`` 1, ``rst_n`` and ``reg_rst_n`` 1
    * - ``scan_capture``
-     - every clock 40 ns
-     - sign-off of this mode is being added, see the README for its figures
+     - ``clk`` 40 ns, reaching both domains through the register clock mux
+     - ``test_mode`` 1, ``rst_n`` and ``reg_rst_n`` 1; ``scan_en`` is timed
+       as an input with the scan budget
 
 Every input is assumed to be driven by an ``sg13g2_buf_4``, clocks included,
 and each output to carry 10 fF. The chip must drive each input at least that
@@ -304,9 +305,8 @@ The other inputs have no clocked budget:
   are stopped, because it switches the register port's clock through a plain
   multiplexer.
 * ``scan_en`` must change within the first 10 ns after a ``clk`` edge at the
-  40 ns test period. The layout bounds its paths inside the block to the
-  remaining 30 ns, but no sign-off mode times a switching ``scan_en``, so this
-  rests on the test protocol alone.
+  40 ns test period. The ``scan_capture`` mode times it as a switching input
+  with that budget, from the last shift edge to the capture edge and back.
 
 Supply and IR drop
 ------------------
@@ -633,8 +633,10 @@ Hand-off
 --------
 
 ``make handoff`` builds both levels and copies their views into
-``build/handoff``, one folder a level, with a SHA-256 list of the files.
-It stops if the power check has not been run.
+``build/handoff``, one folder a level, with a SHA-256 list of every file in
+``contents.sha256``. It names each missing item and delivers nothing if one
+is missing, so the power check, the flat timing check and both sign-off runs
+must have been made first (``make signoff`` makes them all).
 
 .. list-table::
    :header-rows: 1
@@ -661,30 +663,28 @@ It stops if the power check has not been run.
      - ``neiva_wse_{slow,typ,fast}.spef``
      - ``wse_stripe_{slow,typ,fast}.spef``
    * - SDC, per mode
-     - ``func.sdc``, ``scan_shift.sdc``, ``mbist.sdc``, the layout's
-       ``flow.sdc`` and the files they read
-     - the same, and ``views.sdc``
-   * - Picture
-     - ``neiva_wse_small.png``
-     - none
+     - ``func.sdc``, ``scan_shift.sdc``, ``scan_capture.sdc``, ``mbist.sdc``
+       and the files they read, and each mode resolved as
+       ``neiva_wse_MODE.resolved.sdc``
+     - the same, ``wse_stripe_MODE.resolved.sdc``, and ``views.sdc``
+   * - Static IR drop
+     - ``ir_drop.txt``, from the top's sign-off run
+     - ``ir_drop.txt``, from the partition's sign-off run
 
-Beside the folders are ``power_report.txt``, the power check's report, and
-``contents.sha256``.
+Beside the folders are ``power_report.txt``, the power check's report on the
+final netlists, and ``flat_timing.txt``, the flat timing check's summary of
+every mode and corner.
 
-The hand-off lacks several things the chip needs:
-
-* There is no abstract (LEF) and no timing view (Liberty) of ``neiva_wse``.
-  The chip can time the block only flat, from both netlists and the SPEF of
-  each level, as our flat timing check does.
-* The IR drop reports stay in the sign-off run's folder.
-* The flat timing logs stay in ``build/own_checks/flat_timing``, and no
-  summary of them is copied.
-* There is no SDC of the ``scan_capture`` mode yet.
-
-The mode SDCs also source a Tcl file of the sign-off command, whose
+The mode SDCs source a Tcl file of the sign-off command, whose
 ``at_mean_arrival`` procedure sets the port delays against the mean clock
-arrival. A chip flow without that file must set the same delays against
-``clk`` with the arrivals given under Clock.
+arrival of the level's registers. The resolved copies were written from the
+final netlist at the slow corner with that procedure already applied, so a
+chip flow can read them without it. Their port delays name the register
+clock pin whose arrival is nearest the mean (``-reference_pin``).
+
+The hand-off has no abstract (LEF) and no timing view (Liberty) of
+``neiva_wse``. The chip can time the block only flat, from both netlists and
+the SPEF of each level, as our flat timing check does.
 
 Checks on the chip side
 -----------------------
