@@ -88,11 +88,50 @@ global_route -end_incremental
 # ROUTE
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
-detailed_route -output_drc $out/drc.rpt -verbose 1
-if {![file exists $out/drc.rpt]} {
-  utl::error FLW 605 "The router wrote no report of its violations."
+proc route_violations {} {
+  detailed_route -output_drc $::out/drc.rpt -verbose 1
+  if {![file exists $::out/drc.rpt]} {
+    utl::error FLW 605 "The router wrote no report of its violations."
+  }
+  set channel [open $::out/drc.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  return $markers
 }
+set markers [route_violations]
 set antennas [check_antennas -report_file $out/antennas.txt]
+
+# ANTENNAS AND LEFT VIOLATIONS
+# The new repeaters' nets are routed afresh, and long ones can break antenna rules again, so
+# they get diodes and are routed again, as can a violation that the router left. The partition
+# left 22 antenna nets and one TopMetal1 spacing after its first setup repair here.
+proc unroute_marked_nets {} {
+  set channel [open $::out/drc.rpt]
+  set names [lsort -unique [regexp -all -inline {net:\S+} [read $channel]]]
+  close $channel
+  set block [ord::get_db_block]
+  foreach name $names {
+    set net [$block findNet [string range $name 4 end]]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  return [llength $names]
+}
+for {set round 1} {($antennas > 0 || $markers > 0) && $round <= 3} {incr round} {
+  puts "ECO round $round: $antennas antenna nets, $markers router violations"
+  if {$antennas > 0} {
+    repair_antennas sg13g2_antennanp -ratio_margin 10
+  }
+  if {$markers > 0} {
+    global_route -start_incremental
+    puts "ECO round $round: [unroute_marked_nets] nets with violations routed again"
+    global_route -end_incremental
+  }
+  set markers [route_violations]
+  set antennas [check_antennas -report_file $out/antennas.txt]
+}
+if {$antennas > 0 || $markers > 0} {
+  utl::error FLW 606 "The ECO left $antennas antenna nets and $markers router violations."
+}
 check_placement -verbose
 
 # RESULTS
