@@ -6,8 +6,7 @@ Neiva-WSE integration
 ``wse_stripe`` partitions in a row along the north edge, and the two marker
 banks. It has one supply pair (VDD, VSS), two clocks (``clk`` at 115 MHz and
 ``reg_clk`` at 25 MHz), and every signal pin is on the west edge. Both levels
-passed a whole sign-off run, the partition in sign-off run 7 and the top in
-sign-off run 8.
+passed sign-off in the release run (run 15).
 
 Port behaviour and the registers are in the interface description
 (Neiva-WSE interface), and the floorplan's reasoning is in the specification
@@ -31,25 +30,25 @@ with a gap of 11 rows (41.58 um) below the partitions for the port registers.
      - Source
    * - Die
      - 6,457.44 x 1,882.44 um (12.16 mm2)
-     - sign-off run 8
+     - run 15
    * - Aspect
      - 3.43 : 1
-     - sign-off run 8
+     - run 15
    * - Core
      - 6,447.84 x 1,874.88 um
-     - sign-off run 8
+     - run 15
    * - Margins, die to core
      - 4.80 um east and west, 3.78 um north and south
      - top floorplan script
    * - Partition (four placed, all R0)
      - 1,582.08 x 1,580.04 um
-     - sign-off run 7
+     - run 15
    * - Channels between partitions
      - 39.84 um
-     - run 6
+     - run 15
    * - Top's standard cells, placed
-     - 25,648
-     - sign-off run 8
+     - 26,896
+     - run 15
 
 All 298 signal pins are on the west edge, inside the spine's height, in the
 order of the table below. Pin shapes are 0.72 x 0.20 um, centred 0.36 um in
@@ -107,8 +106,8 @@ pin, at the southwest corner.
      - 133.14
      - Metal5
 
-Pin positions were read from the DEF of the layout signed off in sign-off
-run 8. Within a group the bits follow the floorplan's port order.
+Pin positions were read from the DEF of the layout signed off in run 15.
+Within a group the bits follow the floorplan's port order.
 
 Layers
 ~~~~~~
@@ -117,7 +116,7 @@ Both levels route signals on Metal2 to TopMetal1. TopMetal2 carries power
 only, and no signal wire of either level uses it. The top's grid has Metal1
 rails in the spine, pairs of 5 um TopMetal1 stripes in the spine and the
 channels, and 17 pairs of horizontal TopMetal2 straps (20 um wide, 10 um apart,
-at a 113.43 um pitch in the layout of sign-off run 8) across the whole die.
+at a 113.43 um pitch in the layout of run 15) across the whole die.
 The clock trunk runs on Metal5 and TopMetal1 at double width and spacing.
 
 .. list-table::
@@ -125,23 +124,23 @@ The clock trunk runs on Metal5 and TopMetal1 at double width and spacing.
    :widths: 28 36 36
 
    * - Layer
-     - Top's signal wire, um (sign-off run 8)
-     - Partition's signal wire, um (sign-off run 7)
+     - Top's signal wire, um (run 15)
+     - Partition's signal wire, um (run 15)
    * - Metal2
-     - 345,799
-     - 574,092
+     - 368,031
+     - 573,975
    * - Metal3
-     - 1,625,762
-     - 912,686
+     - 1,658,192
+     - 912,407
    * - Metal4
-     - 594,860
-     - 767,996
+     - 662,800
+     - 768,911
    * - Metal5
-     - 2,010,828
-     - 617,491
+     - 2,023,290
+     - 620,122
    * - TopMetal1
-     - 9,818
-     - 79,504
+     - 11,088
+     - 79,826
    * - TopMetal2
      - 0
      - 0
@@ -159,7 +158,7 @@ feeds the four partition clock gates, so all four partitions see the same wire
 length. The top's registers hang on a tap buffer beside each gate, and each
 branch is delayed to the middle of the partitions' register latency.
 ``reg_clk`` reaches 120 register clock pins of the register port through the
-test clock multiplexer (flat timing, run 6).
+test clock multiplexer (flat timing, run 15).
 
 Each port budget counts from the mean clock arrival at the block's port
 registers, not from the clock pin. The chip's registers that talk to the
@@ -175,41 +174,86 @@ arrival is the window the camera front end and the fabric balance to.
      - Slow
      - Typical
      - Fast
-   * - ``clk``, mean at the top's port registers (sign-off run 8)
-     - 3.803
-     - 2.453
-     - 1.701
-   * - ``clk``, spread of port registers about that mean (sign-off run 8)
-     - 0.131
-     - 0.081
-     - 0.046
-   * - ``clk``, all registers of both levels, flat (flat timing, run 6)
-     - 3.951 to 4.472, mean 4.116
-     - not recorded
-     - not recorded
-   * - ``clk``, skew over all registers, flat (flat timing, run 6)
-     - 0.521
-     - not recorded
-     - not recorded
-   * - ``reg_clk``, mean at the port registers (sign-off run 8)
-     - 0.905
-     - 0.571
-     - 0.383
-   * - ``reg_clk``, all registers, flat (flat timing, run 6)
-     - 0.963 to 0.984
-     - not recorded
-     - not recorded
+   * - ``clk``, mean at the top's port registers (run 15)
+     - 3.913
+     - 2.516
+     - 1.742
+   * - ``clk``, spread of port registers about that mean (run 15)
+     - 0.068
+     - 0.056
+     - 0.055
+   * - ``clk``, all registers of both levels, flat (flat timing, run 15)
+     - 3.930 to 4.502, mean 4.151
+     - 2.481 to 2.820, mean 2.617
+     - 1.647 to 1.922, mean 1.749
+   * - ``clk``, skew over all registers, flat (flat timing, run 15)
+     - 0.573
+     - 0.340
+     - 0.275
+   * - ``reg_clk``, mean at the port registers (run 15)
+     - 0.869
+     - 0.548
+     - 0.369
+   * - ``reg_clk``, all registers, flat (flat timing, run 15)
+     - 0.913 to 0.929
+     - 0.575 to 0.595
+     - 0.386 to 0.406
 
 The requirement bounds insertion at 5.1 ns and skew at 0.7 ns at the slow
-corner. The flat check measures insertion and skew at the slow corner only,
-so no flat insertion figure exists for the typical or fast corner. The
+corner. The flat check measures both at every corner over the 29,958 ``clk``
+pins of the functional mode and holds each corner to the same bounds. The
 per-level figures above are the sign-off command's readings of the top with
 the partition's timing views, which leave out the registers inside the
-partitions.
+partitions. In the functional mode they cover 159 ``clk`` and 75 ``reg_clk``
+port registers.
 
 Inside the block the clocks carry 0.26 ns of setup and 0.05 ns of hold
 uncertainty and 5% early and late derates on cells and wires. The chip adds
 the uncertainty of its tree up to the pin.
+
+Flat slack
+~~~~~~~~~~
+
+The flat timing check times both final netlists together, with the SPEF of
+each level, in every mode and at every corner. The table gives the worst
+slack of each, in ns, from the flat timing check of run 15. No path fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Mode
+     - Slow setup
+     - Slow hold
+     - Typical setup
+     - Typical hold
+     - Fast setup
+     - Fast hold
+   * - ``func``, ``mbist``
+     - 0.192
+     - 0.375
+     - 1.781
+     - 0.222
+     - 2.556
+     - 0.095
+   * - ``scan_shift``
+     - 16.220
+     - 0.375
+     - 17.577
+     - 0.222
+     - 18.282
+     - 0.091
+   * - ``scan_capture``
+     - 10.779
+     - 0.375
+     - 17.577
+     - 0.222
+     - 18.282
+     - 0.091
+
+The least setup slack of both levels together is therefore 0.192 ns at the
+slow corner, and the least hold slack is 0.091 ns at the fast corner in the
+scan modes.
 
 Port budgets
 ------------
@@ -317,7 +361,7 @@ is cut into ten equal slots, and each tap is centred in its slot and snapped
 to 10 nm, VDD in the even slots and VSS in the odd ones. VDD taps alternate
 north, south, north, south, north, and VSS taps the other way round. The
 sign-off configuration's sources are written from the layout's DEF by the tap
-script, and the table shows the positions of sign-off run 8.
+script, and the table shows the positions of run 15.
 
 .. list-table::
    :header-rows: 1
@@ -382,8 +426,8 @@ script, and the table shows the positions of sign-off run 8.
 The requirement allows 2% of static drop at 1.25 times the jump-phase power.
 We split 1.6% of it between the levels, 0.9% for the top (taps to partition
 pins) and 0.7% for the partition (pins to cells). Both levels are judged at
-the heaviest full-load window of the workload (the IR window, 205.4 mW in the
-power check of run 6), which is 2.07 times 1.25 x jump, so the drop at
+the heaviest full-load window of the workload (the IR window, 205.7 mW in the
+power check of run 15), which is 2.06 times 1.25 x jump, so the drop at
 1.25 x jump is lower than the figures below.
 
 .. list-table::
@@ -396,17 +440,17 @@ power check of run 6), which is 2.07 times 1.25 x jump, so the drop at
      - Run
    * - Top
      - 0.9%
-     - VSS 0.859% (10.3 mV, at ``u_stripe0``), VDD 0.714% (8.56 mV, at
+     - VSS 0.859% (10.3 mV, at ``u_stripe0``), VDD 0.714% (8.57 mV, at
        ``u_stripe2``)
-     - sign-off run 8
+     - run 15
    * - Partition
      - 0.7%
-     - VSS 0.041% (0.488 mV), VDD 0.039% (0.467 mV)
-     - sign-off run 7
+     - VDD 0.039% (0.467 mV), VSS 0.035% (0.415 mV)
+     - run 15
    * - Both
      - 1.6%
-     - 0.90%
-     - runs 7 and 8
+     - 0.89% (VSS)
+     - run 15
 
 The drops assume ideal supplies at the ten taps. The chip's drop up to
 the taps is not in these figures, and no record assigns it a share of the
@@ -420,7 +464,7 @@ Power by phase
 The power check simulates the final netlists of both levels through the
 workload, line-scan and idle runs of the bench, and reads each window at the
 typical corner with the final layouts' typical parasitics. The figures are
-from the power check of run 6.
+from the power check of run 15.
 
 .. list-table::
    :header-rows: 1
@@ -431,29 +475,29 @@ from the power check of run 6.
      - SRAMs, mW
      - Total, mW
    * - Full load, one whole 128-row tile interval
-     - 85.86
+     - 86.15
      - 18.78
-     - 104.65
+     - 104.93
    * - IR window (plateau passes of a 128-row tile)
-     - 144.91
+     - 145.13
      - 60.52
-     - 205.43
+     - 205.65
    * - Jump phase
-     - 65.50
+     - 65.79
      - 13.96
-     - 79.46
+     - 79.74
    * - Load and output
-     - 46.37
+     - 46.86
      - 8.35
-     - 54.72
+     - 55.21
    * - One partition busy (32-row tiles)
-     - 29.58
+     - 29.79
      - 6.90
-     - 36.48
+     - 36.69
    * - Idle, clocks running, no tile
-     - 9.38
+     - 9.57
      - 0.01
-     - 9.39
+     - 9.58
    * - Memory BIST
      - not recorded
      - not recorded
@@ -463,14 +507,15 @@ from the power check of run 6.
      - not recorded
      - not recorded
 
-For the SoC budget we suggest 104.65 mW as the average at full load and
-205.43 mW, about 171 mA at 1.20 V (our estimate from that figure), as the
-peak window. Idle cell power is 10.9% of full load (limit 15%), and one
-partition is 34.9% (limit 40%).
+For the SoC budget we suggest 104.93 mW as the average at full load and
+205.65 mW, about 171 mA at 1.20 V (our estimate from that figure), as the
+peak window. Idle cell power is 11.1% of full load (limit 15%), and one
+partition is 35.0% (limit 40%).
 
-Sign-off run 8 reads 199.8 mW over the same IR window. It counts each
-partition at the 47.66 mW of its own run (sign-off run 7), where the power
-check annotates all four copies, so the two figures differ slightly.
+The top's sign-off in run 15 reads 200.0 mW over the same IR window. It
+counts each partition at the 47.67 mW of the partition's sign-off in the same
+run, where the power check annotates all four copies, so the two figures
+differ slightly.
 
 Note the limits of these figures:
 
@@ -557,19 +602,19 @@ the next segment takes the last bit half a cycle later.
      - 822
      - 474
      - 3,762
-   * - 2, 3
+   * - 2
      - 823
      - 474
      - 3,766
-   * - 4 to 7
+   * - 3 to 7
      - 823
      - 475
      - 3,767
 
 The lengths are from the stitching reports, and the scan shift check of
-run 6 shifted a code through each chain at these lengths. The chains differ
-by 0.13%. By calculation, one load at the 40 ns shift period takes 3,767
-cycles, or 150.7 us.
+run 15 shifted a code through each chain at these lengths, at each level.
+The chains differ by 0.13%. By calculation, one load at the 40 ns shift
+period takes 3,767 cycles, or 150.7 us.
 
 The tester must keep to these settings:
 
@@ -584,9 +629,9 @@ The tester must keep to these settings:
 * Shift and capture both run at 40 ns.
 * Both resets are asserted after the test, before functional use.
 
-The shift and capture periods are both 40 ns in the locked limits. The
-sign-off figures of the capture mode will come from the release run, see the
-README.
+The shift and capture periods are both 40 ns in the locked limits. Both
+levels were signed off in the capture mode in run 15, and its flat slack is
+given under Flat slack.
 
 Some of scan is not covered. The scan shift check runs the final netlists
 without cell delays and has no capture cycle. We have no test patterns and
@@ -612,10 +657,12 @@ The SoC runs it as follows:
    BIST clears them and overwrites all memories.
 
 A full run takes 23,082 ``clk`` cycles from the rise of ``mbist_en`` to
-``mbist_done``, or 200.7 us at 8.695 ns. The figure is from the bench's
-``mbist`` run in sign-off run 8, on the RTL and on the synthesized and final
-netlists. March C- has 10 operations an address, so the element count alone
-gives 10 x (4 x 512 + 256) = 23,040 cycles. By the controller's RTL, the
+``mbist_done``, or 200.7 us at 8.695 ns. The figure is the first BIST of the
+bench's ``mbist`` run in run 15, with ``test_mode`` low, on the RTL and on
+the synthesized and final netlists of both levels. The second BIST of that
+run, in test mode, does not log its length. March C- has 10 operations an
+address, so the element count alone gives 10 x (4 x 512 + 256) = 23,040
+cycles. By the controller's RTL, the
 other 42 go to the partition reset at the start, the collars' mode switch
 and the drain of the last fail bits.
 
