@@ -2,31 +2,31 @@ name,figure,value
 neiva_wse,bench_ir_window_end_ns,832326
 neiva_wse,bench_ir_window_start_ns,766591
 neiva_wse,bench_tile_cycles,40184
-neiva_wse,cell_area_um2,429371
+neiva_wse,cell_area_um2,438542
 neiva_wse,core_area_um2,1.90108e+06
 neiva_wse,die_area_um2,1.21557e+07
-neiva_wse,excepted_endpoints,508
-neiva_wse,exceptions,14
-neiva_wse,hold_slack_ns,0.134127
+neiva_wse,excepted_endpoints,524
+neiva_wse,exceptions,16
+neiva_wse,hold_slack_ns,0.147642
 neiva_wse,max_delays_ns,8
 neiva_wse,period_ns,8.695
-neiva_wse,power_mw,199.795
-neiva_wse,setup_slack_ns,0.75111
-neiva_wse,synth_cells,15384
-neiva_wse,timed_endpoints,34825
-neiva_wse,wire_length_um,4.58707e+06
+neiva_wse,power_mw,199.999
+neiva_wse,setup_slack_ns,0.352459
+neiva_wse,synth_cells,15386
+neiva_wse,timed_endpoints,47716
+neiva_wse,wire_length_um,4.7234e+06
 wse_stripe,bench_ir_window_end_ns,832326
 wse_stripe,bench_ir_window_start_ns,766591
 wse_stripe,bench_tile_cycles,40184
-wse_stripe,cell_area_um2,729686
+wse_stripe,cell_area_um2,730227
 wse_stripe,core_area_um2,2.47269e+06
 wse_stripe,die_area_um2,2.49975e+06
 wse_stripe,excepted_endpoints,0
-wse_stripe,exceptions,7
-wse_stripe,hold_slack_ns,0.135104
+wse_stripe,exceptions,8
+wse_stripe,hold_slack_ns,0.136243
 wse_stripe,period_ns,8.695
-wse_stripe,power_mw,47.6629
-wse_stripe,setup_slack_ns,0.360536
+wse_stripe,power_mw,47.6702
+wse_stripe,setup_slack_ns,0.357296
 wse_stripe,synth_cells,33764
-wse_stripe,timed_endpoints,63106
-wse_stripe,wire_length_um,2.95177e+06
+wse_stripe,timed_endpoints,90783
+wse_stripe,wire_length_um,2.95524e+06
