@@ -5,9 +5,9 @@ One row per run that decided something, newest last. WNS, TNS and hold are
 at the slow corner (hold at the corner the stage times), in ns. Area is the
 standard-cell area in um2. Each record beside this table gives the paths,
 the diagnosis and the fix. ``signoff.csv`` is written by ``signoff run
---record`` (runs 7 and 8) and holds the figures that later runs are held to.
+--record`` (runs 7, 8 and 15) and holds the figures that later runs are held to.
 From run 3 on, WNS and hold are the sign-off
-command's worst over every mode and corner where it was run (runs 3 to 5, 7 and 8),
+command's worst over every mode and corner where it was run (runs 3 to 5, 7, 8 and 11 to 15),
 and the flow's own figures otherwise.
 
 RTL freeze
@@ -17,10 +17,14 @@ The RTL was frozen at commit 1a37b92, after the whole-word pointer reads,
 the seed-list commit register and the register port's reset fix. The die
 reached with it is 6,457.44 x 1,882.44 um (12.16 mm2), with the partition at
 1,582.08 x 1,580.04 um (2.50 mm2). From the freeze on, an RTL change needs a
-reason from a report, a review or a failing test, named in its commit. One
-has gone in since: commit d63eacb put reset guards on the jump unit's and the
-crossbar's assertions, after sign-off's netlist simulation stopped on them in
-reset from random start states. It changes no logic.
+reason from a report, a review or a failing test, named in its commit. Two
+have gone in since. Commit d63eacb put reset guards on the jump unit's and
+the crossbar's assertions, after sign-off's netlist simulation stopped on
+them in reset from random start states; it changes no logic. Commit 4ac8acb
+made the loader realign the pixel stream on ``pix_tlast``, after the
+``realign`` bench run showed every tile after one cut by ``mbist_en`` or
+``rst_n`` shifted for good (review row R17, record "Stream realignment bench
+run").
 
 Table
 -----
@@ -237,3 +241,25 @@ Table
      - --
      - --
      - Partition views against flat timing
+   * - 15
+     - b8a0e86
+     - wse_stripe
+     - sign-off, release
+     - +0.357
+     - 0
+     - +0.136
+     - 0
+     - 0
+     - 730,227
+     - Release run
+   * - 15
+     - b8a0e86
+     - neiva_wse
+     - sign-off, release
+     - +0.352
+     - 0
+     - +0.148
+     - 0
+     - 0
+     - 438,542
+     - Release run
