@@ -80,7 +80,7 @@ cells) and checks no density, which is why its run took 16 minutes against
 
 The top's ``levels`` failure was not in ``signoff/pending`` when this ran.
 It was added as a ``tool:`` row at commit 6df1e05, and the top's release was
-run again on the same build with it: @RERUN@
+run again on the same build with it: it failed on ``levels`` alone, now marked as that open row, with the other 29 checks passed (run folder ``build/release/neiva_wse_pending``, about 1,170 s).
 
 Before this run
 ---------------
