@@ -29,9 +29,11 @@ sdc = ["constraints/neiva_wse/mbist.sdc"]
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/wse_sram_model.sv", "tb/wse_sram_macros.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/wse_sram_model.sv", "tb/wse_sram_macros.sv"]
 
 [[macro]]
 name = "wse_stripe"

@@ -26,10 +26,12 @@ sdc = ["constraints/wse_stripe/mbist.sdc"]
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/wse_sram_model.sv", "tb/wse_sram_macros.sv"]
 
 # The partition's bench is the top's, which also holds the marker banks.
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/wse_sram_model.sv", "tb/wse_sram_macros.sv"]
 
 # EXTRA BENCHES
 # The top's memory models never fail a compare, and the top resets the partition before every BIST, so
