@@ -251,6 +251,15 @@ two cycles after it falls, and are then served. BIST clears the seed lists as
 commits the seed lists again before the next tile. ``STATUS`` bits 1 and 2
 copy ``mbist_done`` and ``mbist_fail``.
 
+A memory fails when any read of the march returns a word other than the one
+written last, in any bit. Its bit in ``BIST_RESULT`` is then set and
+``mbist_fail`` rises with ``mbist_done``. The result and ``mbist_fail`` name
+only the memories that failed, so a BIST whose memories are all good gives
+``BIST_RESULT`` 0. The start of the next BIST clears every fail bit, in the
+stripes' BIST collars as well as in ``BIST_RESULT``, and so does ``rst_n``.
+This holds in ``test_mode`` too, where the partitions are not reset as BIST
+starts, so a BIST that follows a failing one reports only its own failures.
+
 Scan
 ~~~~
 
