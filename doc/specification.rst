@@ -333,10 +333,13 @@ tables.
 Lane count
 ~~~~~~~~~~
 
-``LANES`` is accepted from 2 to 8. The window steps through a row one memory
-word of four pixels at a time, so a lane count must divide the word (2 or 4)
-or be a whole number of words (8). Settings 3, 5, 6 and 7 leave no whole step
-and are not candidates.
+``LANES`` = 4 is the only value that is built and tested. The RTL elaborates
+at 2, but it then drops half of every memory word and does not work, as shown
+below. The parameter is kept for the study that follows.
+
+The window steps through a row one memory word of four pixels at a time, so a
+lane count must divide the word (2 or 4) or be a whole number of words (8).
+Settings 3, 5, 6 and 7 leave no whole step and are not candidates.
 
 Eight lanes would need two reads and two writes a cycle on the height pair,
 which two single-port memories cannot give. Of the candidates, that leaves 2
