@@ -225,6 +225,7 @@ include checks/top.mk
 include checks/power.mk
 include checks/scan_shift.mk
 include checks/release.mk
+include tests/sram_model/sram_model.mk
 
 # CONTINUOUS INTEGRATION
 # The steps, their order and the closing count are in checks/ci.sh.
