@@ -51,7 +51,7 @@
       "tests/cases"
     ],
     "seconds": 40,
-    "instance": "dut.u_stripe0",
+    "instance": "dut.u_stripe1",
     "plusargs": [
       "+test=workload",
       "+test=linescan,mixed_height",

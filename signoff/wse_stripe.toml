@@ -34,8 +34,8 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 model = ["tb/wse_sram_model.sv", "tb/wse_sram_macros.sv"]
 
 # EXTRA BENCHES
-# The top's memory models never fail a compare, and the top resets the partition before every BIST, so
-# the collar's fail bits and their clear are driven at the partition's own BIST port.
+# The collar's own bench drives its compares, fail bits and their clear at the partition's BIST port,
+# beside the top's bench, whose mbist run fails memories through the memory models' stuck bits.
 [[extra_bench]]
 top = "stripe_bist_tb"
 files = [
