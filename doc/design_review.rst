@@ -5,9 +5,12 @@ The plan was reviewed three times before design work, from the requirements
 and the plan alone: ordinary operation, limits and mode changes, and budgets.
 Each finding was worked through as a concrete case and the plan now carries
 the fix. The last column names the test or run that covers it. R13 to R18 came from a second reading of
-the plan and the requirements once the RTL stood. Each but R16 and R18 was first
+the plan and the requirements once the RTL stood, and R19 from a reading of the
+verification after the first release attempt. Each but R16, R18 and R19 was first
 shown failing on the design by the test named in its row, then fixed. R16's
-test and R18's timing passed on the design as it stood.
+test and R18's timing passed on the design as it stood. R19 is a gap in the
+tests, whose new checks were shown failing on the mutants they are meant to
+catch.
 
 .. list-table::
    :header-rows: 1
@@ -180,3 +183,21 @@ test and R18's timing passed on the design as it stood.
        added), so nothing failed and no repair changed.
      - sign-off ``slack`` in mode ``scan_capture`` at both levels, flat timing
        in that mode, and ``make report-capture``
+   * - R19
+     - Every BIST at the top passes, because the memories' simulation models
+       never fail a compare, although the exit criteria name BIST of all 18
+       memories. A BIST collar that keeps its fail bits over the next BIST
+       start, and a controller that tests the height memories in place of the
+       pointer memories, both pass the top's bench. The partition was also
+       tested in stripe 0, whose north halo is tied off. The partition's
+       mutant score at a release, 25 of 30, then stood as a ``tool:`` row,
+       though it was a miss of the bench and not of the sign-off command.
+     - serious
+     - Own models of both kit memories with a stuck bit that the bench places.
+       The ``mbist`` run fails one memory in each of three BISTs (a marker
+       bank, a height memory of stripe 2, a pointer memory of stripe 1), checks
+       that ``BIST_RESULT`` names it alone, and then needs a clean ``test_mode``
+       BIST. The partition is tested in stripe 1, which uses both halos. Both
+       ``tool:`` rows are removed once the release reading meets the bar.
+     - bench run ``mbist``, ``make sram-model`` and ``make sram-model-bench``
+       (the models against the kit's), record "Failing memories at the top"
