@@ -165,3 +165,7 @@ Open
   tile's jump pass by more than about 500 cycles would let the reset miss it.
   The run then fails on its check that the victim was still in its jump phase
   only if the tile had already finished.
+
+The partition's miss was closed later by failing memories in the top-level
+bench's ``mbist`` run, which catch the collar's clear of its fail bits: 26 of
+30 with the top-level bench alone (record "Failing memories at the top").
