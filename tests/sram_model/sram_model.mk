@@ -40,7 +40,7 @@ SRAM_MODEL_BUG_write_through_old := /if (port_ren)/{n;s/held(port_addr, .*);/hel
 SRAM_MODEL_BUG_mask_inverted := s/\(port_bm *= \)\(.*\);/\1~(\2);/
 SRAM_MODEL_BUG_bist_en_ignored := s/= bist_en ? bist_[a-z]* *: \([a-z]*\);/= \1;/
 SRAM_MODEL_BUG_known_start := /reg \[BITS-1:0\] memory /a\  initial foreach (memory[i]) memory[i] = 0;
-SRAM_MODEL_BUG_boundary_ignored := s/return start == 0 || .*;/return start >= 0;/
+SRAM_MODEL_BUG_boundary_ignored := s/if (have != want && have != {"u_", want})/if (have.len() < want.len() || have.substr(have.len() - want.len(), have.len() - 1) != want)/
 SRAM_MODEL_BUG_stuck_bit_moved := s/held\[wse_memory_fault_pkg::bit_index\]/held[wse_memory_fault_pkg::bit_index ^ 1]/
 SRAM_MODEL_BUG_hits_every_edge := s/fault_serial = wse_memory_fault_pkg::serial;/fault_serial = 0;/
 SRAM_MODEL_FAULT_OUT := $(SRAM_MODEL_OUT)/faults

@@ -368,7 +368,7 @@ module sram_lockstep #(
     wse_memory_fault_pkg::clear_fault();
 
     // a name that ends inside an instance name
-    wse_memory_fault_pkg::set_fault(own_path.substr(2, own_path.len() - 1), own_word, own_bit,
+    wse_memory_fault_pkg::set_fault(own_path.substr(3, own_path.len() - 1), own_word, own_bit,
                                     own_value);
     hot_steps(100);
     check(wse_memory_fault_pkg::hits == 0, $sformatf("a partial name took the fault, hits %0d",
