@@ -514,7 +514,9 @@ segment and one chain of each partition in turn, so the chains balance by
 construction, within 10%. A lockup latch ends each partition chain. Memory
 BIST runs March C- on all 18 memories in five groups: one memory from each
 stripe at a time, so no partition draws more than in the plateau passes,
-then the two marker banks.
+then the two marker banks. A memory whose march read differs from the word
+written sets its own bit of ``BIST_RESULT`` and ``mbist_fail``, and the next
+BIST start or ``rst_n`` clears them (interface description, "Memory BIST").
 
 Budgets
 -------
