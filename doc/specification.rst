@@ -516,7 +516,7 @@ BIST runs March C- on all 18 memories in five groups: one memory from each
 stripe at a time, so no partition draws more than in the plateau passes,
 then the two marker banks. A memory whose march read differs from the word
 written sets its own bit of ``BIST_RESULT`` and ``mbist_fail``, and the next
-BIST start or ``rst_n`` clears them (interface description, "Memory BIST").
+BIST start or ``rst_n`` clears them ("Neiva-WSE interface", section "Memory BIST").
 
 Budgets
 -------
