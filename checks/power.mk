@@ -6,7 +6,9 @@ POWER_PARTITION_NETLIST ?= $(BUILD)/wse_stripe/eco/wse_stripe.v
 POWER_TOP_NETLIST ?= $(BUILD)/neiva_wse/eco/neiva_wse.v
 POWER_PARTITION_SPEF ?= $(BUILD)/wse_stripe/eco/wse_stripe_typ.spef
 POWER_TOP_SPEF ?= $(BUILD)/neiva_wse/eco/neiva_wse_typ.spef
-POWER_BENCH_FILES ?= tb/wse_stream_checker.sv tb/wse_csr_checker.sv tb/neiva_wse_tb.sv
+# The bench takes its memory fault package from the own memory model's file, while the kit's models
+# stand for the memories.
+POWER_BENCH_FILES ?= tb/wse_sram_model.sv tb/wse_stream_checker.sv tb/wse_csr_checker.sv tb/neiva_wse_tb.sv
 POWER_OUT := $(BUILD)/power
 # POWER_FLAGS=--reuse judges the last run again without simulating.
 POWER_FLAGS ?=
