@@ -512,10 +512,10 @@ For the SoC budget we suggest 104.93 mW as the average at full load and
 peak window. Idle cell power is 11.1% of full load (limit 15%), and one
 partition is 35.0% (limit 40%).
 
-The top's sign-off in run 15 reads 200.0 mW over the same IR window. It
-counts each partition at the 47.67 mW of the partition's sign-off in the same
-run, where the power check annotates all four copies, so the two figures
-differ slightly.
+The top's sign-off in run 17 reads 201.85 mW over the same IR window. It
+counts each partition at the 48.13 mW of the partition's sign-off in the same
+run, which is the power of stripe 1, the copy under test, while the power
+check annotates all four copies, so the two figures differ slightly.
 
 Note the limits of these figures:
 

@@ -5,9 +5,9 @@ One row per run that decided something, newest last. WNS, TNS and hold are
 at the slow corner (hold at the corner the stage times), in ns. Area is the
 standard-cell area in um2. Each record beside this table gives the paths,
 the diagnosis and the fix. ``signoff.csv`` is written by ``signoff run
---record`` (runs 7, 8 and 15) and holds the figures that later runs are held to.
+--record`` (runs 7, 8, 15 and 17) and holds the figures that later runs are held to.
 From run 3 on, WNS and hold are the sign-off
-command's worst over every mode and corner where it was run (runs 3 to 5, 7, 8 and 11 to 15),
+command's worst over every mode and corner where it was run (runs 3 to 5, 7, 8 and 11 to 17),
 and the flow's own figures otherwise.
 
 RTL freeze
@@ -263,3 +263,36 @@ Table
      - 0
      - 438,542
      - Release run
+   * - 16
+     - 99d1380
+     - wse_stripe, neiva_wse
+     - sign-off, power check failed
+     - +0.357, +0.352
+     - 0
+     - +0.136, +0.148
+     - 0
+     - 0
+     - 730,227, 438,542
+     - Release 1.0 run
+   * - 17
+     - 5e3857a
+     - wse_stripe
+     - sign-off, release
+     - +0.357
+     - 0
+     - +0.136
+     - 0
+     - 0
+     - 730,227
+     - Release 1.0 run
+   * - 17
+     - 5e3857a
+     - neiva_wse
+     - sign-off, release
+     - +0.352
+     - 0
+     - +0.148
+     - 0
+     - 0
+     - 438,542
+     - Release 1.0 run

@@ -10,7 +10,7 @@ neiva_wse,exceptions,16
 neiva_wse,hold_slack_ns,0.147642
 neiva_wse,max_delays_ns,8
 neiva_wse,period_ns,8.695
-neiva_wse,power_mw,199.999
+neiva_wse,power_mw,201.853
 neiva_wse,setup_slack_ns,0.352459
 neiva_wse,synth_cells,15386
 neiva_wse,timed_endpoints,47716
@@ -25,7 +25,7 @@ wse_stripe,excepted_endpoints,0
 wse_stripe,exceptions,8
 wse_stripe,hold_slack_ns,0.136243
 wse_stripe,period_ns,8.695
-wse_stripe,power_mw,47.6702
+wse_stripe,power_mw,48.1337
 wse_stripe,setup_slack_ns,0.357296
 wse_stripe,synth_cells,33764
 wse_stripe,timed_endpoints,90783
