@@ -238,6 +238,7 @@ include checks/power.mk
 include checks/scan_shift.mk
 include checks/release.mk
 include tests/sram_model/sram_model.mk
+include tests/stream_pause/stream_pause.mk
 
 # CONTINUOUS INTEGRATION
 # The steps, their order and the closing count are in checks/ci.sh.
