@@ -239,6 +239,7 @@ include checks/scan_shift.mk
 include checks/release.mk
 include tests/sram_model/sram_model.mk
 include tests/stream_pause/stream_pause.mk
+include tests/group_gates/group_gates.mk
 
 # CONTINUOUS INTEGRATION
 # The steps, their order and the closing count are in checks/ci.sh.
