@@ -12,6 +12,16 @@ test and R18's timing passed on the design as it stood. R19 is a gap in the
 tests, whose new checks were shown failing on the mutants they are meant to
 catch.
 
+R20 to R26 came from a reading of the RTL changes of release 1.1: the diff of
+the loader, the register port, the sequencer and the top between the 1.0
+release and the 1.1 candidate, read against the specification and the
+interface. The layout, constraints and flow changes of 1.1, the netlists and
+the partition's RTL were not read for them, and no gate-level simulation,
+equivalence proof or timing run was made. Each row names the run of
+``make group-gates`` or its companions that shows the hazard or shows that it
+cannot occur on the RTL. R20, R24 and the wording that R21 names in the
+specification stay open, with no change to the RTL.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 34 8 30 24
@@ -201,3 +211,116 @@ catch.
        ``tool:`` rows are removed once the release reading meets the bar.
      - bench run ``mbist``, ``make sram-model`` and ``make sram-model-bench``
        (the models against the kit's), record "Failing memories at the top"
+   * - R20
+     - The register port's transfer registers now load only while ``csr_req``
+       is high. A host that lowers ``csr_req`` before ``csr_ack`` and then
+       drives other fields makes the release 1.0 port execute and answer the
+       fields on the bus when the ``clk`` side captures them and when the port
+       makes its last check, while 1.1 keeps the fields last seen with
+       ``csr_req`` high. The run shows them differ first in ``csr_rdata``
+       and ``marker_write_data``. For a host that keeps to the interface
+       nothing changes, and neither does it for one that changes its fields
+       while ``csr_req`` is high, because every read of these registers falls
+       after an edge at which ``csr_req`` was high.
+     - minor
+     - Open, with no change to the RTL. The interface orders the four phases
+       but does not say in words that ``csr_req`` stays high until
+       ``csr_ack`` rises. With that sentence the case is outside it.
+     - ``make group-gates-early-drop`` (1,601 differing samples of
+       ``csr_ack`` and ``csr_rdata`` over 4,275 early drops, and none in the
+       loader or sequencer), ``make group-gates`` runs ``function`` and
+       ``unstable_fields`` (no difference)
+   * - R21
+     - Loader gates. A register of the tile group changes while
+       ``u_tile_gate`` is closed after reset release, after ``abort``, when
+       ``load_enable`` falls in mid-tile, while beats are discarded after a
+       missing ``pix_tlast``, or in the last cycles of ``done_delay``. Or a
+       pulse on ``pix_tvalid`` inside a cycle gives the input, stage or halo
+       registers an extra edge through the latch-based gate. None of these
+       occurs. The enable holds each register's own load condition or a
+       superset of it, and the latch passes only the level set up before the
+       rising edge, as a flop's load enable would. ``data_in`` and
+       ``last_in`` do hold a different value from 1.0 in a cycle with
+       ``pix_tready`` high and no ``pix_tvalid``, and every read of them
+       follows a taken beat, so no output shows it. The specification's
+       sentence that no register behaves differently is not exact for this
+       group.
+     - none
+     - None needed in the RTL. The specification's power section should
+       name ``u_input_gate`` beside the port registers as a group that holds
+       where 1.0 loaded.
+     - ``make group-gates`` (runs ``function``, ``test_mode``, ``pulses`` and
+       ``unstable_fields``, 300,000 cycles each, seeds 1 to 3, every output
+       equal), ``make group-gates-faults`` (``tile_clear_lost``,
+       ``first_beat_lost``)
+   * - R22
+     - Register port gates. A register behind ``u_port_gate``,
+       ``u_transfer_gate``, ``u_control_gate``, ``u_scratch_gate`` or the two
+       counter gates changes while its gate is closed: at the release of
+       ``rst_n`` or ``reg_rst_n`` alone (the ``clk`` side leaves
+       ``CORE_WAIT_LOW`` and the port its reset), on a transfer cut by
+       ``rst_n``, on a register or marker write, on a seed list hold, take or
+       free, on an error event, or in ``test_mode`` with the port on ``clk``
+       through the clock mux. None occurs. Every enable that reads the other
+       domain reads it through its synchronizer (``request_seen``), and none
+       takes a raw crossing.
+     - none
+     - None needed.
+     - ``make group-gates`` (about 5,000 transfers a run, 16,000 in
+       ``test_mode``, with 15 to 26 resets of each domain), ``make
+       group-gates-faults`` (``seed_hold_lost``, ``port_open_lost``)
+   * - R23
+     - Sequencer gates. The partition reset and BIST hold registers change
+       while ``u_reset_gate`` is closed, or the tile flow while
+       ``u_flow_gate`` is closed, at reset release, at a BIST start and in
+       the two cycles after ``mbist_en`` falls, or when a pulse (``list_take``,
+       ``list_free``, ``seq_start``, ``jump_error``) has to clear in
+       ``PROC_IDLE``. None occurs. ``release_count`` is non-zero only while
+       ``abort_hold`` is high, ``hold_count`` only while
+       ``partition_reset_n`` is low, and each pulse is cleared in a state that
+       keeps the flow gate open.
+     - none
+     - None needed.
+     - ``make group-gates`` (42 to 57 BIST starts and 570 to 620 pass count
+       updates a run, in and out of ``test_mode``), ``make
+       group-gates-faults`` (``settle_lost``, ``load_enable_lost``)
+   * - R24
+     - The flow gate's ``pass_count_update`` term never decides. ``PROC_FINISH``
+       hands over to ``PROC_IDLE`` with ``load_enable`` low, because only
+       ``PROC_IDLE`` raises it, so ``~load_enable`` already opens the gate in
+       the cycle that clears the pulse. The RTL comment says the opposite, and
+       a mutant of the term can only be proved away.
+     - minor
+     - Open, with no change to the RTL. The comment and the term can go
+       together in a later release.
+     - ``make group-gates-spare`` (the copy without the term matches 1.0 in
+       the ``function`` run, with 617 pass count updates)
+   * - R25
+     - Test enables. Every new gate takes ``scan_en`` alone as its test
+       enable, as the partition and unit gates of 1.0 do, and the scan
+       insertion drives every scan flop's enable from ``scan_en`` too, so
+       shift does not need ``test_mode``. In capture the gates follow their
+       functional enables, which the scan flops set. In the RTL alone,
+       ``scan_en`` high with ``test_mode`` low now changes the units' function
+       (``tile_count`` counts every cycle), where 1.0's RTL ignored it in
+       them. The netlists of both releases already shift on ``scan_en``
+       whatever ``test_mode`` is, so no use of the block changes.
+     - none
+     - None needed.
+     - reading only, not simulated. ``make group-gates`` run ``test_mode``
+       holds ``scan_en`` low, as in capture.
+   * - R26
+     - Cross-clock paths under a gate. The transfer registers (``write_in``,
+       ``address_in``, ``wdata_in``) cross from ``reg_clk`` to ``clk`` and now
+       hang behind ``u_port_input_gate``. They still change only in cycles
+       where ``csr_req`` is high, which for a host that keeps to the
+       interface are never cycles in which the ``clk`` side can capture a
+       changed value, so the crossing is as safe as in 1.0. The enable of
+       ``u_port_input_gate`` is the ``csr_req`` pin itself, so its clock
+       gating setup is timed from that input to the gate at the root of the
+       register clock branch, ahead of the port's flops.
+     - none
+     - None needed in the RTL. The gating check at ``u_port_input_gate`` is
+       left to the timing of the layout, which was not read here.
+     - ``make group-gates`` runs ``function`` and ``test_mode`` (no
+       difference at either clock's outputs)
