@@ -19,8 +19,9 @@ interface. The layout, constraints and flow changes of 1.1, the netlists and
 the partition's RTL were not read for them, and no gate-level simulation,
 equivalence proof or timing run was made. Each row names the run of
 ``make group-gates`` or its companions that shows the hazard or shows that it
-cannot occur on the RTL. R20, R24 and the wording that R21 names in the
-specification stay open, with no change to the RTL.
+cannot occur on the RTL. R24 and the wording that R21 names in the
+specification stay open, with no change to the RTL, and R20 is closed by a
+sentence in the interface.
 
 .. list-table::
    :header-rows: 1
@@ -223,9 +224,10 @@ specification stay open, with no change to the RTL.
        while ``csr_req`` is high, because every read of these registers falls
        after an edge at which ``csr_req`` was high.
      - minor
-     - Open, with no change to the RTL. The interface orders the four phases
-       but does not say in words that ``csr_req`` stays high until
-       ``csr_ack`` rises. With that sentence the case is outside it.
+     - No change to the RTL. The interface ordered the four phases but did
+       not say in words that ``csr_req`` stays high until ``csr_ack`` rises.
+       It now says so (Neiva-WSE interface, Register port), which puts the
+       case outside it.
      - ``make group-gates-early-drop`` (1,601 differing samples of
        ``csr_ack`` and ``csr_rdata`` over 4,275 early drops, and none in the
        loader or sequencer), ``make group-gates`` runs ``function`` and

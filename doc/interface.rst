@@ -120,8 +120,8 @@ Register port
 A transfer is a four-phase handshake on ``reg_clk``. The host drives
 ``csr_addr``, ``csr_write`` and ``csr_wdata`` and raises ``csr_req``. The
 engine raises ``csr_ack`` when the transfer is done, with ``csr_rdata`` valid
-for a read (0 for a write). The host lowers ``csr_req``, and the engine
-lowers ``csr_ack``. The host holds its signals stable while ``csr_req`` is
+for a read (0 for a write). The host keeps ``csr_req`` high until
+``csr_ack`` has risen, then lowers it, and the engine lowers ``csr_ack``. The host holds its signals stable while ``csr_req`` is
 high and raises it again only after ``csr_ack`` has fallen. Unused addresses
 read 0 and ignore writes, and are acknowledged like the others.
 
