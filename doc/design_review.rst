@@ -19,9 +19,8 @@ interface. The layout, constraints and flow changes of 1.1, the netlists and
 the partition's RTL were not read for them, and no gate-level simulation,
 equivalence proof or timing run was made. Each row names the run of
 ``make group-gates`` or its companions that shows the hazard or shows that it
-cannot occur on the RTL. R24 and the wording that R21 names in the
-specification stay open, with no change to the RTL, and R20 is closed by a
-sentence in the interface.
+cannot occur on the RTL. R24 stays open, with no change to the RTL. R20 is
+closed by a sentence in the interface and R21 by one in the specification.
 
 .. list-table::
    :header-rows: 1
@@ -248,9 +247,9 @@ sentence in the interface.
        sentence that no register behaves differently is not exact for this
        group.
      - none
-     - None needed in the RTL. The specification's power section should
-       name ``u_input_gate`` beside the port registers as a group that holds
-       where 1.0 loaded.
+     - None needed in the RTL. The specification now names ``u_input_gate``
+       beside the port registers as a group that holds where 1.0 loaded
+       (Neiva-WSE specification, section "Power").
      - ``make group-gates`` (runs ``function``, ``test_mode``, ``pulses`` and
        ``unstable_fields``, 300,000 cycles each, seeds 1 to 3, every output
        equal), ``make group-gates-faults`` (``tile_clear_lost``,

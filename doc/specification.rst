@@ -541,9 +541,12 @@ Top register-group gate                      Flops  Clock runs
 
 The port registers of the register port load only while ``csr_req`` is high,
 which the interface allows because the host holds the transfer stable then
-("Neiva-WSE interface", section "Register port"). Every other gate opens in
-each cycle in which one of its registers can change, so no register behaves
-differently.
+and keeps ``csr_req`` high until ``csr_ack`` ("Neiva-WSE interface", section
+"Register port"). The loader's input registers (``data_in``, ``last_in``) load
+only on a beat offered, where 1.0 loaded on every cycle with ``pix_tready``
+high. They are read only after a taken beat, so no output changes. Every other
+gate opens in each cycle in which one of its registers can change, so those
+registers hold the same values as in 1.0 (``make group-gates``).
 
 On the synthesized netlists the own clock gating check (``make
 check-clock-gating``) counts 99.79% of 30,125 flops behind a gate. The 63
