@@ -237,6 +237,7 @@ include checks/top.mk
 include checks/power.mk
 include checks/scan_shift.mk
 include checks/release.mk
+include checks/antenna.mk
 include tests/sram_model/sram_model.mk
 include tests/stream_pause/stream_pause.mk
 include tests/group_gates/group_gates.mk

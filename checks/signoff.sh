@@ -65,6 +65,7 @@ own_check() {
 
 own_check power "^power check: " "^power check: 0 failed" check-power &
 own_check flat_timing "^FLAT TIMING " "^FLAT TIMING PASS" check-flat-timing &
+own_check antenna "^ANTENNA STRICT (PASS|FAIL)" "^ANTENNA STRICT PASS" check-antenna-strict &
 {
   own_check scan_shift "^SCAN SHIFT (PASS|FAIL)" "^SCAN SHIFT PASS$" check-scan-shift
   own_check reset_sim "^RESET SIM (PASS|FAIL)" "^RESET SIM PASS$" check-reset-sim $final_netlists
@@ -99,7 +100,7 @@ for design in wse_stripe neiva_wse; do
 done
 
 # The verdicts go to the summary in a fixed order, whichever group ended first.
-for name in scan_shift reset_sim flat_timing floorplan clock_gating power; do
+for name in scan_shift reset_sim flat_timing floorplan clock_gating power antenna; do
   if [ -s "$OUT/check_$name.verdict" ]; then
     say "$(cat "$OUT/check_$name.verdict")"
   else
