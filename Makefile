@@ -230,6 +230,17 @@ report-added-cells:
 	@$(foreach design,$(DESIGNS),python3 flow/added_cells.py --build $(ADDED_CELLS_BUILD) --design $(design) \
 	  $(foreach lef,$(added_cells_lefs),--lef $(lef)) --out $(BUILD)/added_cells/$(design).txt && echo &&) true
 
+# LAYOUT FIGURES
+# The outline, west pins, TopMetal2 straps and signal wire by layer that the integration
+# notes quote, from both levels' final DEFs. LAYOUT_FIGURES_BUILD names another build to
+# read. It reports and judges nothing.
+LAYOUT_FIGURES_BUILD ?= $(BUILD)
+.PHONY: report-layout-figures
+report-layout-figures:
+	@mkdir -p $(BUILD)/layout_figures
+	@python3 flow/layout_figures.py --top $(LAYOUT_FIGURES_BUILD)/neiva_wse/eco/neiva_wse.def \
+	  --partition $(LAYOUT_FIGURES_BUILD)/wse_stripe/eco/wse_stripe.def | tee $(BUILD)/layout_figures/figures.txt
+
 # OWN CHECKS
 include checks/checks.mk
 include checks/own.mk
