@@ -5,8 +5,10 @@ Neiva-WSE integration
 1,874.88 um. It contains the top level's spine along the south edge, the four
 ``wse_stripe`` partitions in a row along the north edge, and the two marker
 banks. It has one supply pair (VDD, VSS), two clocks (``clk`` at 115 MHz and
-``reg_clk`` at 25 MHz), and every signal pin is on the west edge. Both levels
-passed sign-off in the release run (run 15).
+``reg_clk`` at 25 MHz), and every signal pin is on the west edge. The figures
+are those of the 1.1 release build (run 24), where the partition passed
+sign-off. A figure that run 24 did not give keeps its older run, named beside
+it.
 
 Port behaviour and the registers are in the interface description
 (Neiva-WSE interface), and the floorplan's reasoning is in the specification
@@ -30,25 +32,25 @@ with a gap of 11 rows (41.58 um) below the partitions for the port registers.
      - Source
    * - Die
      - 6,426.72 x 1,874.88 um (12.05 mm2)
-     - run 22
+     - run 24
    * - Aspect
      - 3.43 : 1
-     - run 22
+     - run 24
    * - Core
      - 6,417.12 x 1,867.32 um
-     - run 22
+     - run 24
    * - Margins, die to core
      - 4.80 um east and west, 3.78 um north and south
      - top floorplan script
    * - Partition (four placed, all R0)
      - 1,574.40 x 1,572.48 um
-     - run 22
+     - run 24
    * - Channels between partitions
      - 39.84 um
-     - run 22
+     - run 24
    * - Top's standard cells, placed
      - 21,327
-     - run 22
+     - run 24
 
 All 298 signal pins are on the west edge, inside the spine's height, in the
 order of the table below. Pin shapes are 0.72 x 0.20 um, centred 0.36 um in
@@ -106,8 +108,9 @@ pin, at the southwest corner.
      - 133.14
      - Metal5
 
-Pin positions were read from the DEF of the layout signed off in run 15.
-Within a group the bits follow the floorplan's port order.
+Pin positions were read from the top's DEF of run 24 (``make
+report-layout-figures``), and they are the same as in 1.0. Within a group the
+bits follow the floorplan's port order.
 
 Layers
 ~~~~~~
@@ -116,31 +119,34 @@ Both levels route signals on Metal2 to TopMetal1. TopMetal2 carries power
 only, and no signal wire of either level uses it. The top's grid has Metal1
 rails in the spine, pairs of 5 um TopMetal1 stripes in the spine and the
 channels, and 17 pairs of horizontal TopMetal2 straps (20 um wide, 10 um apart,
-at a 113.43 um pitch in the layout of run 15) across the whole die.
+at a 112.95 um pitch in the layout of run 24) across the whole die.
 The clock trunk runs on Metal5 and TopMetal1 at double width and spacing.
+The wire lengths below are the routed centre lines of the signal nets in each
+level's final DEF, and the straps' pitch comes from the same report (``make
+report-layout-figures``).
 
 .. list-table::
    :header-rows: 1
    :widths: 28 36 36
 
    * - Layer
-     - Top's signal wire, um (run 15)
-     - Partition's signal wire, um (run 15)
+     - Top's signal wire, um (run 24)
+     - Partition's signal wire, um (run 24)
    * - Metal2
-     - 368,031
-     - 573,975
+     - 350,222
+     - 576,686
    * - Metal3
-     - 1,658,192
-     - 912,407
+     - 1,769,506
+     - 923,850
    * - Metal4
-     - 662,800
-     - 768,911
+     - 693,848
+     - 788,339
    * - Metal5
-     - 2,023,290
-     - 620,122
+     - 2,012,690
+     - 664,669
    * - TopMetal1
-     - 11,088
-     - 79,826
+     - 11,282
+     - 83,180
    * - TopMetal2
      - 0
      - 0
@@ -155,10 +161,11 @@ Clock
 ``clk`` enters at the southwest corner. A placed trunk of ``sg13g2_buf_16``
 buffers every 600 um runs east along the spine to its middle, then an H-tree
 feeds the four partition clock gates, so all four partitions see the same wire
-length. The top's registers hang on a tap buffer beside each gate, and each
-branch is delayed to the middle of the partitions' register latency.
-``reg_clk`` reaches 120 register clock pins of the register port through the
-test clock multiplexer (flat timing, run 15).
+length. The top's registers hang on a tap buffer beside each gate, most of
+them behind a register-group clock gate, and each branch is delayed to the
+middle of the partitions' register latency. ``reg_clk`` reaches 120 register
+clock pins of the register port through the test clock multiplexer (flat
+timing, run 24).
 
 Each port budget counts from the mean clock arrival at the block's port
 registers, not from the clock pin. The chip's registers that talk to the
@@ -174,38 +181,50 @@ arrival is the window the camera front end and the fabric balance to.
      - Slow
      - Typical
      - Fast
-   * - ``clk``, mean at the top's port registers (run 15)
-     - 3.913
-     - 2.516
-     - 1.742
-   * - ``clk``, spread of port registers about that mean (run 15)
-     - 0.068
-     - 0.056
-     - 0.055
-   * - ``clk``, all registers of both levels, flat (flat timing, run 15)
-     - 3.930 to 4.502, mean 4.151
-     - 2.481 to 2.820, mean 2.617
-     - 1.647 to 1.922, mean 1.749
-   * - ``clk``, skew over all registers, flat (flat timing, run 15)
-     - 0.573
-     - 0.340
-     - 0.275
-   * - ``reg_clk``, mean at the port registers (run 15)
-     - 0.869
-     - 0.548
-     - 0.369
-   * - ``reg_clk``, all registers, flat (flat timing, run 15)
-     - 0.913 to 0.929
-     - 0.575 to 0.595
-     - 0.386 to 0.406
+   * - ``clk``, mean at the top's port registers (run 24)
+     - 3.702
+     - 2.379
+     - 1.638
+   * - ``clk``, spread of port registers about that mean (run 24)
+     - 0.085
+     - 0.077
+     - 0.063
+   * - ``clk``, all registers of both levels, flat (flat timing, run 24)
+     - 3.870 to 4.252, mean 4.035
+     - 2.442 to 2.670, mean 2.549
+     - 1.647 to 1.828, mean 1.707
+   * - ``clk``, skew over all registers, flat (flat timing, run 24)
+     - 0.381
+     - 0.228
+     - 0.181
+   * - ``reg_clk``, mean at the port registers (run 24)
+     - 1.322
+     - 0.830
+     - 0.552
+   * - ``reg_clk``, all registers, flat (flat timing, run 24)
+     - 1.191 to 1.436
+     - 0.745 to 0.906
+     - 0.497 to 0.604
 
 The requirement bounds insertion at 5.1 ns and skew at 0.7 ns at the slow
-corner. The flat check measures both at every corner over the 29,958 ``clk``
+corner. The flat check measures both at every corner over the 29,959 ``clk``
 pins of the functional mode and holds each corner to the same bounds. The
 per-level figures above are the sign-off command's readings of the top with
 the partition's timing views, which leave out the registers inside the
-partitions. In the functional mode they cover 159 ``clk`` and 75 ``reg_clk``
-port registers.
+partitions. In the functional mode they cover 162 ``clk`` and 75 ``reg_clk``
+port registers. They come from its clock check alone (``signoff run
+signoff/neiva_wse.toml --only clocks``) on run 24's layout and partition
+views, since the top's whole sign-off of run 24 had not reported when these
+figures were taken.
+
+The flat skew is lower than in 1.0 (0.573 ns at the slow corner) because each
+SRAM's clock buffer now hangs among the partition's flops, where in 1.0 the
+SRAMs were the latest sinks (record "Power and area recovery for release 1.1",
+Partition layout). ``reg_clk`` arrives about 0.45 ns later than in 1.0 at the
+slow corner, and its registers spread over 0.245 ns, because the register
+port's groups now sit behind clock gates and delay cells bring its ungated
+flops up to them (same record, Register-group gates in the top and All
+together).
 
 Inside the block the clocks carry 0.26 ns of setup and 0.05 ns of hold
 uncertainty and 5% early and late derates on cells and wires. The chip adds
@@ -216,7 +235,7 @@ Flat slack
 
 The flat timing check times both final netlists together, with the SPEF of
 each level, in every mode and at every corner. The table gives the worst
-slack of each, in ns, from the flat timing check of run 15. No path fails.
+slack of each, in ns, from the flat timing check of run 24. No path fails.
 
 .. list-table::
    :header-rows: 1
@@ -230,30 +249,34 @@ slack of each, in ns, from the flat timing check of run 15. No path fails.
      - Fast setup
      - Fast hold
    * - ``func``, ``mbist``
-     - 0.192
-     - 0.375
-     - 1.781
-     - 0.222
-     - 2.556
-     - 0.095
+     - 0.075
+     - 0.182
+     - 1.579
+     - 0.088
+     - 2.406
+     - 0.031
    * - ``scan_shift``
-     - 16.220
-     - 0.375
-     - 17.577
-     - 0.222
-     - 18.282
-     - 0.091
+     - 15.790
+     - 0.182
+     - 17.337
+     - 0.088
+     - 18.193
+     - 0.031
    * - ``scan_capture``
-     - 10.779
-     - 0.375
-     - 17.577
-     - 0.222
-     - 18.282
-     - 0.091
+     - 5.505
+     - 0.182
+     - 15.241
+     - 0.088
+     - 18.193
+     - 0.031
 
-The least setup slack of both levels together is therefore 0.192 ns at the
-slow corner, and the least hold slack is 0.091 ns at the fast corner in the
-scan modes.
+The least setup slack of both levels together is therefore 0.075 ns at the
+slow corner in ``func`` and ``mbist``, and the least hold slack is 0.031 ns at
+the fast corner in every mode. Both are lower than in 1.0 (0.192 and
+0.091 ns). The partition now leaves its setup repair to the ECO on extracted
+wires, whose own timing also ends at 0.075 ns, and the repairs of both levels
+keep 0.02 to 0.03 ns of hold in hand instead of 0.1 ns, which only the SRAM
+inputs keep (record "Power and area recovery for release 1.1").
 
 Port budgets
 ------------
@@ -361,7 +384,7 @@ is cut into ten equal slots, and each tap is centred in its slot and snapped
 to 10 nm, VDD in the even slots and VSS in the odd ones. VDD taps alternate
 north, south, north, south, north, and VSS taps the other way round. The
 sign-off configuration's sources are written from the layout's DEF by the tap
-script, and the table shows the positions of run 15.
+script, and the table shows the positions of run 24.
 
 .. list-table::
    :header-rows: 1
@@ -373,52 +396,52 @@ script, and the table shows the positions of run 15.
      - Edge
      - Strap pair
    * - VDD
-     - 322.87
-     - 1,863.66
+     - 321.34
+     - 1,855.98
      - north
      - outermost
    * - VDD
-     - 1,614.36
+     - 1,606.68
      - 48.78
      - south
      - outermost
    * - VDD
-     - 2,905.85
-     - 1,863.66
+     - 2,892.02
+     - 1,855.98
      - north
      - outermost
    * - VDD
-     - 4,197.34
+     - 4,177.37
      - 48.78
      - south
      - outermost
    * - VDD
-     - 5,488.82
-     - 1,863.66
+     - 5,462.71
+     - 1,855.98
      - north
      - outermost
    * - VSS
-     - 968.62
+     - 964.01
      - 18.78
      - south
      - outermost
    * - VSS
-     - 2,260.10
-     - 1,833.66
+     - 2,249.35
+     - 1,825.98
      - north
      - outermost
    * - VSS
-     - 3,551.59
+     - 3,534.70
      - 18.78
      - south
      - outermost
    * - VSS
-     - 4,843.08
-     - 1,833.66
+     - 4,820.04
+     - 1,825.98
      - north
      - outermost
    * - VSS
-     - 6,134.57
+     - 6,105.38
      - 18.78
      - south
      - outermost
@@ -426,8 +449,8 @@ script, and the table shows the positions of run 15.
 The requirement allows 2% of static drop at 1.25 times the jump-phase power.
 We split 1.6% of it between the levels, 0.9% for the top (taps to partition
 pins) and 0.7% for the partition (pins to cells). Both levels are judged at
-the heaviest full-load window of the workload (the IR window, 205.7 mW in the
-power check of run 15), which is 2.06 times 1.25 x jump, so the drop at
+the heaviest full-load window of the workload (the IR window, 202.3 mW in the
+power check of run 24), which is 2.18 times 1.25 x jump, so the drop at
 1.25 x jump is lower than the figures below.
 
 .. list-table::
@@ -440,17 +463,17 @@ power check of run 15), which is 2.06 times 1.25 x jump, so the drop at
      - Run
    * - Top
      - 0.9%
-     - VSS 0.859% (10.3 mV, at ``u_stripe0``), VDD 0.714% (8.57 mV, at
+     - VSS 0.859% (10.3 mV, at ``u_stripe0``), VDD 0.727% (8.73 mV, at
        ``u_stripe2``)
-     - run 15
+     - run 24
    * - Partition
      - 0.7%
-     - VDD 0.039% (0.467 mV), VSS 0.035% (0.415 mV)
-     - run 15
+     - VDD 0.028% (0.339 mV), VSS 0.041% (0.495 mV)
+     - run 24
    * - Both
      - 1.6%
-     - 0.89% (VSS)
-     - run 15
+     - 0.90% (VSS)
+     - run 24
 
 The drops assume ideal supplies at the ten taps. The chip's drop up to
 the taps is not in these figures, and no record assigns it a share of the
@@ -464,7 +487,7 @@ Power by phase
 The power check simulates the final netlists of both levels through the
 workload, line-scan and idle runs of the bench, and reads each window at the
 typical corner with the final layouts' typical parasitics. The figures are
-from the power check of run 15.
+from the power check of run 24.
 
 .. list-table::
    :header-rows: 1
@@ -475,29 +498,29 @@ from the power check of run 15.
      - SRAMs, mW
      - Total, mW
    * - Full load, one whole 128-row tile interval
-     - 86.15
+     - 81.29
      - 18.78
-     - 104.93
+     - 100.07
    * - IR window (plateau passes of a 128-row tile)
-     - 145.13
+     - 141.82
      - 60.52
-     - 205.65
+     - 202.34
    * - Jump phase
-     - 65.79
+     - 60.28
      - 13.96
-     - 79.74
+     - 74.23
    * - Load and output
-     - 46.86
+     - 42.40
      - 8.35
-     - 55.21
+     - 50.75
    * - One partition busy (32-row tiles)
-     - 29.79
+     - 23.71
      - 6.90
-     - 36.69
+     - 30.62
    * - Idle, clocks running, no tile
-     - 9.57
+     - 2.40
      - 0.01
-     - 9.58
+     - 2.41
    * - Memory BIST
      - not recorded
      - not recorded
@@ -507,15 +530,21 @@ from the power check of run 15.
      - not recorded
      - not recorded
 
-For the SoC budget we suggest 104.93 mW as the average at full load and
-205.65 mW, about 171 mA at 1.20 V (our estimate from that figure), as the
-peak window. Idle cell power is 11.1% of full load (limit 15%), and one
-partition is 35.0% (limit 40%).
+For the SoC budget we suggest 100.07 mW as the average at full load and
+202.34 mW, about 169 mA at 1.20 V (our estimate from that figure), as the
+peak window. Idle cell power is 3.0% of full load (limit 15%), and one
+partition is 30.6% (limit 40%).
 
-The top's sign-off in run 17 reads 201.85 mW over the same IR window. It
-counts each partition at the 48.13 mW of the partition's sign-off in the same
-run, which is the power of stripe 1, the copy under test, while the power
-check annotates all four copies, so the two figures differ slightly.
+Idle power fell from 9.58 mW in 1.0 because the top's register groups now
+sit behind clock gates that stay closed while idle, and most of the 4.86 mW
+saved at full load is in the flops as well (record "Power and added cells",
+Power by component).
+
+The top's sign-off in run 17 (release 1.0) reads 201.85 mW over the same IR
+window. It counts each partition at the 48.13 mW of the partition's sign-off
+in the same run, which is the power of stripe 1, the copy under test, while
+the power check annotates all four copies, so the two figures differ
+slightly. In run 24 the partition's sign-off reads 48.90 mW.
 
 Note the limits of these figures:
 
@@ -612,7 +641,7 @@ the next segment takes the last bit half a cycle later.
      - 3,767
 
 The lengths are from the stitching reports, and the scan shift check of
-run 15 shifted a code through each chain at these lengths, at each level.
+run 24 shifted a code through each chain at these lengths, at each level.
 The chains differ by 0.13%. By calculation, one load at the 40 ns shift
 period takes 3,767 cycles, or 150.7 us.
 
@@ -630,8 +659,8 @@ The tester must keep to these settings:
 * Both resets are asserted after the test, before functional use.
 
 The shift and capture periods are both 40 ns in the locked limits. Both
-levels were signed off in the capture mode in run 15, and its flat slack is
-given under Flat slack.
+levels passed sign-off's slack check in the capture mode in run 24, and its
+flat slack is given under Flat slack.
 
 Some of scan is not covered. The scan shift check runs the final netlists
 without cell delays and has no capture cycle. We have no test patterns and
@@ -658,9 +687,10 @@ The SoC runs it as follows:
 
 A full run takes 23,082 ``clk`` cycles from the rise of ``mbist_en`` to
 ``mbist_done``, or 200.7 us at 8.695 ns. The figure is the first BIST of the
-bench's ``mbist`` run in run 15, with ``test_mode`` low, on the RTL and on
-the synthesized and final netlists of both levels. The second BIST of that
-run, in test mode, does not log its length. March C- has 10 operations an
+bench's ``mbist`` run in run 24, with ``test_mode`` low, on the RTL and on
+the synthesized and final netlists of both levels. The three BISTs of that
+run with a stuck bit take the same count, and its second fault-free BIST, in
+test mode, does not log its length. March C- has 10 operations an
 address, so the element count alone gives 10 x (4 x 512 + 256) = 23,040
 cycles. By the controller's RTL, the
 other 42 go to the partition reset at the start, the collars' mode switch
@@ -670,11 +700,14 @@ A failure is reported only as a fail bit per memory. BIST gives no failing
 address or bit, and the memories have no repair. ``BIST_RESULT`` keeps its
 value until the next BIST starts or a core reset.
 
-No bench at the top has a failing memory, because the top's memory models
-never fail a compare. The partition's collar fail bits are checked by the
-partition-level bench of the collar. The way from a fail to ``mbist_fail``
-and ``BIST_RESULT`` at the top, and the marker banks' compare, have not been
-simulated with a fail.
+The bench's ``mbist`` run makes one bit stuck in three memories in turn: a
+marker bank and a pointer memory in functional mode, and a height memory in
+test mode. Each of those BISTs must end with ``mbist_fail`` high and
+``BIST_RESULT`` holding that memory's bit alone (record "Failing memories at
+the top"), and in run 24 all three did so at both levels, on the RTL and on
+both netlists. The other 15 memories were not made to fail at the top. The
+partition's collar fail bits are also checked by the partition-level bench
+of the collar.
 
 Hand-off
 --------
