@@ -6,7 +6,7 @@ Neiva-WSE integration
 ``wse_stripe`` partitions in a row along the north edge, and the two marker
 banks. It has one supply pair (VDD, VSS), two clocks (``clk`` at 115 MHz and
 ``reg_clk`` at 25 MHz), and every signal pin is on the west edge. The figures
-are those of the 1.1 release build (run 24), where the partition passed
+are those of the 1.1 release build (run 24), where both levels passed
 sign-off. A figure that run 24 did not give keeps its older run, named beside
 it.
 
@@ -212,10 +212,14 @@ pins of the functional mode and holds each corner to the same bounds. The
 per-level figures above are the sign-off command's readings of the top with
 the partition's timing views, which leave out the registers inside the
 partitions. In the functional mode they cover 162 ``clk`` and 75 ``reg_clk``
-port registers. They come from its clock check alone (``signoff run
-signoff/neiva_wse.toml --only clocks``) on run 24's layout and partition
-views, since the top's whole sign-off of run 24 had not reported when these
-figures were taken.
+port registers. The whole sign-off of run 24 reads the same figures.
+
+Sign-off's earliest port register (``u_loader.data_in[26]`` at 3.616 ns,
+slow) lies 0.25 ns below the flat minimum of 3.870 ns, where 1.0's two
+figures were about 0.02 ns apart. Flat timing takes each register's late
+arrival with the 5% late derate, which would account for about 0.18 ns of
+it. The rest of the gap was not traced, so a chip balancing to these figures
+should allow 0.1 ns for it.
 
 The flat skew is lower than in 1.0 (0.573 ns at the slow corner) because each
 SRAM's clock buffer now hangs among the partition's flops, where in 1.0 the
@@ -540,11 +544,11 @@ sit behind clock gates that stay closed while idle, and most of the 4.86 mW
 saved at full load is in the flops as well (record "Power and added cells",
 Power by component).
 
-The top's sign-off in run 17 (release 1.0) reads 201.85 mW over the same IR
-window. It counts each partition at the 48.13 mW of the partition's sign-off
-in the same run, which is the power of stripe 1, the copy under test, while
-the power check annotates all four copies, so the two figures differ
-slightly. In run 24 the partition's sign-off reads 48.90 mW.
+The top's sign-off in run 24 reads 198.74 mW over the same IR window (run
+17, release 1.0: 201.85 mW). It counts each partition at the 48.90 mW of the
+partition's sign-off in the same run (48.13 mW in run 17), which is the power
+of stripe 1, the copy under test, while the power check annotates all four
+copies, so the two figures differ slightly.
 
 Note the limits of these figures:
 
