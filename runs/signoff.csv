@@ -2,19 +2,19 @@ name,figure,value
 neiva_wse,bench_ir_window_end_ns,832326
 neiva_wse,bench_ir_window_start_ns,766591
 neiva_wse,bench_tile_cycles,40184
-neiva_wse,cell_area_um2,438542
-neiva_wse,core_area_um2,1.90108e+06
-neiva_wse,die_area_um2,1.21557e+07
-neiva_wse,excepted_endpoints,524
+neiva_wse,cell_area_um2,406300
+neiva_wse,core_area_um2,1.89202e+06
+neiva_wse,die_area_um2,1.20493e+07
+neiva_wse,excepted_endpoints,476
 neiva_wse,exceptions,16
-neiva_wse,hold_slack_ns,0.147642
+neiva_wse,hold_slack_ns,0.055195
 neiva_wse,max_delays_ns,8
 neiva_wse,period_ns,8.695
-neiva_wse,power_mw,201.853
-neiva_wse,setup_slack_ns,0.352459
-neiva_wse,synth_cells,15386
-neiva_wse,timed_endpoints,47716
-neiva_wse,wire_length_um,4.7234e+06
+neiva_wse,power_mw,198.744
+neiva_wse,setup_slack_ns,0.165527
+neiva_wse,synth_cells,13528
+neiva_wse,timed_endpoints,47821
+neiva_wse,wire_length_um,4.83755e+06
 wse_stripe,bench_ir_window_end_ns,832326
 wse_stripe,bench_ir_window_start_ns,766591
 wse_stripe,bench_tile_cycles,40184
