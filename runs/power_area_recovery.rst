@@ -190,6 +190,7 @@ Not checked here
 ----------------
 
 * Sign-off's drc, lvs and ir ran only in the release run.
-* The stricter antenna deck was not run on the top with fewer diodes.
+* The stricter antenna deck was not run here. It ran later on the release
+  layout with no violation (record "Release 1.1 run").
 * The gate enables were shown exact in simulation of all bench runs on
   1.0's RTL, not proved.

@@ -362,3 +362,25 @@ Table
      - 0 (partition)
      - 720,217, 406,300
      - Release 1.1 run
+   * - 24
+     - 6046164
+     - wse_stripe
+     - sign-off, release
+     - +0.105
+     - 0
+     - +0.104
+     - 0
+     - 0
+     - 720,217
+     - Release 1.1 run
+   * - 24
+     - 6046164
+     - neiva_wse
+     - sign-off, release
+     - +0.166
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 406,300
+     - Release 1.1 run
