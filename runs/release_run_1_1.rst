@@ -96,10 +96,10 @@ Checks beside the run
   violations: Ant.b_Metal3 66, Ant.b_Metal4 286, Ant.b_Metal5 288,
   Ant.b_TopMetal1 288, Ant.b_TopMetal2 288`` (2,831 s). ``make signoff``
   runs the check from commit 4dab524 on, so run 24 did not.
-* CI (``.ci/run`` with an empty environment, two sign-off cores and two
-  threads for each group) passed all 19 steps at commit 12f178b in 3,154 s,
-  with the stream pause test and the register-group gate comparison among
-  them.
+* CI (``.ci/run`` with an empty environment) passed all 19 steps at
+  commit 12f178b in 3,154 s with two sign-off cores and two threads for
+  each group, and at commit 6e21853 in 1,608 s with its own settings, with
+  the stream pause test and the register-group gate comparison among them.
 
 Run 23, the first attempt
 -------------------------
