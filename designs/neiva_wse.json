@@ -65,7 +65,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=linescan,mixed_height",
+      "+test=linescan,mixed_height,last_pause",
       "+test=idle",
       "+test=backpressure +seed=1",
       "+test=seeds",

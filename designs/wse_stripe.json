@@ -54,7 +54,7 @@
     "instance": "dut.u_stripe1",
     "plusargs": [
       "+test=workload",
-      "+test=linescan,mixed_height",
+      "+test=linescan,mixed_height,last_pause",
       "+test=idle",
       "+test=backpressure +seed=1",
       "+test=seeds",

@@ -50,7 +50,9 @@ last beat and low on every other one.
 beats. It is low during reset, while a loaded tile waits for a seed list,
 during the seed, plateau and jump phases, while ``mbist_en`` is high and for
 two cycles after it falls. It also falls in the cycle after a tile's last
-beat has been taken. The next tile can be sent as soon as the previous one
+beat has been taken, and in no other cycle of a tile. A sender may pause at
+any beat, the last one included, and ``pix_tready`` stays high while it
+waits. The next tile can be sent as soon as the previous one
 has finished its jump phase, while that tile's labels are being sent.
 
 Tile length errors

@@ -101,10 +101,11 @@ module wse_loader (
   wire        missing_last     = take & ~last_in & last_beat;
   wire        drop             = early_last | missing_last;
 
-  // The ready for the next cycle is decided before this cycle's beat is seen, so it is dropped
-  // as soon as the beat that could arrive now would complete the tile. A drop restarts the
-  // count, and ready rises again in the next cycle.
-  wire        room_for_next    = drop | ((beats_through + {11'd0, pix_tready}) < tile_beats);
+  // The ready for the next cycle counts this cycle's beat only if it is taken, so it falls once
+  // the tile's last beat has been taken and stays high while the sender pauses before it. A drop
+  // restarts the count, and ready rises again in the next cycle.
+  wire        taken_now        = pix_tvalid & pix_tready;
+  wire        room_for_next    = drop | ((beats_through + {11'd0, taken_now}) < tile_beats);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -18,10 +18,17 @@ GROUP_GATES_RUNS := function test_mode pulses unstable_fields
 GROUP_GATES_CYCLES ?= 300000
 GROUP_GATES_SEED ?= 1
 
+# Release 1.2 changes the loader's ready, which now counts only a taken beat. The 1.0 copy takes
+# the same change, so that the comparison still judges the gates alone, and stops the target if
+# the edit finds nothing to change.
+GROUP_GATES_READY_1_2 := s/(beats_through + {11.d0, pix_tready}) < tile_beats/(beats_through + {11'd0, pix_tvalid \& pix_tready}) < tile_beats/
 group_gates_release = mkdir -p $(GROUP_GATES_OUT)/release; \
   $(foreach unit,$(GROUP_GATES_UNITS),git show $(GROUP_GATES_RELEASE):rtl/$(unit).v > $(GROUP_GATES_OUT)/release/$(unit).git \
     && sed 's/^module $(unit) /module $(unit)_release /' $(GROUP_GATES_OUT)/release/$(unit).git \
-    > $(GROUP_GATES_OUT)/release/$(unit).v &&) true
+    > $(GROUP_GATES_OUT)/release/$(unit).v &&) true; \
+  sed -i "$(GROUP_GATES_READY_1_2)" $(GROUP_GATES_OUT)/release/wse_loader.v; \
+  grep -q 'pix_tvalid & pix_tready}) < tile_beats' $(GROUP_GATES_OUT)/release/wse_loader.v \
+    || { echo "GROUP GATES FAIL the 1.2 ready change found nothing to change in the 1.0 loader"; exit 1; }
 
 # Run $1 on the units in $2 into log $3. Only a clean exit whose last line is GROUP GATES PASS
 # passes, so a compile error or a crash fails too.

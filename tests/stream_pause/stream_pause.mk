@@ -33,12 +33,15 @@ stream-pause:
 # top's sign-off mutant 13, which the top-level bench leaves alive. ready_after_last keeps ready
 # high in the cycle after a tile's last beat, drop_holds_ready keeps it low one cycle longer
 # after a missing pix_tlast, and stage_data_early writes the port's data instead of the beat's.
-# A copy that sed left unchanged counts as missed.
-STREAM_PAUSE_BUGS := take_stuck_missing_last ready_after_last drop_holds_ready stage_data_early
+# ready_rule_1_1 restores release 1.1's ready, which counts pix_tready in place of the taken beat
+# and so falls every other cycle while the sender pauses at the last beat. A copy that sed left
+# unchanged counts as missed.
+STREAM_PAUSE_BUGS := take_stuck_missing_last ready_after_last drop_holds_ready stage_data_early ready_rule_1_1
 STREAM_PAUSE_BUG_take_stuck_missing_last := s/\(missing_last *= *\)take & /\1/
-STREAM_PAUSE_BUG_ready_after_last := s/(beats_through + {11.d0, pix_tready}) < tile_beats/beats_through < tile_beats/
+STREAM_PAUSE_BUG_ready_after_last := s/(beats_through + {11.d0, taken_now}) < tile_beats/beats_through < tile_beats/
 STREAM_PAUSE_BUG_drop_holds_ready := s/\(room_for_next *= *\)drop | /\1/
 STREAM_PAUSE_BUG_stage_data_early := s/stage_data <= data_in;/stage_data <= pix_tdata;/
+STREAM_PAUSE_BUG_ready_rule_1_1 := s/\((beats_through + {11.d0, \)taken_now}) < tile_beats/\1pix_tready}) < tile_beats/
 STREAM_PAUSE_FAULT_OUT := $(STREAM_PAUSE_OUT)/faults
 
 stream_pause_fault = copy=$(STREAM_PAUSE_FAULT_OUT)/$1/wse_loader.v; log=$(STREAM_PAUSE_FAULT_OUT)/$1/stream_pause.log; \

@@ -258,24 +258,17 @@ module stream_pause_tb;
   endtask
 
   // READY
-  // pix_tready must be low while load_enable was low in the cycle before, once a loaded tile's
-  // last beat is taken, and in the cycle after a missing pix_tlast. It must be high otherwise,
-  // except that one low cycle at a time is allowed while only the tile's last beat is
-  // outstanding, since ready for a cycle is decided before that cycle's beat is seen.
+  // pix_tready must be low in the cycle after load_enable was low, from the cycle after a loaded
+  // tile's last beat until load_enable rises again, and in the cycle after a missing pix_tlast.
+  // It must be high in every other cycle, also while the sender pauses before the last beat.
   bit enable_before = 1'b0;
-  bit low_before = 1'b0;
-  int bubbles = 0;
 
   task automatic check_ready();
-    bit must_low  = !enable_before || closed || missing_before;
-    bit may_low   = !discarding && tile_beats != 0 && taken == tile_beats - 1 && !low_before;
-    if (must_low && pix_tready) begin
+    bit must_low = !enable_before || closed || missing_before;
+    if (must_low && pix_tready)
       fail("pix_tready high where it must be low");
-    end else if (!must_low && !pix_tready) begin
-      if (may_low) bubbles++;
-      else fail("pix_tready low where the tile can take a beat");
-    end
-    low_before = !must_low && !pix_tready;
+    else if (!must_low && !pix_tready)
+      fail($sformatf("pix_tready low where the tile can take a beat, %0d of %0d beats taken", taken, tile_beats));
   endtask
 
   // MONITOR
@@ -315,8 +308,8 @@ module stream_pause_tb;
   task automatic run_case(input string name);
     case_count++;
     wait_sender();
-    $display("case %s done at cycle %0d, loaded %0d, dropped %0d, discarded %0d beats, %0d ready bubbles",
-             name, cycle, loaded_tiles, dropped_tiles, discarded_beats, bubbles);
+    $display("case %s done at cycle %0d, loaded %0d, dropped %0d, discarded %0d beats",
+             name, cycle, loaded_tiles, dropped_tiles, discarded_beats);
   endtask
 
   initial begin
