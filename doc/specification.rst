@@ -267,6 +267,8 @@ Unit                         Job
 ``LANES`` is 4. The row buffers bound it: four lanes use the height pair at
 one read and one write a cycle, eight would need two of each, which two
 single-port memories cannot give, and two lanes miss the cycle budget.
+The window's read schedule takes one 64-bit word of four pixels a step, so
+any other value stops elaboration with a message that says so.
 
 Planned size
 ------------

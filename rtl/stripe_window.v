@@ -67,6 +67,15 @@ module stripe_window #(
 
   localparam WORD = 16 * LANES;
 
+  // LANE COUNT
+  // The read schedule takes one memory word of four pixels a step, so any other count would drop
+  // part of every word.
+  generate
+    if (LANES != 4) begin : g_lane_count
+      $error("stripe_window: LANES is %0d, but the read schedule takes one 64-bit word of four pixels a step, so LANES must be 4", LANES);
+    end
+  endgenerate
+
   localparam [2:0] IDLE   = 3'd0;
   localparam [2:0] FILL   = 3'd1;
   localparam [2:0] MAIN   = 3'd2;
