@@ -48,8 +48,8 @@ KIT_FILES = $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_MACRO_LEFS) $(KIT_RC) $(KIT_EX
 # DESIGNS
 # The partition is built first, and the top reads its routed views as a block.
 DESIGNS := wse_stripe neiva_wse
-STAGES_wse_stripe := synth floorplan global place clock global_route route eco final
-STAGES_neiva_wse := synth floorplan global place clock global_route route eco final
+STAGES_wse_stripe := synth floorplan global place clock global_route route eco patch final
+STAGES_neiva_wse := synth floorplan global place clock global_route route eco patch final
 export RTL_DIR := $(ROOT)/rtl
 RTL_FILES = $(sort $(wildcard rtl/*.v))
 export SIGNOFF_SDC_DIR := /opt/signoff
@@ -67,62 +67,112 @@ BLOCK_GDS_wse_stripe :=
 BLOCK_GDS_neiva_wse := $(BUILD)/wse_stripe/final/wse_stripe.gds
 FLOW_LIBRARY := flow/lib.tcl
 
+# RELEASE 1.1 BASE
+# The ECO starts from release 1.1's layouts, built again from that commit with its own flow in
+# a folder of their own. They must equal the hashes that flow/base_1_1.sha256 keeps of them.
+BASE_COMMIT := 604616452205094633661adf4b4cca185261d120
+BASE := $(BUILD)/base
+BASE_HASHES := flow/base_1_1.sha256
+base_layout = $(BASE)/source/build/$1/eco/$1
+base_build = rm -rf $(BASE)/source && mkdir -p $(BASE)/source \
+  && git -C $(ROOT) archive $(BASE_COMMIT) | tar -x -C $(BASE)/source \
+  && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) -C $(BASE)/source THREADS=$(THREADS) \
+    ROUTE_THREADS=$(ROUTE_THREADS) wse_stripe neiva_wse > $(BASE)/build.log 2>&1 \
+  || { tail -n 30 $(BASE)/build.log; echo "base: build failed"; exit 1; }
+BASE_FILES := $(foreach design,$(DESIGNS),build/$(design)/synth/$(design).v build/$(design)/eco/$(design).v \
+  build/$(design)/eco/$(design).def build/$(design)/final/$(design).gds) \
+  build/wse_stripe/views/wse_stripe.lef $(foreach corner,$(CORNERS),build/wse_stripe/views/wse_stripe_$(CELL_CORNER_$(corner)).lib)
+
+$(BASE)/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@{ echo "$(BASE_COMMIT) $(SYNTH_VERSION) $(LAYOUT_VERSION) $(GDS_VERSION)"; sha256sum $(BASE_HASHES); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BASE)/done.sha256: $(BASE)/inputs.sha256
+	@if cmp -s $< $@; then touch $@; else \
+	  echo "base: building release 1.1 at $(BASE_COMMIT), log in build/base"; rm -f $@; \
+	  $(base_build); \
+	  grep -v '^#' $(BASE_HASHES) | ( cd $(BASE)/source && sha256sum --check --strict ) > $(BASE)/hashes.log 2>&1 \
+	    || { cat $(BASE)/hashes.log; echo "base: differs from release 1.1"; exit 1; }; \
+	  cp $< $@; echo "base: done in $$SECONDS s, equal to release 1.1"; fi
+
+# The hashes are written once, from a build of the base, and committed.
+.PHONY: base base-hashes
+base: $(BASE)/done.sha256
+base-hashes:
+	@mkdir -p $(BASE)
+	@$(base_build)
+	@{ echo "# Release 1.1 layouts at commit $(BASE_COMMIT), written by make base-hashes"; \
+	  cd $(BASE)/source && sha256sum $(BASE_FILES); } > $(BASE_HASHES)
+	@cat $(BASE_HASHES)
+
 # STAGE INPUTS
 # A stage runs again only when the content of what it reads changes, never for a date.
+# Each level's constraints count whole, with the files that its SDC sources.
+constraint_files = $(sort $(wildcard constraints/$1/*.sdc)) $(SIGNOFF_SDC_DIR)/sdc.tcl
 # *_after names the stages that must be done first, *_reads the files whose hashes count.
 # A level's own scripts in flow/DESIGN/ count for the stages that source them.
 own_scripts = $(wildcard $(foreach script,$2,flow/$1/$(script)))
 # A level's settings for the layout tool alone, if any, count for every layout stage.
 hooks = $(wildcard $(FLOW_HOOKS)/$1.tcl)
 synth_after = $(BLOCK_STAGES_$1)
-synth_reads = $(RTL_FILES) $(SYNTH_SCRIPT) $(FLOW_LIBRARY) $(call hooks,$1) flow/link.tcl $(SDC_$1) $(KIT_FILES) $(BLOCK_VIEWS_$1)
+synth_reads = $(RTL_FILES) $(SYNTH_SCRIPT) $(FLOW_LIBRARY) $(call hooks,$1) flow/link.tcl $(call constraint_files,$1) $(KIT_FILES) $(BLOCK_VIEWS_$1)
 synth_tools = $(SYNTH_VERSION) $(LAYOUT_VERSION)
 
 floorplan_after = $(BUILD)/$1/synth/done.sha256
 floorplan_reads = $(FLOW_LIBRARY) $(call hooks,$1) flow/floorplan.tcl flow/scan.tcl flow/$1/setup.tcl flow/$1/floorplan.tcl \
-  flow/$1/grid.tcl $(SDC_$1) $(KIT_FILES) $(BUILD)/$1/synth/$1.odb $(BLOCK_VIEWS_$1)
+  flow/$1/grid.tcl $(call constraint_files,$1) $(KIT_FILES) $(BUILD)/$1/synth/$1.odb $(BLOCK_VIEWS_$1)
 floorplan_tools = $(LAYOUT_VERSION)
 
 global_after = $(BUILD)/$1/floorplan/done.sha256
-global_reads = $(FLOW_LIBRARY) $(call hooks,$1) flow/global.tcl flow/chains.tcl flow/$1/setup.tcl $(SDC_$1) $(KIT_FILES) \
+global_reads = $(FLOW_LIBRARY) $(call hooks,$1) flow/global.tcl flow/chains.tcl flow/$1/setup.tcl $(call constraint_files,$1) $(KIT_FILES) \
   $(call own_scripts,$1,chains.tcl) $(BUILD)/$1/floorplan/$1.odb $(BLOCK_VIEWS_$1)
 global_tools = $(LAYOUT_VERSION)
 
 place_after = $(BUILD)/$1/global/done.sha256
-place_reads = $(FLOW_LIBRARY) $(call hooks,$1) flow/place.tcl flow/image.tcl flow/$1/setup.tcl $(SDC_$1) $(KIT_FILES) \
+place_reads = $(FLOW_LIBRARY) $(call hooks,$1) flow/place.tcl flow/image.tcl flow/$1/setup.tcl $(call constraint_files,$1) $(KIT_FILES) \
   $(call own_scripts,$1,trees.tcl) $(BUILD)/$1/global/$1.odb $(BLOCK_VIEWS_$1)
 place_tools = $(LAYOUT_VERSION) $(PICTURE_VERSION)
 
 clock_after = $(BUILD)/$1/place/done.sha256
-clock_reads = $(FLOW_LIBRARY) $(call hooks,$1) flow/clock.tcl flow/$1/setup.tcl flow/$1/clock.tcl $(SDC_$1) $(KIT_FILES) \
+clock_reads = $(FLOW_LIBRARY) $(call hooks,$1) flow/clock.tcl flow/$1/setup.tcl flow/$1/clock.tcl $(call constraint_files,$1) $(KIT_FILES) \
   $(BUILD)/$1/place/$1.odb $(BLOCK_VIEWS_$1)
 clock_tools = $(LAYOUT_VERSION)
 
 global_route_after = $(BUILD)/$1/clock/done.sha256
-global_route_reads = $(FLOW_LIBRARY) $(call hooks,$1) flow/global_route.tcl flow/$1/setup.tcl $(SDC_$1) $(KIT_FILES) \
+global_route_reads = $(FLOW_LIBRARY) $(call hooks,$1) flow/global_route.tcl flow/$1/setup.tcl $(call constraint_files,$1) $(KIT_FILES) \
   $(call own_scripts,$1,antennas.tcl) $(BUILD)/$1/clock/$1.odb $(BLOCK_VIEWS_$1)
 global_route_tools = $(LAYOUT_VERSION)
 
 route_after = $(BUILD)/$1/global_route/done.sha256
-route_reads = $(FLOW_LIBRARY) $(call hooks,$1) flow/route.tcl flow/image.tcl flow/$1/setup.tcl $(SDC_$1) $(KIT_FILES) \
+route_reads = $(FLOW_LIBRARY) $(call hooks,$1) flow/route.tcl flow/image.tcl flow/$1/setup.tcl $(call constraint_files,$1) $(KIT_FILES) \
   $(BUILD)/$1/global_route/$1.odb $(BLOCK_VIEWS_$1)
 route_tools = $(LAYOUT_VERSION) $(PICTURE_VERSION)
 
 # The last violations on extracted wires are mended on the routed database.
 eco_after = $(BUILD)/$1/route/done.sha256
-eco_reads = $(FLOW_LIBRARY) $(call hooks,$1) flow/eco.tcl flow/image.tcl flow/$1/setup.tcl $(SDC_$1) $(KIT_FILES) \
+eco_reads = $(FLOW_LIBRARY) $(call hooks,$1) flow/eco.tcl flow/image.tcl flow/$1/setup.tcl $(call constraint_files,$1) $(KIT_FILES) \
   $(BUILD)/$1/route/$1.odb $(BLOCK_VIEWS_$1)
 eco_tools = $(LAYOUT_VERSION) $(PICTURE_VERSION)
 
-final_after = $(BUILD)/$1/eco/done.sha256
-final_reads = flow/gds.py $(KIT_FILES) $(KIT_LAYOUT_TECH) $(KIT_GDS) $(BUILD)/$1/eco/$1.def \
+# Release 1.2 is release 1.1's routed layout of each level with the change and the spare cells
+# added by ECO. The cones of the registers named here are copied from the new synthesis.
+PATCH_REGISTERS_wse_stripe :=
+PATCH_REGISTERS_neiva_wse := u_loader.pix_tready?_DFF_*
+patch_after = $(BASE)/done.sha256 $(BUILD)/$1/synth/done.sha256 $(BLOCK_STAGES_$1)
+patch_reads = $(FLOW_LIBRARY) $(call hooks,$1) flow/patch.tcl flow/cone.py flow/image.tcl flow/$1/setup.tcl \
+  flow/$1/spares.tcl $(call constraint_files,$1) $(KIT_FILES) $(call base_layout,$1).odb $(BUILD)/$1/synth/$1.v $(BLOCK_VIEWS_$1)
+patch_tools = $(LAYOUT_VERSION) $(PICTURE_VERSION)
+
+final_after = $(BUILD)/$1/patch/done.sha256
+final_reads = flow/gds.py flow/spare_picture.tcl $(KIT_FILES) $(KIT_LAYOUT_TECH) $(KIT_GDS) $(BUILD)/$1/patch/$1.def \
   $(BLOCK_VIEWS_$1) $(BLOCK_GDS_$1) $(call own_scripts,$1,picture.tcl)
 final_tools = $(GDS_VERSION)
 
 # The views come from the routed partition, with the GDS beside them for the top.
-views_after = $(BUILD)/$1/eco/done.sha256 $(BUILD)/$1/final/done.sha256
-views_reads = $(FLOW_LIBRARY) $(call hooks,$1) flow/views.tcl flow/$1/setup.tcl $(VIEWS_SDC_$1) $(KIT_FILES) \
-  $(BUILD)/$1/eco/$1.odb $(BUILD)/$1/final/$1.gds $(foreach corner,$(CORNERS),$(BUILD)/$1/eco/$1_$(corner).spef)
+views_after = $(BUILD)/$1/patch/done.sha256 $(BUILD)/$1/final/done.sha256
+views_reads = $(FLOW_LIBRARY) $(call hooks,$1) flow/views.tcl flow/$1/setup.tcl $(call constraint_files,$1) $(KIT_FILES) \
+  $(BUILD)/$1/patch/$1.odb $(BUILD)/$1/final/$1.gds $(foreach corner,$(CORNERS),$(BUILD)/$1/patch/$1_$(corner).spef)
 views_tools = $(LAYOUT_VERSION)
 
 equivalence_after = $(BUILD)/$1/global/done.sha256
@@ -148,8 +198,16 @@ route_command = $(route_layout) flow/route.tcl $(call log,$1,route,route) \
   && $(picture) flow/image.tcl $(call log,$1,route,image)
 eco_command = $(route_layout) flow/eco.tcl $(call log,$1,eco,eco) \
   && $(picture) flow/image.tcl $(call log,$1,eco,image)
+patch_cone = python3 flow/cone.py --netlist $(BUILD)/$1/synth/$1.v \
+  $(foreach lef,$(KIT_CELL_LEF) $(KIT_MACRO_LEFS) $(filter %.lef,$(BLOCK_VIEWS_$1)),--lef $(lef)) \
+  $(foreach register,$(PATCH_REGISTERS_$1),--register '$(register)') --out $(BUILD)/$1/patch/cone.tcl \
+  $(call log,$1,patch,cone) &&
+patch_command = $(if $(PATCH_REGISTERS_$1),$(patch_cone)) PATCH_BASE=$(call base_layout,$1).odb \
+  PATCH_CONE=$(if $(PATCH_REGISTERS_$1),$(BUILD)/$1/patch/cone.tcl) $(route_layout) flow/patch.tcl \
+  $(call log,$1,patch,patch) && $(picture) flow/image.tcl $(call log,$1,patch,image)
 final_command = $(merge_gds) flow/gds.py $(call log,$1,final,gds) \
-  $(if $(call own_scripts,$1,picture.tcl),&& $(picture) flow/$1/picture.tcl $(call log,$1,final,picture))
+  $(if $(call own_scripts,$1,picture.tcl),&& $(picture) flow/$1/picture.tcl $(call log,$1,final,picture)) \
+  && $(picture) flow/spare_picture.tcl $(call log,$1,final,spare_picture)
 views_command = $(foreach corner,$(CORNERS),FLOW_SDC=$(abspath $(VIEWS_SDC_$1)) FLOW_CORNER=$(corner) \
   FLOW_CORNER_NAME=$(CELL_CORNER_$(corner)) $(layout) flow/views.tcl $(call log,$1,views,$(corner)) &&) \
   cp $(BUILD)/$1/final/$1.gds $(BUILD)/$1/views/
@@ -222,7 +280,7 @@ report-capture: neiva_wse
 # The cells that layout adds to each level's synthesized netlist, by class and by the stage
 # that added them, from the DEF of every stage. ADDED_CELLS_BUILD names another build to
 # read. It reports and judges nothing.
-ADDED_CELLS_BUILD ?= $(BUILD)
+ADDED_CELLS_BUILD ?= $(BASE)/source/build
 added_cells_lefs = $(KIT_CELL_LEF) $(KIT_MACRO_LEFS) $(ADDED_CELLS_BUILD)/wse_stripe/views/wse_stripe.lef
 .PHONY: report-added-cells
 report-added-cells:
@@ -238,8 +296,17 @@ LAYOUT_FIGURES_BUILD ?= $(BUILD)
 .PHONY: report-layout-figures
 report-layout-figures:
 	@mkdir -p $(BUILD)/layout_figures
-	@python3 flow/layout_figures.py --top $(LAYOUT_FIGURES_BUILD)/neiva_wse/eco/neiva_wse.def \
-	  --partition $(LAYOUT_FIGURES_BUILD)/wse_stripe/eco/wse_stripe.def | tee $(BUILD)/layout_figures/figures.txt
+	@python3 flow/layout_figures.py --top $(LAYOUT_FIGURES_BUILD)/neiva_wse/patch/neiva_wse.def \
+	  --partition $(LAYOUT_FIGURES_BUILD)/wse_stripe/patch/wse_stripe.def | tee $(BUILD)/layout_figures/figures.txt
+
+# SPARE CELLS REPORT
+# The spare gates of both levels by type and by cluster, written to runs/spare_cells.txt from
+# the ECO's lists. It reports and judges nothing.
+.PHONY: report-spares
+report-spares: wse_stripe neiva_wse
+	@python3 flow/spare_report.py $(foreach design,$(DESIGNS),--level $(design) $(BUILD)/$(design)/patch/spares.txt) \
+	  --out runs/spare_cells.txt
+	@grep -A 20 "By type" runs/spare_cells.txt | head -n 40
 
 # OWN CHECKS
 include checks/checks.mk

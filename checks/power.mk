@@ -2,10 +2,10 @@
 # The three bench runs go on the netlists of the whole design. Each window is simulated again
 # up to its end with activity counted from its start, and the timer reads it at the typical corner
 # with the final layouts' parasitics.
-POWER_PARTITION_NETLIST ?= $(BUILD)/wse_stripe/eco/wse_stripe.v
-POWER_TOP_NETLIST ?= $(BUILD)/neiva_wse/eco/neiva_wse.v
-POWER_PARTITION_SPEF ?= $(BUILD)/wse_stripe/eco/wse_stripe_typ.spef
-POWER_TOP_SPEF ?= $(BUILD)/neiva_wse/eco/neiva_wse_typ.spef
+POWER_PARTITION_NETLIST ?= $(BUILD)/wse_stripe/patch/wse_stripe.v
+POWER_TOP_NETLIST ?= $(BUILD)/neiva_wse/patch/neiva_wse.v
+POWER_PARTITION_SPEF ?= $(BUILD)/wse_stripe/patch/wse_stripe_typ.spef
+POWER_TOP_SPEF ?= $(BUILD)/neiva_wse/patch/neiva_wse_typ.spef
 # The bench takes its memory fault package from the own memory model's file, while the kit's models
 # stand for the memories.
 POWER_BENCH_FILES ?= tb/wse_sram_model.sv tb/wse_stream_checker.sv tb/wse_csr_checker.sv tb/neiva_wse_tb.sv

@@ -48,8 +48,8 @@ check-faults:
 	@mkdir -p $(FAULTS_OUT); failed=0; caught=0; \
 	for target in $(FAULT_TARGETS); do \
 	  log=$(FAULTS_OUT)/$$target.log; start=$$SECONDS; \
-	  $(MAKE) --no-print-directory $$target CHECK_PARTITION_NETLIST=$(BUILD)/wse_stripe/eco/wse_stripe.v \
-	    CHECK_TOP_NETLIST=$(BUILD)/neiva_wse/eco/neiva_wse.v > $$log 2>&1 && status=0 || status=$$?; \
+	  $(MAKE) --no-print-directory $$target CHECK_PARTITION_NETLIST=$(BUILD)/wse_stripe/patch/wse_stripe.v \
+	    CHECK_TOP_NETLIST=$(BUILD)/neiva_wse/patch/neiva_wse.v > $$log 2>&1 && status=0 || status=$$?; \
 	  if [ $$status -eq 0 ] && ! grep -q MISSED $$log; then verdict=PASS; caught=$$((caught + 1)); else verdict=FAIL; failed=1; fi; \
 	  echo "FAULTS $$target $$verdict ($$((SECONDS - start)) s), log in $$log"; sed 's/^/  /' $$log; \
 	done; \
@@ -59,7 +59,8 @@ check-faults:
 # HAND-OFF
 # Each level's layout, final netlist, parasitics at every corner and the constraints of every
 # mode, the partition's abstract and timing views, the power check's report on the final
-# netlists, each level's static drop from its sign-off run, and the flat timing summary.
+# netlists, each level's static drop from its sign-off run, the flat timing summary, and each
+# level's ECO report and spare-cell list.
 # The mode constraints source the other files of their folder, which go with them, and the
 # sign-off command's helper, which does not: each mode is also written resolved, as
 # LEVEL_MODE.resolved.sdc, from the final netlist at the slow corner.
@@ -68,14 +69,15 @@ HANDOFF_MODES := func scan_shift scan_capture mbist
 HANDOFF_wse_stripe := $(BUILD)/wse_stripe/final/wse_stripe.gds $(BUILD)/wse_stripe/views/wse_stripe.lef \
   $(foreach corner,$(CORNERS),$(BUILD)/wse_stripe/views/wse_stripe_$(CELL_CORNER_$(corner)).lib)
 HANDOFF_neiva_wse := $(BUILD)/neiva_wse/final/neiva_wse.gds
-handoff_items = $(HANDOFF_$1) $(BUILD)/$1/eco/$1.v $(foreach corner,$(CORNERS),$(BUILD)/$1/eco/$1_$(corner).spef) \
+handoff_items = $(HANDOFF_$1) $(BUILD)/$1/patch/$1.v $(foreach corner,$(CORNERS),$(BUILD)/$1/patch/$1_$(corner).spef) \
+  $(BUILD)/$1/patch/changes.txt $(BUILD)/$1/patch/spares.txt \
   $(foreach mode,$(HANDOFF_MODES),constraints/$1/$(mode).sdc) $(BUILD)/signoff/$1/report.json
 HANDOFF_REPORTS := $(POWER_OUT)/run.log $(FLAT_OUT)/summary.txt
 
 resolve_libs_wse_stripe = $(KIT_LIBS_slow)
 resolve_libs_neiva_wse = $(KIT_LIBS_slow) $(BUILD)/wse_stripe/views/wse_stripe_$(CELL_CORNER_slow).lib
-resolve_sdc = RESOLVE_LIBS="$(resolve_libs_$1)" RESOLVE_NETLIST=$(BUILD)/$1/eco/$1.v RESOLVE_DESIGN=$1 \
-  RESOLVE_SPEF=$(BUILD)/$1/eco/$1_slow.spef RESOLVE_SDC=constraints/$1/$2.sdc \
+resolve_sdc = RESOLVE_LIBS="$(resolve_libs_$1)" RESOLVE_NETLIST=$(BUILD)/$1/patch/$1.v RESOLVE_DESIGN=$1 \
+  RESOLVE_SPEF=$(BUILD)/$1/patch/$1_slow.spef RESOLVE_SDC=constraints/$1/$2.sdc \
   RESOLVE_OUT=$(HANDOFF)/$1/$1_$2.resolved.sdc sta -no_init -no_splash -exit checks/resolve_sdc.tcl
 
 handoff: wse_stripe neiva_wse
@@ -86,7 +88,9 @@ handoff: wse_stripe neiva_wse
 	if [ $$missing -ne 0 ]; then echo "handoff: failed, nothing delivered"; exit 1; fi
 	@rm -rf $(HANDOFF)
 	@$(foreach design,$(DESIGNS),mkdir -p $(HANDOFF)/$(design) \
-	  && cp $(filter-out %.sdc %/report.json,$(call handoff_items,$(design))) constraints/$(design)/*.sdc $(HANDOFF)/$(design)/ \
+	  && cp $(filter-out %.sdc %/report.json %/changes.txt %/spares.txt,$(call handoff_items,$(design))) constraints/$(design)/*.sdc $(HANDOFF)/$(design)/ \
+	  && cp $(BUILD)/$(design)/patch/changes.txt $(HANDOFF)/$(design)/eco_changes.txt \
+	  && cp $(BUILD)/$(design)/patch/spares.txt $(HANDOFF)/$(design)/spare_cells.txt \
 	  && python3 checks/ir_report.py --run $(BUILD)/signoff/$(design) --out $(HANDOFF)/$(design)/ir_drop.txt &&) true
 	@$(foreach design,$(DESIGNS),$(foreach mode,$(HANDOFF_MODES),\
 	  $(call resolve_sdc,$(design),$(mode)) > $(HANDOFF)/$(design)/$(design)_$(mode).resolved.log 2>&1 \

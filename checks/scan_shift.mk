@@ -1,8 +1,8 @@
 # SCAN SHIFT
 # The final netlists shift a code through all 8 chains in the scan_shift mode, the partition
 # alone and then both levels together. Each chain's length comes from the stitching reports.
-SCAN_PARTITION_NETLIST ?= $(BUILD)/wse_stripe/eco/wse_stripe.v
-SCAN_TOP_NETLIST ?= $(BUILD)/neiva_wse/eco/neiva_wse.v
+SCAN_PARTITION_NETLIST ?= $(BUILD)/wse_stripe/patch/wse_stripe.v
+SCAN_TOP_NETLIST ?= $(BUILD)/neiva_wse/patch/neiva_wse.v
 SCAN_PARTITION_CHAINS ?= $(BUILD)/wse_stripe/global/scan_chains.txt
 SCAN_TOP_CHAINS ?= $(BUILD)/neiva_wse/global/scan_chains.txt
 SCAN_OUT := $(BUILD)/own_checks/scan_shift

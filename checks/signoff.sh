@@ -51,8 +51,8 @@ say "$(judge FLOW layouts $status $((SECONDS - start)) "$OUT/flow.log" "^both le
 # Three groups side by side, each of at most THREADS threads: the power check's four runs, flat
 # timing, and the rest one after another. They read only the final layouts, so they run beside
 # the partition's sign-off, and the top's sign-off, which takes the most memory, waits for them.
-final_netlists="CHECK_PARTITION_NETLIST=build/wse_stripe/eco/wse_stripe.v CHECK_TOP_NETLIST=build/neiva_wse/eco/neiva_wse.v"
-final_defs="CHECK_DEF_wse_stripe=build/wse_stripe/eco/wse_stripe.def CHECK_DEF_neiva_wse=build/neiva_wse/eco/neiva_wse.def STITCHED=1"
+final_netlists="CHECK_PARTITION_NETLIST=build/wse_stripe/patch/wse_stripe.v CHECK_TOP_NETLIST=build/neiva_wse/patch/neiva_wse.v"
+final_defs="CHECK_DEF_wse_stripe=build/wse_stripe/patch/wse_stripe.def CHECK_DEF_neiva_wse=build/neiva_wse/patch/neiva_wse.def STITCHED=1"
 
 own_check() {
   local name=$1 pattern=$2 passing=$3

@@ -13,8 +13,8 @@ flat_view = $(FLAT_VIEWS)/wse_stripe_$(CELL_CORNER_$1).lib
 # its port figures in $5. Its verdicts go to the summary, and a session without one fails.
 flat_session = $(if $3,,rm -f $5;) \
   FLAT_CORNER=$1 FLAT_MODE=$2 FLAT_LIBS="$(KIT_LIBS_$1)" FLAT_VIEW_LIB="$3" FLAT_PORT_FIGURES=$5 \
-  FLAT_TOP_NETLIST=$(FLAT_TOP)/eco/neiva_wse.v FLAT_PARTITION_NETLIST=$(FLAT_PARTITION)/eco/wse_stripe.v \
-  FLAT_TOP_SPEF=$(FLAT_TOP)/eco/neiva_wse_$1.spef FLAT_PARTITION_SPEF=$(FLAT_PARTITION)/eco/wse_stripe_$1.spef \
+  FLAT_TOP_NETLIST=$(FLAT_TOP)/patch/neiva_wse.v FLAT_PARTITION_NETLIST=$(FLAT_PARTITION)/patch/wse_stripe.v \
+  FLAT_TOP_SPEF=$(FLAT_TOP)/patch/neiva_wse_$1.spef FLAT_PARTITION_SPEF=$(FLAT_PARTITION)/patch/wse_stripe_$1.spef \
   FLAT_SDC=$(ROOT)/constraints/neiva_wse/$2.sdc \
   $(time_flat) checks/flat_timing.tcl > $4.log 2>&1 || failed=1; \
   grep -E '^(PASS|FAIL) ' $4.log | tee -a $(FLAT_OUT)/summary.txt \

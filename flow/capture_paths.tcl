@@ -5,13 +5,13 @@ source [file join [file dirname [info script]] lib.tcl]
 set corner $::env(FLOW_CORNER)
 set mode $::env(FLOW_MODE)
 read_libraries $corner
-read_db $build/$design/eco/$design.odb
+read_db $build/$design/patch/$design.odb
 source $flow_dir/$design/setup.tcl
-read_spef $build/$design/eco/${design}_$corner.spef
+read_spef $build/$design/patch/${design}_$corner.spef
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_ROOT)/constraints/$design/$mode.sdc
 # The constraints set port loads after the parasitics were read, so these are read again.
-read_spef $build/$design/eco/${design}_$corner.spef
+read_spef $build/$design/patch/${design}_$corner.spef
 
 # REGISTER PORT FLOPS
 # Every register whose clock comes from the register port's clock mux, through buffers,

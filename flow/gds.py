@@ -37,7 +37,7 @@ config.read_lef_with_def = False
 
 # MERGE
 layout = pya.Layout()
-layout.read(os.path.join(build, design, "eco", design + ".def"), options)
+layout.read(os.path.join(build, design, "patch", design + ".def"), options)
 top = layout.top_cell()
 if top is None or top.name != design:
     fail(f"The DEF gave no single top cell {design}.")

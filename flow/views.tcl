@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] lib.tcl]
 # clock-to-output and hide hold misses at the top.
 set corner $::env(FLOW_CORNER)
 read_libraries $corner
-read_db $build/$design/eco/$design.odb
+read_db $build/$design/patch/$design.odb
 kit_settings
 
 # CONSTRAINTS
@@ -15,7 +15,7 @@ set ::clock_tree_built 1
 read_constraints
 uplevel #0 [list source $flow_dir/$design/setup.tcl]
 # The ECO's parasitics of this corner, scaled as sign-off and the flat timing read them
-read_spef $build/$design/eco/${design}_$corner.spef
+read_spef $build/$design/patch/${design}_$corner.spef
 
 # TIMING VIEW
 write_timing_model -library_name ${design}_$::env(FLOW_CORNER_NAME) $out/${design}_$::env(FLOW_CORNER_NAME).lib

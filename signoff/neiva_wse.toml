@@ -6,8 +6,20 @@ stripe_views = "build/wse_stripe/views"    # -D stripe_views=FOLDER times the to
 
 [files]
 synth = "build/neiva_wse/synth/neiva_wse.v"
-def = "build/neiva_wse/eco/neiva_wse.def"
+def = "build/neiva_wse/patch/neiva_wse.def"
 gds = "build/neiva_wse/final/neiva_wse.gds"
+
+# ECO
+# Release 1.2 is release 1.1's routed top with the loader's ready change and spare cells added by
+# ECO. The start is 1.1's layout, built again from its commit by make base and held to its hashes.
+[frozen]
+start = "build/base/source/build/neiva_wse/eco/neiva_wse.def"
+keep = ["placement", "pins", "pin_order", "outline", "ports"]
+except = [
+    "_11267_", "_20835_", "_20836_", "_20837_", "_20838_", "_20839_", "_20840_", "_20841_", "_20842_", "_20843_",
+    "_20844_"
+]
+reason = "the 11 gates of the old ready cone that fed only the loader's pix_tready register are dead after the change and are removed"
 
 # MODES
 [[mode]]

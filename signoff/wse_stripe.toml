@@ -3,8 +3,23 @@ design = "designs/wse_stripe.json"
 
 [files]
 synth = "build/wse_stripe/synth/wse_stripe.v"
-def = "build/wse_stripe/eco/wse_stripe.def"
+def = "build/wse_stripe/patch/wse_stripe.def"
 gds = "build/wse_stripe/final/wse_stripe.gds"
+
+# ECO
+# Release 1.2 is release 1.1's routed partition with spare cells added by ECO. The start is 1.1's
+# layout, built again from its commit by make base and held to its hashes, and the abstract and
+# timing views are the ones that 1.1's layout gives.
+[frozen]
+start = "build/base/source/build/wse_stripe/eco/wse_stripe.def"
+keep = ["placement", "pins", "pin_order", "outline", "ports", "netlist"]
+except = ["spare_*"]
+reason = "the spare gates and their tie cells are added, joined to nothing but the tie nets"
+
+# The abstract must stay release 1.1's, so that the top's routed layout still fits it.
+[[rebuilt]]
+committed = "build/base/source/build/wse_stripe/views/wse_stripe.lef"
+built = "build/wse_stripe/views/wse_stripe.lef"
 
 # MODES
 [[mode]]
