@@ -74,13 +74,16 @@ BASE_COMMIT := 604616452205094633661adf4b4cca185261d120
 BASE := $(BUILD)/base
 BASE_HASHES := flow/base_1_1.sha256
 base_layout = $(BASE)/source/build/$1/eco/$1
+# The base is held to its hashes when it is built and again at every ECO that reads it.
+base_check = { grep -v '^\#' $(BASE_HASHES) | ( cd $(BASE)/source && sha256sum --check --strict ) > $(BASE)/hashes.log 2>&1 \
+  || { cat $(BASE)/hashes.log; echo "base: differs from release 1.1"; exit 1; }; }
 base_build = rm -rf $(BASE)/source && mkdir -p $(BASE)/source \
   && git -C $(ROOT) archive $(BASE_COMMIT) | tar -x -C $(BASE)/source \
   && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) -C $(BASE)/source THREADS=$(THREADS) \
     ROUTE_THREADS=$(ROUTE_THREADS) wse_stripe neiva_wse > $(BASE)/build.log 2>&1 \
   || { tail -n 30 $(BASE)/build.log; echo "base: build failed"; exit 1; }
 BASE_FILES := $(foreach design,$(DESIGNS),build/$(design)/synth/$(design).v build/$(design)/eco/$(design).v \
-  build/$(design)/eco/$(design).def build/$(design)/final/$(design).gds) \
+  build/$(design)/eco/$(design).def build/$(design)/eco/$(design).odb build/$(design)/final/$(design).gds) \
   build/wse_stripe/views/wse_stripe.lef $(foreach corner,$(CORNERS),build/wse_stripe/views/wse_stripe_$(CELL_CORNER_$(corner)).lib)
 
 $(BASE)/inputs.sha256: FORCE
@@ -92,8 +95,7 @@ $(BASE)/done.sha256: $(BASE)/inputs.sha256
 	@if cmp -s $< $@; then touch $@; else \
 	  echo "base: building release 1.1 at $(BASE_COMMIT), log in build/base"; rm -f $@; \
 	  $(base_build); \
-	  grep -v '^#' $(BASE_HASHES) | ( cd $(BASE)/source && sha256sum --check --strict ) > $(BASE)/hashes.log 2>&1 \
-	    || { cat $(BASE)/hashes.log; echo "base: differs from release 1.1"; exit 1; }; \
+	  $(base_check); \
 	  cp $< $@; echo "base: done in $$SECONDS s, equal to release 1.1"; fi
 
 # The hashes are written once, from a build of the base, and committed.
@@ -160,12 +162,12 @@ eco_tools = $(LAYOUT_VERSION) $(PICTURE_VERSION)
 PATCH_REGISTERS_wse_stripe :=
 PATCH_REGISTERS_neiva_wse := u_loader.pix_tready?_DFF_*
 patch_after = $(BASE)/done.sha256 $(BUILD)/$1/synth/done.sha256 $(BLOCK_STAGES_$1)
-patch_reads = $(FLOW_LIBRARY) $(call hooks,$1) flow/patch.tcl flow/cone.py flow/image.tcl flow/$1/setup.tcl \
+patch_reads = $(FLOW_LIBRARY) $(call hooks,$1) flow/patch.tcl flow/cone.py flow/rerouted_nets.py flow/image.tcl flow/$1/setup.tcl \
   flow/$1/spares.tcl $(call constraint_files,$1) $(KIT_FILES) $(call base_layout,$1).odb $(BUILD)/$1/synth/$1.v $(BLOCK_VIEWS_$1)
-patch_tools = $(LAYOUT_VERSION) $(PICTURE_VERSION)
+patch_tools = $(LAYOUT_VERSION) $(PICTURE_VERSION) $(PATCH_REGISTERS_$1)
 
 final_after = $(BUILD)/$1/patch/done.sha256
-final_reads = flow/gds.py flow/spare_picture.tcl $(KIT_FILES) $(KIT_LAYOUT_TECH) $(KIT_GDS) $(BUILD)/$1/patch/$1.def \
+final_reads = flow/gds.py flow/spare_picture.tcl $(FLOW_LIBRARY) $(KIT_FILES) $(KIT_LAYOUT_TECH) $(KIT_GDS) $(BUILD)/$1/patch/$1.def \
   $(BLOCK_VIEWS_$1) $(BLOCK_GDS_$1) $(call own_scripts,$1,picture.tcl)
 final_tools = $(GDS_VERSION)
 
@@ -202,9 +204,12 @@ patch_cone = python3 flow/cone.py --netlist $(BUILD)/$1/synth/$1.v \
   $(foreach lef,$(KIT_CELL_LEF) $(KIT_MACRO_LEFS) $(filter %.lef,$(BLOCK_VIEWS_$1)),--lef $(lef)) \
   $(foreach register,$(PATCH_REGISTERS_$1),--register '$(register)') --out $(BUILD)/$1/patch/cone.tcl \
   $(call log,$1,patch,cone) &&
-patch_command = $(if $(PATCH_REGISTERS_$1),$(patch_cone)) PATCH_BASE=$(call base_layout,$1).odb \
+patch_command = $(base_check) && $(if $(PATCH_REGISTERS_$1),$(patch_cone)) PATCH_BASE=$(call base_layout,$1).odb \
   PATCH_CONE=$(if $(PATCH_REGISTERS_$1),$(BUILD)/$1/patch/cone.tcl) $(route_layout) flow/patch.tcl \
-  $(call log,$1,patch,patch) && $(picture) flow/image.tcl $(call log,$1,patch,image)
+  $(call log,$1,patch,patch) && python3 flow/rerouted_nets.py --start $(call base_layout,$1).def \
+  --final $(BUILD)/$1/patch/$1.def --touched $(BUILD)/$1/patch/touched_nets.txt \
+  --out $(BUILD)/$1/patch/rerouted.txt $(call log,$1,patch,rerouted) \
+  && $(picture) flow/image.tcl $(call log,$1,patch,image)
 final_command = $(merge_gds) flow/gds.py $(call log,$1,final,gds) \
   $(if $(call own_scripts,$1,picture.tcl),&& $(picture) flow/$1/picture.tcl $(call log,$1,final,picture)) \
   && $(picture) flow/spare_picture.tcl $(call log,$1,final,spare_picture)

@@ -186,7 +186,7 @@ def main():
 
     directions = read_directions(arguments.lef)
     instances, inputs = read_netlist(arguments.netlist)
-    sequential = arguments.sequential or ["sg13g2_*df*", "sg13g2_*dl*", "sg13g2_*lgcp*", "RM_*", "wse_stripe"]
+    sequential = arguments.sequential or ["sg13g2_*df*", "sg13g2_dl[hl]*", "sg13g2_*lgcp*", "RM_*", "wse_stripe"]
     data_pins = arguments.data_pin or ["D"]
     gates, nets, leaves, targets = copy_cones(instances, inputs, directions, arguments.register,
                                               data_pins, sequential, arguments.prefix)

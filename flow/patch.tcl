@@ -152,20 +152,27 @@ proc leaf_net {net} {
     register {
       set inst [$::block findInst $name]
       if {$inst eq "NULL"} { utl::error FLW 804 "The layout has no register $name." }
-      set found [repeated_net [copy_with_room [[$inst findITerm $pin] getNet]]]
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        utl::error FLW 809 "The layout's register $name has no net on pin $pin, which the cone input $net needs."
+      }
+      set found [repeated_net [copy_with_room [$iterm getNet]]]
     }
     port {
       set bterm [$::block findBTerm $name]
       if {$bterm eq "NULL"} { utl::error FLW 805 "The layout has no port $name." }
       set port_net [$bterm getNet]
-      set loads [$port_net getITerms]
+      set loads {}
+      foreach iterm [$port_net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] ne $::antenna_diode} { lappend loads $iterm }
+      }
       if {[llength $loads] == 1 && [regexp $::repeater_cells [[[[lindex $loads 0] getInst] getMaster] getName]]} {
         set port_net [[[[lindex $loads 0] getInst] findITerm X] getNet]
       }
       set found [repeated_net [copy_with_room $port_net]]
     }
     constant {
-      set found [constant_net $name]
+      return [constant_net $name]
     }
   }
   dict set ::leaf_nets $net $found
@@ -188,9 +195,11 @@ proc cone_gate {name master source connections} {
   lappend ::cone_cells [list $name $master $connections]
 }
 
-# Constants come from one tie cell of each value beside the change.
+# Constants come from tie cells beside the change, a new one whenever the last has 8 pins.
+set constant_uses {}
 proc constant_net {value} {
-  set name "eco_tie_$value"
+  dict incr ::constant_uses $value
+  set name "eco_tie_${value}_[expr {([dict get $::constant_uses $value] - 1) / 8}]"
   set net [$::block findNet ${name}_net]
   if {$net ne "NULL"} { return $net }
   set inst [new_cell [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}] $name $::cone_x $::cone_y]
@@ -226,7 +235,8 @@ if {$::env(PATCH_CONE) ne ""} {
 # DEAD GATES
 # A gate whose outputs reach nothing is removed, and so on back along its inputs. Registers,
 # macros and blocks stay, and diodes go with their nets.
-set register_cells {^sg13g2_(\w*df\w*|dl\w*|\w*lgcp\w*)$}
+# Flops, latches and clock gates end the sweep. The delay cells of hold repair do not.
+set register_cells {^sg13g2_(s?df\w*|dl[hl]\w*|s?lgcp\w*)$}
 proc net_loads {net} {
   set loads 0
   foreach iterm [$net getITerms] {
@@ -237,11 +247,13 @@ proc net_loads {net} {
 
 set removed_cells {}
 set removed_nets 0
-set pending $old_data_nets
+# Nets are queued by name, since one can be queued twice and destroyed in between.
+set pending {}
+foreach net $old_data_nets { lappend pending [$net getName] }
 while {[llength $pending]} {
-  set net [lindex $pending 0]
+  set net [$block findNet [lindex $pending 0]]
   set pending [lrange $pending 1 end]
-  if {[$block findNet [$net getName]] eq "NULL" || [net_loads $net] > 0} { continue }
+  if {$net eq "NULL" || [net_loads $net] > 0} { continue }
   set drivers {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -270,7 +282,7 @@ while {[llength $pending]} {
       if {$input eq "NULL" || [$input getSigType] in {POWER GROUND}} { continue }
       if {[$iterm isInputSignal]} {
         touch $input
-        lappend pending $input
+        lappend pending [$input getName]
       }
     }
     lappend removed_cells [$inst getName]
@@ -417,6 +429,9 @@ dict for {name flag} $touched {
   incr rerouted
 }
 utl::info FLW 813 "Nets routed again: $rerouted."
+set channel [open $out/touched_nets.txt w]
+puts $channel [join [lsort [dict keys $touched]] \n]
+close $channel
 global_route -end_incremental
 set antennas [close_routing]
 check_placement -verbose
