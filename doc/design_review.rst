@@ -12,6 +12,14 @@ test and R18's timing passed on the design as it stood. R19 is a gap in the
 tests, whose new checks were shown failing on the mutants they are meant to
 catch.
 
+R27 to R40 came from a reading of the layout, constraint and flow changes of
+release 1.1 (the diff of the flow, the constraints, the synthesis and layout
+settings and the own checks between the two releases), against the
+specification, the integration notes and the sign-off reports of run 24, with
+timing sessions and sign-off runs on the 1.1 layouts built again. None is
+serious, and none makes sign-off fail. The reading found no constraint that is
+easier than the specification.
+
 R20 to R26 came from a reading of the RTL changes of release 1.1: the diff of
 the loader, the register port, the sequencer and the top between the 1.0
 release and the 1.1 candidate, read against the specification and the
@@ -325,3 +333,123 @@ closed by a sentence in the interface and R21 by one in the specification.
        left to the timing of the layout, which was not read here.
      - ``make group-gates`` runs ``function`` and ``test_mode`` (no
        difference at either clock's outputs)
+   * - R27
+     - Marker-bank BIST pins. The top's flow constraints add the SRAMs' extra
+       hold uncertainty at ``A_CLK`` only, while the kit's Liberty times the
+       ``A_BIST_*`` pins against ``A_BIST_CLK``. Bank 0's ``A_BIST_MEN``
+       thus keeps 0.077 ns of hold at the fast corner in ``mbist`` (0.070 ns
+       by the layout tool) where the SRAMs' other inputs keep 0.108 ns. The
+       partition constrains both clock pins.
+     - minor
+     - Open for the next layout. The 1.2 layouts are 1.1's by ECO and keep
+       the 0.07 ns, which sign-off passes. The same uncertainty goes on
+       ``A_BIST_CLK`` when the top is laid out again.
+     - a timing session at the fast corner on 1.1's top with sign-off's
+       parasitics (0.077 ns) and with the ECO's (0.070 ns)
+   * - R28
+     - The marker-bank pin uncertainty in the top's flow constraints is given
+       for hold alone. OpenSTA then times setup at those pins with no
+       uncertainty, where the layout tool keeps the clock's 0.26 ns, so the
+       flow on another timer would repair less setup there.
+     - minor
+     - Open for the next layout: give setup its value too, as the partition
+       does. No 1.1 or 1.2 figure changes, since the layout tool ran both.
+     - an sta session on 1.1's top (no uncertainty on the setup path, 0.130
+       ns on the hold path)
+   * - R29
+     - Each layout stage hashed its level's flow SDC but none of the files
+       that it sources, nor the sign-off helper, so a changed budget, derate
+       or uncertainty left a kept build's layouts stale. A release run from an
+       empty build was not affected.
+     - minor
+     - Fixed in 1.2: every stage hashes all of its level's constraint files
+       and the helper.
+     - reading of the stage inputs of a 1.1 build (``flow.sdc`` alone)
+   * - R30
+     - "Setup repair runs only in the ECO" (README, integration notes, the
+       partition's settings) is not what the flow does. Placement and the
+       clock stage still run ``repair_timing -setup`` at both levels, and at
+       the partition's clock stage it removed 713 buffers, inserted 554 and
+       resized 826 cells with no violation left to mend. Only the repair at
+       global route was dropped.
+     - minor
+     - The documents now say that setup is not repaired at global route. The
+       repair at the clock stage is an untried lever on the partition's
+       added cells, listed with that aim.
+     - the clock stage's log of 1.1's partition, and the added-cells report
+       (753 partition cells in setup repair)
+   * - R31
+     - The reasons given for the top's block-edge diodes do not match the
+       partition's abstract: 327 of its 359 inputs carry gate area and all
+       361 outputs carry diffusion area. Only the stricter antenna deck
+       supports the diodes' placement, and 128 of the 1,436 diodes sit on
+       halo inputs that reach nothing inside.
+     - minor
+     - Open. The strict antenna check runs in ``make signoff`` from 1.2 on.
+       The script's comment is to be corrected when the top is laid out
+       again.
+     - reading of the abstract and the antenna script, ``make
+       check-antenna-strict``
+   * - R32
+     - The untraced part of the port-register gap in the integration notes is
+       extraction. Sign-off extracts the layout again, while flat timing, the
+       partition's views and the hand-off parasitics use the layout tool's
+       extraction. At ``u_loader.data_in[26]`` (slow) the two give 3.615 and
+       3.697 ns, and over all top registers 3.699 and 3.825 ns on average.
+       The derate explains 0.21 ns, not 0.18.
+     - minor
+     - The integration notes give these figures and say that the delivered
+       parasitics are the layout tool's, not the ones sign-off timed.
+     - ``signoff run --only clocks`` on 1.1's top (3.616 ns, mean 3.702) and a
+       timing session on the ECO's parasitics
+   * - R33
+     - Flat timing's port margins leave out ``scan_in``, ``scan_en`` and
+       ``scan_out``, though their comment covers every ``clk`` port.
+     - note
+     - Open. Scan shift is timed by sign-off in its own mode.
+     - reading of the top's flow constraints
+   * - R34
+     - The timing ECO ends below its own setup margin of 0.1 ns at both
+       levels (+0.075 ns partition, +0.045 ns top), and nothing reports it.
+     - note
+     - Open. Sign-off passes both levels.
+     - the ECO summaries of 1.1
+   * - R35
+     - Three object lookups can match nothing without a message: a quiet net
+       lookup in the top's clock script, the partition master in the antenna
+       script, and the rename of port-named nets. All match in 1.1.
+     - note
+     - Open for the next layout.
+     - reading only
+   * - R36
+     - The partition's clock tree repair changes nothing in the release build
+       ("Round 1 undone"), though its comment says it evens the tree.
+     - note
+     - Open.
+     - the clock stage's log of 1.1's partition
+   * - R37
+     - The record "Power and area recovery for release 1.1" says delay cells
+       went ahead of 14 register-port flops. The build has 27 delay cells
+       ahead of 9 flops.
+     - note
+     - Open in the record, which is kept as written at that run.
+     - count in 1.1's top DEF
+   * - R38
+     - The supply taps in ``signoff/neiva_wse.toml`` are written by a script
+       and pasted, and nothing checks them after a die change. They match
+       1.1's DEF, and the 1.2 die is 1.1's.
+     - note
+     - Open.
+     - ``flow/neiva_wse/supply_taps.py`` on the 1.1 DEF
+   * - R39
+     - The partition's hold repair runs without ``-hold_missed_only``, which
+       was never tried against its added cells.
+     - note
+     - Open, with the added-cells aim.
+     - reading only
+   * - R40
+     - The specification gives the datapath about 660 um of width. It is about
+       775 um in both releases.
+     - note
+     - The specification gives 775 um.
+     - the layout figures report on 1.1's partition

@@ -217,9 +217,12 @@ port registers. The whole sign-off of run 24 reads the same figures.
 Sign-off's earliest port register (``u_loader.data_in[26]`` at 3.616 ns,
 slow) lies 0.25 ns below the flat minimum of 3.870 ns, where 1.0's two
 figures were about 0.02 ns apart. Flat timing takes each register's late
-arrival with the 5% late derate, which would account for about 0.18 ns of
-it. The rest of the gap was not traced, so a chip balancing to these figures
-should allow 0.1 ns for it.
+arrival with the 5% late derate, which accounts for about 0.21 ns of it. The
+rest is extraction: sign-off extracts the layout again, while flat timing,
+the partition's views and the delivered parasitics use the layout tool's
+extraction. At that register the two give 3.615 and 3.697 ns, and over all
+top registers 3.699 and 3.825 ns on average (design review R32). The
+delivered parasitics are therefore not the ones that sign-off timed.
 
 The flat skew is lower than in 1.0 (0.573 ns at the slow corner) because each
 SRAM's clock buffer now hangs among the partition's flops, where in 1.0 the
@@ -277,8 +280,9 @@ slack of each, in ns, from the flat timing check of run 24. No path fails.
 The least setup slack of both levels together is therefore 0.075 ns at the
 slow corner in ``func`` and ``mbist``, and the least hold slack is 0.031 ns at
 the fast corner in every mode. Both are lower than in 1.0 (0.192 and
-0.091 ns). The partition now leaves its setup repair to the ECO on extracted
-wires, whose own timing also ends at 0.075 ns, and the repairs of both levels
+0.091 ns). The partition no longer repairs setup at global route, only after
+placement, after the tree and in the ECO on extracted wires, whose own timing
+also ends at 0.075 ns, and the repairs of both levels
 keep 0.02 to 0.03 ns of hold in hand instead of 0.1 ns, which only the SRAM
 inputs keep (record "Power and area recovery for release 1.1").
 

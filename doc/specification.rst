@@ -440,7 +440,7 @@ another 123,000 um2, so the outline follows the synthesized area.
   column takes 170 + 3 x 401 + 191 = 1,564 um and the top memory meets the
   north edge. A band of 140 um crowded the pointer pair's pins to 133% of their
   routing once reads returned whole words.
-* The datapath fills the west part, about 660 um wide.
+* The datapath fills the west part, about 775 um wide.
 * Every signal pin is on the south edge under the datapath, so no memory
   blocks Metal1 to Metal4 beside a port.
 
