@@ -12,6 +12,13 @@ test and R18's timing passed on the design as it stood. R19 is a gap in the
 tests, whose new checks were shown failing on the mutants they are meant to
 catch.
 
+R41 to R50 came from a reading of the 1.2 ECO (the base build, the patch
+stage, the cone writer and the spare cells) and of sign-off's frozen report
+from trial runs, against the rules that the ECO was written to, with DEF
+comparisons, database dumps and timing sessions on the trial build. R41 is
+serious and is reported in every ECO but not yet prevented. R42 to R45 and R49
+are fixed in the ECO that release 1.2 was built with.
+
 R27 to R40 came from a reading of the layout, constraint and flow changes of
 release 1.1 (the diff of the flow, the constraints, the synthesis and layout
 settings and the own checks between the two releases), against the
@@ -453,3 +460,100 @@ closed by a sentence in the interface and R21 by one in the specification.
      - note
      - The specification gives 775 um.
      - the layout figures report on 1.1's partition
+   * - R41
+     - The ECO destroys the wires of the nets whose pins changed and no
+       others, but the router then moves neighbouring wires to clear its own
+       violations (337 at the start at the top). In the first ECO build it
+       rerouted 161 nets at the top and 300 in the partition whose pins never
+       changed, all within 8 and 57 um of a new cell, 14 and 16 of them clock
+       nets and 23 in the top's reset tree. Sign-off's ``nets_rerouted`` counted
+       them with no explanation. Clock latency moved by 0.004 ns at most and
+       no slack changed.
+     - serious
+     - Reported, not yet prevented. Each ECO now lists the nets that the
+       router rerouted alone, clock nets apart (``patch/rerouted.txt``), and
+       the README explains the figure. Holding the other wires (routing the
+       changed nets in a session where the rest are fixed special wiring, then
+       splicing) is open for the next ECO.
+     - DEF comparison of the base and the ECO at both levels
+       (``flow/rerouted_nets.py``, in every patch stage)
+   * - R42
+     - The base check could pass on a base that is not 1.1's. The ECO reads
+       the base's databases, which were not hashed, and the hashes were checked
+       only when the base was built, not when a later stage read it. The
+       hashes come from a rebuild of 6046164 on the build machine, and the
+       files of run 24 were not kept, so nothing ties them to run 24 beyond
+       equal recorded figures (cell areas of 406,300 and 720,217 um2).
+     - minor
+     - Fixed: the databases are hashed too, and every run of the patch stage
+       checks the hashes again. The hashes' origin is stated in the run
+       record.
+     - reading of the Makefile
+   * - R43
+     - The dead-gate sweep queued net handles and read a net's name before it
+       knew whether the net was already destroyed, which stops the stage on
+       a reconvergent dead cone. Not triggered by this change.
+     - minor
+     - Fixed: nets are queued by name and looked up again.
+     - a session that reads a destroyed net (the layout tool reports the
+       object as destroyed)
+   * - R44
+     - The sweep and the cone writer took the hold delay cells
+       (``sg13g2_dlygate*``, 302 at the top) for registers. A hold pad on an
+       old data net would have stopped the sweep and left dead cells behind.
+     - minor
+     - Fixed: only flops, latches and clock gates end a cone or the sweep.
+     - reading, and a replay of the sweep on 1.1's netlist
+   * - R45
+     - Leaf lookups: a missing output pin stopped the stage with an unclear
+       message, a diode on a port's net left the cone on the port's raw net,
+       constants shared one tie cell with no fanout limit, and with several
+       target registers every copied gate would start at the last one's place.
+     - minor
+     - Fixed but the last: the stage names the missing pin, diodes are not
+       counted as a port's loads, and a tie cell serves 8 pins at most. This
+       change has one target register.
+     - reading only
+   * - R46
+     - Two of the partition's spare clusters were centred on a memory, so
+       legalization split each into two groups up to 90 um apart.
+     - minor
+     - Open. The clusters still stand in free sites over the logic.
+     - the placer's report (largest move 90.5 um) and the spare picture
+   * - R47
+     - Spare cells carry dont_touch only in the database. The DEF, the
+       netlist and the hand-off do not, so another team's tools would see them
+       as dead logic.
+     - note
+     - The hand-off carries the spare list of each level, and the integration
+       notes ask for every ``spare_*`` cell to be kept.
+     - reading only
+   * - R48
+     - The frozen check could hold more: the clock tree at both levels, where
+       no clock cell was added, and the top's netlist with its new and swept
+       cells listed.
+     - note
+     - Open.
+     - reading only
+   * - R49
+     - The patch stage did not hash its register list, and the final stage
+       did not hash the flow library that the spare picture sources.
+     - note
+     - Fixed.
+     - reading of the Makefile
+   * - R50
+     - The whole of each of the 23 nets that feed the copied cone is routed
+       again, not only the new branch. The partition's Liberty area fell by
+       0.9 um2 while cells were added. Its rebuilt timing views differ from
+       1.1's in 28 entries of the slow view, 16 of the typical view and one
+       table template of the fast view, by up to 1.47 ps on input constraints
+       (``halo_dn_in_data[31]``), where sign-off's comparison allows 0.5 ps.
+       The moved arcs are those of nets that the router rerouted (R41).
+     - note
+     - The abstract is equal to 1.1's and sign-off compares it. The timing
+       views are rebuilt from the ECO's layout and the top is timed with
+       them, so the small moves are in every top figure. They do not pass a
+       comparison with 1.1's views at sign-off's tolerance, so the partition's
+       sign-off compares the abstract alone.
+     - DEF comparison, and ``signoff run --only rebuilt`` with the Liberty
+       views named (0 of 3 within the tolerance)
