@@ -6,9 +6,11 @@ Neiva-WSE integration
 ``wse_stripe`` partitions in a row along the north edge, and the two marker
 banks. It has one supply pair (VDD, VSS), two clocks (``clk`` at 115 MHz and
 ``reg_clk`` at 25 MHz), and every signal pin is on the west edge. The figures
-are those of the 1.1 release build (run 24), where both levels passed
-sign-off. A figure that run 24 did not give keeps its older run, named beside
-it.
+are those of the 1.1 release build (run 24), whose floorplan, pins, clock
+tree and supply grid release 1.2 keeps unchanged (its layouts are 1.1's with
+one ECO, section "ECO and spare cells"). Where the 1.2 release build (run 25)
+gives another figure, it is named beside it. A figure that neither run gave
+keeps its older run.
 
 Port behaviour and the registers are in the interface description
 (Neiva-WSE interface), and the floorplan's reasoning is in the specification
@@ -49,8 +51,8 @@ with a gap of 11 rows (41.58 um) below the partitions for the port registers.
      - 39.84 um
      - run 24
    * - Top's standard cells, placed
-     - 21,327
-     - run 24
+     - 21,818 (21,327 in 1.1)
+     - run 25
 
 All 298 signal pins are on the west edge, inside the spine's height, in the
 order of the table below. Pin shapes are 0.72 x 0.20 um, centred 0.36 um in
@@ -242,7 +244,9 @@ Flat slack
 
 The flat timing check times both final netlists together, with the SPEF of
 each level, in every mode and at every corner. The table gives the worst
-slack of each, in ns, from the flat timing check of run 24. No path fails.
+slack of each, in ns, from the flat timing check of run 25 (release 1.2). No
+path fails. Against run 24 the least figures moved by 0.001 ns at most, and
+``scan_capture`` setup at the slow corner fell from 5.505 to 5.437 ns.
 
 .. list-table::
    :header-rows: 1
@@ -258,27 +262,27 @@ slack of each, in ns, from the flat timing check of run 24. No path fails.
    * - ``func``, ``mbist``
      - 0.075
      - 0.182
-     - 1.579
-     - 0.088
-     - 2.406
-     - 0.031
+     - 1.582
+     - 0.089
+     - 2.408
+     - 0.030
    * - ``scan_shift``
      - 15.790
-     - 0.182
+     - 0.177
      - 17.337
-     - 0.088
-     - 18.193
-     - 0.031
+     - 0.085
+     - 18.192
+     - 0.030
    * - ``scan_capture``
-     - 5.505
-     - 0.182
-     - 15.241
-     - 0.088
-     - 18.193
-     - 0.031
+     - 5.437
+     - 0.177
+     - 15.204
+     - 0.085
+     - 18.192
+     - 0.030
 
 The least setup slack of both levels together is therefore 0.075 ns at the
-slow corner in ``func`` and ``mbist``, and the least hold slack is 0.031 ns at
+slow corner in ``func`` and ``mbist``, and the least hold slack is 0.030 ns at
 the fast corner in every mode. Both are lower than in 1.0 (0.192 and
 0.091 ns). The partition no longer repairs setup at global route, only after
 placement, after the tree and in the ECO on extracted wires, whose own timing
@@ -717,6 +721,41 @@ both netlists. The other 15 memories were not made to fail at the top. The
 partition's collar fail bits are also checked by the partition-level bench
 of the collar.
 
+ECO and spare cells
+-------------------
+
+Release 1.2 is release 1.1's routed layout of each level, changed by one
+scripted ECO stage (``patch``). Its only functional change is the loader's
+ready at a tile's last beat (interface, Pixel stream). The stage starts from
+1.1's layouts, which ``make base`` builds again from commit 6046164 and holds
+to their hashes. Every 1.1 cell keeps its place, master and orientation. New
+cells go into free sites, and the nets whose pins changed are routed again.
+The router also reroutes some neighbouring nets to clear its own violations,
+and each level's ``patch/rerouted.txt`` lists them (design review R41).
+
+Each level carries clusters of spare cells for later metal-only changes.
+A cluster holds 13 cells: inverters of three sizes, two- and three-input
+NAND and NOR, AOI and OAI gates, multiplexers, a 4x or 8x buffer and one
+flop (``sg13g2_dfrbpq_1``). Every input is tied low through tie cells of
+their own (``spare_N_tie_K``), at most 8 pins a tie cell, and outputs are
+open.
+
+================ ======== ===== ============================================
+Level            Clusters Cells Placed near
+================ ======== ===== ============================================
+``neiva_wse``    24       312   loader (6), register port (5), sequencer (4),
+                                crossbar ports (9)
+``wse_stripe``   48       624   spread over the datapath by cell count
+================ ======== ===== ============================================
+
+The spares are named ``spare_N_K`` (cluster N, cell K) and carry
+``dont_touch`` in the database. The DEF and the netlists do not carry it, so
+a chip flow must keep every ``spare_*`` cell and net itself. The hand-off's
+``spare_cells.txt`` lists each spare by name, cell and place, and
+``runs/spare_cells.txt`` sums them by type and cluster. A metal-only change
+reconnects a spare's inputs from its tie net and its output to the logic,
+with the partition's abstract unchanged as long as its pins are.
+
 Hand-off
 --------
 
@@ -758,6 +797,9 @@ must have been made first (``make signoff`` makes them all).
    * - Static IR drop
      - ``ir_drop.txt``, from the top's sign-off run
      - ``ir_drop.txt``, from the partition's sign-off run
+   * - ECO report and spare cells
+     - ``eco_changes.txt``, ``spare_cells.txt``
+     - ``eco_changes.txt``, ``spare_cells.txt``
 
 Beside the folders are ``power_report.txt``, the power check's report on the
 final netlists, and ``flat_timing.txt``, the flat timing check's summary of
