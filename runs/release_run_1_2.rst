@@ -2,12 +2,18 @@ Release 1.2 run
 ===============
 
 Run 25 is the release run of 1.2: ``make signoff`` and then ``make release``
-at commit aea6b0a, in a fresh clone with an empty build folder, placed beside
+at commit fab8082, in a fresh clone with an empty build folder, placed beside
 the locked limits so that sign-off compared them. The bench is no longer
 locked. It ran on the 15 cores of the build machine with 4 layout threads, 8
-routing threads and 8 sign-off cores. A first start at commit 7072840 was
-stopped after 22 minutes, in the partition's sign-off, when the spare flops
-and the fixes of design review R42 to R45 and R49 went in.
+routing threads and 8 sign-off cores. Two starts before it were stopped:
+
+* at 7072840, after 22 minutes in the partition's sign-off, when the spare
+  flops and the fixes of design review R42 to R45 and R49 went in;
+* at aea6b0a, after 17 minutes, when the scan shift check failed with
+  ``SCAN SHIFT FAIL partition, no chain lengths``. A fresh build makes no
+  global placement stage of its own, and the check read its chain reports
+  there. Commit fab8082 points the check, and the floorplan check's fault
+  cases, at the base's reports and placed DEFs, which the ECO keeps.
 
 Run 25, ``make signoff``
 ------------------------
