@@ -44,7 +44,8 @@ Pixel stream
 A tile is sent in raster order, 16 beats a row: beat ``b`` carries row
 ``b / 16``, columns ``8 * (b mod 16)`` to ``8 * (b mod 16) + 7``. A 128-row
 tile has 2,048 beats and a 32-row tile 512. ``pix_tlast`` is high on the
-last beat and low on every other one.
+last beat and low on every other one, unless ``CONFIG`` bit 1 selects count
+framing (see Count framing).
 
 ``pix_tready`` is high only while the engine can take the current tile's
 beats. It is low during reset, while a loaded tile waits for a seed list,
@@ -58,7 +59,7 @@ has finished its jump phase, while that tile's labels are being sent.
 Tile length errors
 ~~~~~~~~~~~~~~~~~~
 
-The engine counts the beats of each tile and realigns on ``pix_tlast``
+With ``CONFIG`` bit 1 clear, the engine counts the beats of each tile and realigns on ``pix_tlast``
 whenever the count and ``pix_tlast`` disagree:
 
 * An early ``pix_tlast``, on a beat before the tile's last, ends the tile on
@@ -109,6 +110,23 @@ after it is loaded normally. A 128-row tile sent while ``CONFIG`` selects
 line scan has a missing ``pix_tlast`` at beat 511 and is discarded through
 its own ``pix_tlast``. A 32-row tile sent as a 128-row tile ends early.
 
+Count framing
+~~~~~~~~~~~~~
+
+A sender that has no ``pix_tlast`` (AXI4-Stream lets TLAST be absent) sets
+``CONFIG`` bit 1. A tile whose first beat is taken with bit 1 set ends on its
+count, 2,048 or 512 beats, and ``pix_tlast`` is not read for it: a high
+``pix_tlast`` before the last beat and a low one on the last beat are both
+ignored, and no length error comes from either. Bit 1 is taken at a tile's
+first beat and carried with that tile, like bit 0, so a write during a tile
+affects the next one. Ready, tile cycles and labels are as for a tile framed by
+``pix_tlast``. With bit 1 clear the engine behaves exactly as before the bit
+existed.
+
+A discard after a missing ``pix_tlast`` (bit 1 clear) ends in the cycle after
+bit 1 is set, since no ``pix_tlast`` would end it; the next beat taken is the
+first beat of a tile.
+
 Label stream
 ~~~~~~~~~~~~
 
@@ -136,8 +154,9 @@ table says otherwise.
 ======= ================= ====== ========== ===========================================================================
 Address Name              Access Reset      Fields
 ======= ================= ====== ========== ===========================================================================
-0x00    ``ID``            RO     0x57530100 identification
-0x04    ``CONFIG``        RW     0          [0] line scan (32-row tiles)
+0x00    ``ID``            RO     0x57530103 [31:16] 0x5753 ("WS"), [15:8] major revision 1, [7:0] minor revision 3;
+                                            revisions 1.0 to 1.2 read 0x57530100
+0x04    ``CONFIG``        RW     0          [0] line scan (32-row tiles), [1] count framing (``pix_tlast`` ignored)
 0x08    ``MARKER_ADDR``   RW     0          [7:0] entry of the write bank, increments after each ``MARKER_DATA`` write,
                                             255 wraps to 0, [8] the write bank (read only)
 0x0C    ``MARKER_DATA``   WO     --         [13:7] seed row, [6:0] seed column, written at the entry of the write bank
@@ -154,7 +173,7 @@ Address Name              Access Reset      Fields
 0x30    ``MARKER_COMMIT`` WO     --         any data, hands the write bank to the engine as the next seed list
 ======= ================= ====== ========== ===========================================================================
 
-Write-only registers read 0. ``CONFIG`` is taken at a tile's first pixel beat
+Write-only registers read 0. ``CONFIG`` bits 0 and 1 are taken at a tile's first pixel beat
 and carried with that tile, so a write during a tile affects the next one.
 ``ERROR`` bit 2 is kept in the register port's own domain: ``reg_rst_n``
 clears it and ``rst_n`` does not. ``BIST_RESULT`` bit ``4s + m`` is memory
@@ -207,7 +226,9 @@ Seed list write with no writable bank     acknowledged, no effect, sets ``ERROR`
 Tile height change                        each tile keeps the height taken at its first beat;
                                           a 128-row and a 32-row tile can follow each other directly
 Write to a read-only register or field    ignored, acknowledged
-``pix_tlast`` off a tile's last beat      tile dropped, sets ``ERROR`` bit 0, see Tile length errors
+``pix_tlast`` off a tile's last beat      tile dropped, sets ``ERROR`` bit 0, see Tile length errors;
+                                          ignored with ``CONFIG`` bit 1, see Count framing
+``CONFIG`` bit 1 set during a discard     the discard ends, the next beat starts a tile
 ========================================= =========================================================
 
 Resets

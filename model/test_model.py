@@ -475,6 +475,39 @@ def test_stream_one_beat_tile():
     expect_equal(shape(split), ([(1, 32, 512)], [(0, "early", 1, 0)]), "tiles")
 
 
+def test_stream_count_framing():
+    # CONFIG bit 1: pix_tlast tied low, each tile ends on its count
+    for rows in model.TILE_HEIGHTS:
+        beats = rows * model.BEATS_PER_ROW
+        stream = model.tile_beats(rows, last_at=()) + model.tile_beats(rows, 10000, last_at=())
+        split = model.split_stream(stream, rows == 32, True)
+        expect_equal(shape(split), ([(0, rows, beats), (beats, rows, beats)], []), f"{rows}-row tiles")
+        # an early and a missing pix_tlast are ignored
+        stream = model.tile_beats(rows, last_at=(5,)) + model.tile_beats(rows, 10000, last_at=())
+        split = model.split_stream(stream, rows == 32, True)
+        expect_equal(shape(split), ([(0, rows, beats), (beats, rows, beats)], []), f"{rows}-row tiles, stray pix_tlast")
+
+
+def test_stream_count_framing_taken_at_first_beat():
+    # bit 1 set during a tile counts from the next tile; cleared during a tile, likewise
+    stream = model.tile_beats(128, last_at=(99,)) + model.tile_beats(128, last_at=())
+    framing = [False] * 50 + [True] * (len(stream) - 50)
+    split = model.split_stream(stream, False, framing)
+    expect_equal(shape(split), ([(100, 128, 2048)], [(0, "early", 100, 0)]), "set during a tile")
+    stream = model.tile_beats(128, last_at=()) + model.tile_beats(128)
+    framing = [True] * 50 + [False] * (len(stream) - 50)
+    split = model.split_stream(stream, False, framing)
+    expect_equal(shape(split), ([(0, 128, 2048), (2048, 128, 2048)], []), "cleared during a tile")
+
+
+def test_stream_count_framing_ends_discard():
+    # a discard after a missing pix_tlast ends once count framing is set
+    stream = model.tile_beats(32, last_at=()) + [(20000 + n, False) for n in range(10)] + model.tile_beats(32, 30000, last_at=())
+    framing = [False] * (512 + 10) + [True] * 512
+    split = model.split_stream(stream, True, framing)
+    expect_equal(shape(split), ([(522, 32, 512)], [(0, "missing", 512, 10)]), "discard ended by bit 1")
+
+
 # CASE FILES
 
 def test_case_files():

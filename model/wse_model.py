@@ -336,20 +336,32 @@ class StreamSplit:
     pending: object = None  # tile still open, or the drop still discarding, at the end
 
 
-def split_stream(beats, line_scan=False):
+def split_stream(beats, line_scan=False, count_framing=False):
     """Splits (data, last) beats into tiles as the loader does.
 
-    line_scan is CONFIG bit 0, either one value or one per beat; a tile takes
-    the value at its first beat.
+    line_scan and count_framing are CONFIG bits 0 and 1, each either one value or
+    one per beat; a tile takes both values at its first beat. A tile with count
+    framing ends on its count and never reads pix_tlast. A discard ends before the
+    first beat that comes with count framing set, and that beat starts a tile.
     """
     beats = list(beats)
-    settings = [line_scan] * len(beats) if isinstance(line_scan, bool) else list(line_scan)
-    if len(settings) != len(beats):
-        raise ValueError(f"{len(settings)} line-scan values for {len(beats)} beats")
+
+    def per_beat(value, name):
+        values = [value] * len(beats) if isinstance(value, bool) else list(value)
+        if len(values) != len(beats):
+            raise ValueError(f"{len(values)} {name} values for {len(beats)} beats")
+        return values
+
+    settings = per_beat(line_scan, "line-scan")
+    framings = per_beat(count_framing, "count-framing")
     tiles, dropped = [], []
     current = None
+    current_framing = False
     discarding = None
     for position, (data, last) in enumerate(beats):
+        if discarding is not None and framings[position]:
+            dropped.append(discarding)
+            discarding = None
         if discarding is not None:
             discarding.discarded += 1
             if last:
@@ -359,8 +371,11 @@ def split_stream(beats, line_scan=False):
         if current is None:
             rows = TILE_HEIGHTS[1] if settings[position] else TILE_HEIGHTS[0]
             current = StreamTile(rows=rows, first=position, beats=[])
+            current_framing = framings[position]
         current.beats.append(data)
         at_end = len(current.beats) == current.rows * BEATS_PER_ROW
+        if current_framing:
+            last = at_end
         if at_end and last:
             tiles.append(current)
         elif last:

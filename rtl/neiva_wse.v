@@ -153,6 +153,7 @@ module neiva_wse (
   wire         mbist_active;
 
   wire         config_line_scan;
+  wire         config_count_framing;
 
   wire         load_enable;
   wire         tile_start;
@@ -326,6 +327,7 @@ module neiva_wse (
     .csr_ack               (csr_ack),
     .csr_rdata             (csr_rdata),
     .config_line_scan      (config_line_scan),
+    .config_count_framing  (config_count_framing),
     .seed_list_hold        (marker_write_hold),
     .list_take             (list_take),
     .list_free             (list_free),
@@ -360,6 +362,7 @@ module neiva_wse (
     .load_enable       (load_enable),
     .abort             (abort),
     .config_line_scan  (config_line_scan),
+    .config_count_framing (config_count_framing),
     .tile_start        (tile_start),
     .tile_line_scan    (tile_line_scan),
     .load_done         (load_done),

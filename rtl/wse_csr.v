@@ -18,6 +18,7 @@ module wse_csr (
 
   // CONFIGURATION
   output reg         config_line_scan,
+  output reg         config_count_framing,
 
   // SEED LISTS
   input  wire        seed_list_hold,          // BIST, hold list writes and clear the lists
@@ -60,7 +61,8 @@ module wse_csr (
   localparam [7:0] ADDRESS_SCRATCH     = 8'h2C;
   localparam [7:0] ADDRESS_COMMIT      = 8'h30;
 
-  localparam [31:0] IDENTIFICATION = 32'h5753_0100;
+  // [31:16] "WS", [15:8] major, [7:0] minor
+  localparam [31:0] IDENTIFICATION = 32'h5753_0103;
 
   // ---------------------------------------------------------------------------
   // REGISTER PORT SIDE
@@ -276,7 +278,7 @@ module wse_csr (
   always @(*) begin
     case (transfer_address)
       ADDRESS_ID:          read_value = IDENTIFICATION;
-      ADDRESS_CONFIG:      read_value = {31'd0, config_line_scan};
+      ADDRESS_CONFIG:      read_value = {30'd0, config_count_framing, config_line_scan};
       ADDRESS_MARKER_ADDR: read_value = {23'd0, write_bank, marker_entry};
       ADDRESS_SEED_COUNT:  read_value = {23'd0, seed_count};
       ADDRESS_STATUS:      read_value = {26'd0, lists_waiting, write_open, mbist_fail, mbist_done, tile_in_flight};
@@ -406,9 +408,11 @@ module wse_csr (
 
   always @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
-      config_line_scan <= 1'b0;
+      config_line_scan     <= 1'b0;
+      config_count_framing <= 1'b0;
     end else if (register_write && transfer_address == ADDRESS_CONFIG) begin
-      config_line_scan <= transfer_wdata[0];
+      config_line_scan     <= transfer_wdata[0];
+      config_count_framing <= transfer_wdata[1];
     end
   end
 

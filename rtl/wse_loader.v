@@ -14,6 +14,7 @@ module wse_loader (
   input  wire         load_enable,         // level from the sequencer, cleared after load_done
   input  wire         abort,
   input  wire         config_line_scan,
+  input  wire         config_count_framing,
   output reg          tile_start,          // pulse with the tile's own settings
   output reg          tile_line_scan,
   output reg          load_done,           // pulse once the last beat has left for its stripe
@@ -86,6 +87,7 @@ module wse_loader (
 
   reg [11:0] beat_count;                 // beats already passed on
   reg        count_line_scan;            // height of the tile being counted
+  reg        count_framing;              // the tile being counted ends on its count
   reg        discard;                    // after a missing pix_tlast, until the next one
   reg  [3:0] done_delay;
 
@@ -96,9 +98,13 @@ module wse_loader (
   wire        last_beat        = (beat_count == tile_beats - 12'd1);
   wire [11:0] beats_through    = beat_count + {11'd0, take};
 
+  // With count framing the count marks the last beat and pix_tlast is not read
+  wire        framing_now      = first_beat ? config_count_framing : count_framing;
+  wire        last_mark        = framing_now ? last_beat : last_in;
+
   // A pix_tlast off the tile's last beat drops the tile, so that the stream realigns on it
-  wire        early_last       = take & last_in & ~last_beat;
-  wire        missing_last     = take & ~last_in & last_beat;
+  wire        early_last       = take & last_mark & ~last_beat;
+  wire        missing_last     = take & ~last_mark & last_beat;
   wire        drop             = early_last | missing_last;
 
   // The ready for the next cycle counts this cycle's beat only if it is taken, so it falls once
@@ -146,11 +152,22 @@ module wse_loader (
 
   always @(posedge tile_clk or negedge rst_n) begin
     if (!rst_n) begin
+      count_framing <= 1'b0;
+    end else if (!load_enable || abort || drop) begin
+      count_framing <= 1'b0;
+    end else if (take && first_beat) begin
+      count_framing <= config_count_framing;
+    end
+  end
+
+  // Count framing ends a discard at once, since no pix_tlast will end it
+  always @(posedge tile_clk or negedge rst_n) begin
+    if (!rst_n) begin
       discard <= 1'b0;
-    end else if (!load_enable || abort) begin
+    end else if (!load_enable || abort || framing_now) begin
       discard <= 1'b0;
     end else if (discard) begin
-      discard <= ~(beat & last_in);
+      discard <= ~(beat & last_mark);
     end else begin
       discard <= missing_last;
     end
@@ -192,7 +209,7 @@ module wse_loader (
       load_done  <= 1'b0;
     end else begin
       load_done <= (done_delay == 4'd1);
-      if (take && last_beat && last_in) begin
+      if (take && last_beat && last_mark) begin
         done_delay <= DONE_DELAY;
       end else if (done_delay != 4'd0) begin
         done_delay <= done_delay - 4'd1;
