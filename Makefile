@@ -67,23 +67,28 @@ BLOCK_GDS_wse_stripe :=
 BLOCK_GDS_neiva_wse := $(BUILD)/wse_stripe/final/wse_stripe.gds
 FLOW_LIBRARY := flow/lib.tcl
 
-# RELEASE 1.1 BASE
-# The ECO starts from release 1.1's layouts, built again from that commit with its own flow in
-# a folder of their own. They must equal the hashes that flow/base_1_1.sha256 keeps of them.
-BASE_COMMIT := 604616452205094633661adf4b4cca185261d120
+# RELEASE 1.2 BASE
+# The metal-only ECO starts from release 1.2's layouts, built again from that commit with its own
+# flow in a folder of their own (which itself builds release 1.1 from its commit first). They must
+# equal the hashes that flow/base_1_2.sha256 keeps of them.
+BASE_COMMIT := fab808261437b40805401639ca5198eee3c9c6b1
 BASE := $(BUILD)/base
-BASE_HASHES := flow/base_1_1.sha256
-base_layout = $(BASE)/source/build/$1/eco/$1
+BASE_HASHES := flow/base_1_2.sha256
+base_layout = $(BASE)/source/build/$1/patch/$1
+# Release 1.1's build inside it, whose placement and scan chain reports the own checks read
+BASE_1_1 := $(BASE)/source/build/base/source
 # The base is held to its hashes when it is built and again at every ECO that reads it.
 base_check = { grep -v '^\#' $(BASE_HASHES) | ( cd $(BASE)/source && sha256sum --check --strict ) > $(BASE)/hashes.log 2>&1 \
-  || { cat $(BASE)/hashes.log; echo "base: differs from release 1.1"; exit 1; }; }
+  || { cat $(BASE)/hashes.log; echo "base: differs from release 1.2"; exit 1; }; }
+# Release 1.2's own Makefile builds release 1.1 by git archive from this repository.
 base_build = rm -rf $(BASE)/source && mkdir -p $(BASE)/source \
   && git -C $(ROOT) archive $(BASE_COMMIT) | tar -x -C $(BASE)/source \
-  && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) -C $(BASE)/source THREADS=$(THREADS) \
+  && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL GIT_DIR=$$(git -C $(ROOT) rev-parse --absolute-git-dir) \
+    $(MAKE) -C $(BASE)/source THREADS=$(THREADS) \
     ROUTE_THREADS=$(ROUTE_THREADS) wse_stripe neiva_wse > $(BASE)/build.log 2>&1 \
   || { tail -n 30 $(BASE)/build.log; echo "base: build failed"; exit 1; }
-BASE_FILES := $(foreach design,$(DESIGNS),build/$(design)/synth/$(design).v build/$(design)/eco/$(design).v \
-  build/$(design)/eco/$(design).def build/$(design)/eco/$(design).odb build/$(design)/final/$(design).gds) \
+BASE_FILES := $(foreach design,$(DESIGNS),build/$(design)/synth/$(design).v build/$(design)/patch/$(design).v \
+  build/$(design)/patch/$(design).def build/$(design)/patch/$(design).odb build/$(design)/final/$(design).gds) \
   build/wse_stripe/views/wse_stripe.lef $(foreach corner,$(CORNERS),build/wse_stripe/views/wse_stripe_$(CELL_CORNER_$(corner)).lib)
 
 $(BASE)/inputs.sha256: FORCE
@@ -93,10 +98,10 @@ $(BASE)/inputs.sha256: FORCE
 
 $(BASE)/done.sha256: $(BASE)/inputs.sha256
 	@if cmp -s $< $@; then touch $@; else \
-	  echo "base: building release 1.1 at $(BASE_COMMIT), log in build/base"; rm -f $@; \
+	  echo "base: building release 1.2 at $(BASE_COMMIT), log in build/base"; rm -f $@; \
 	  $(base_build); \
 	  $(base_check); \
-	  cp $< $@; echo "base: done in $$SECONDS s, equal to release 1.1"; fi
+	  cp $< $@; echo "base: done in $$SECONDS s, equal to release 1.2"; fi
 
 # The hashes are written once, from a build of the base, and committed.
 .PHONY: base base-hashes
@@ -104,7 +109,7 @@ base: $(BASE)/done.sha256
 base-hashes:
 	@mkdir -p $(BASE)
 	@$(base_build)
-	@{ echo "# Release 1.1 layouts at commit $(BASE_COMMIT), written by make base-hashes"; \
+	@{ echo "# Release 1.2 layouts at commit $(BASE_COMMIT), written by make base-hashes"; \
 	  cd $(BASE)/source && sha256sum $(BASE_FILES); } > $(BASE_HASHES)
 	@cat $(BASE_HASHES)
 
@@ -157,14 +162,20 @@ eco_reads = $(FLOW_LIBRARY) $(call hooks,$1) flow/eco.tcl flow/image.tcl flow/$1
   $(BUILD)/$1/route/$1.odb $(BLOCK_VIEWS_$1)
 eco_tools = $(LAYOUT_VERSION) $(PICTURE_VERSION)
 
-# Release 1.2 is release 1.1's routed layout of each level with the change and the spare cells
-# added by ECO. The cones of the registers named here are copied from the new synthesis.
-PATCH_REGISTERS_wse_stripe :=
-PATCH_REGISTERS_neiva_wse := u_loader.pix_tready?_DFF_*
+# Release 1.3 is release 1.2's routed layout with a change made on the top's spare cells by
+# connections alone. The touched nets are routed in a scratch session where every other net is
+# held as special wiring, on the layers named here, and spliced into the edited DEF. The
+# partition has no change: its layout, netlist and parasitics are release 1.2's.
+METAL_CHANGE_wse_stripe :=
+METAL_CHANGE_neiva_wse := flow/neiva_wse/metal_change.tcl
+METAL_LAYERS := Metal2-Metal3
+BASE_STAGE_FILES = $1.def $1.odb $1.v $(foreach corner,$(CORNERS),$1_$(corner).spef) spares.txt summary.txt
 patch_after = $(BASE)/done.sha256 $(BUILD)/$1/synth/done.sha256 $(BLOCK_STAGES_$1)
-patch_reads = $(FLOW_LIBRARY) $(call hooks,$1) flow/patch.tcl flow/cone.py flow/rerouted_nets.py flow/image.tcl flow/$1/setup.tcl \
-  flow/$1/spares.tcl $(call constraint_files,$1) $(KIT_FILES) $(call base_layout,$1).odb $(BUILD)/$1/synth/$1.v $(BLOCK_VIEWS_$1)
-patch_tools = $(LAYOUT_VERSION) $(PICTURE_VERSION) $(PATCH_REGISTERS_$1)
+patch_reads = $(FLOW_LIBRARY) $(call hooks,$1) flow/metal_edit.tcl flow/metal_route.tcl flow/metal_final.tcl flow/splice_def.py \
+  flow/rerouted_nets.py flow/metal_changes.py flow/image.tcl flow/$1/setup.tcl $(METAL_CHANGE_$1) $(call constraint_files,$1) $(KIT_FILES) \
+  $(foreach file,$(call BASE_STAGE_FILES,$1),$(BASE)/source/build/$1/patch/$(file)) $(BUILD)/$1/synth/$1.v $(BLOCK_VIEWS_$1) \
+  $(BASE_1_1)/build/$1/global/scan_chains.txt
+patch_tools = $(LAYOUT_VERSION) $(PICTURE_VERSION) $(METAL_LAYERS)
 
 final_after = $(BUILD)/$1/patch/done.sha256
 final_reads = flow/gds.py flow/spare_picture.tcl $(FLOW_LIBRARY) $(KIT_FILES) $(KIT_LAYOUT_TECH) $(KIT_GDS) $(BUILD)/$1/patch/$1.def \
@@ -200,15 +211,24 @@ route_command = $(route_layout) flow/route.tcl $(call log,$1,route,route) \
   && $(picture) flow/image.tcl $(call log,$1,route,image)
 eco_command = $(route_layout) flow/eco.tcl $(call log,$1,eco,eco) \
   && $(picture) flow/image.tcl $(call log,$1,eco,image)
-patch_cone = python3 flow/cone.py --netlist $(BUILD)/$1/synth/$1.v \
-  $(foreach lef,$(KIT_CELL_LEF) $(KIT_MACRO_LEFS) $(filter %.lef,$(BLOCK_VIEWS_$1)),--lef $(lef)) \
-  $(foreach register,$(PATCH_REGISTERS_$1),--register '$(register)') --out $(BUILD)/$1/patch/cone.tcl \
-  $(call log,$1,patch,cone) &&
-patch_command = $(base_check) && $(if $(PATCH_REGISTERS_$1),$(patch_cone)) PATCH_BASE=$(call base_layout,$1).odb \
-  PATCH_CONE=$(if $(PATCH_REGISTERS_$1),$(BUILD)/$1/patch/cone.tcl) $(route_layout) flow/patch.tcl \
-  $(call log,$1,patch,patch) && python3 flow/rerouted_nets.py --start $(call base_layout,$1).def \
+metal_change = METAL_BASE_DEF=$(call base_layout,$1).def METAL_CHANGE=$(METAL_CHANGE_$1) METAL_LAYERS=$(METAL_LAYERS) \
+  METAL_CHAINS=$(BASE_1_1)/build/$1/global/scan_chains.txt \
+  $(layout) flow/metal_edit.tcl \
+  $(call log,$1,patch,edit) && METAL_LAYERS=$(METAL_LAYERS) $(route_layout) flow/metal_route.tcl $(call log,$1,patch,route) \
+  && python3 flow/splice_def.py --edited $(BUILD)/$1/patch/edited.def --routed $(BUILD)/$1/patch/scratch.def \
+    --touched $(BUILD)/$1/patch/touched_nets.txt --out $(BUILD)/$1/patch/$1.def $(call log,$1,patch,splice) \
+  && $(layout) flow/metal_final.tcl $(call log,$1,patch,final) \
+  && { awk '{print $$2}' $(BUILD)/$1/patch/roles.txt | grep -v -w -F -f - $(BASE)/source/build/$1/patch/spares.txt \
+    > $(BUILD)/$1/patch/spares.txt || true; }
+no_change = $(foreach file,$(call BASE_STAGE_FILES,$1),cp $(BASE)/source/build/$1/patch/$(file) $(BUILD)/$1/patch/ &&) \
+  : > $(BUILD)/$1/patch/touched_nets.txt && : > $(BUILD)/$1/patch/roles.txt \
+  && cp $(BASE_1_1)/build/$1/global/scan_chains.txt $(BUILD)/$1/patch/
+patch_command = $(base_check) && $(if $(METAL_CHANGE_$1),$(metal_change),$(no_change)) \
+  && python3 flow/rerouted_nets.py --start $(call base_layout,$1).def \
   --final $(BUILD)/$1/patch/$1.def --touched $(BUILD)/$1/patch/touched_nets.txt \
   --out $(BUILD)/$1/patch/rerouted.txt $(call log,$1,patch,rerouted) \
+  && python3 flow/metal_changes.py --start $(call base_layout,$1).def --final $(BUILD)/$1/patch/$1.def \
+    --roles $(BUILD)/$1/patch/roles.txt --rerouted $(BUILD)/$1/patch/rerouted.txt --out $(BUILD)/$1/patch/changes.txt \
   && $(picture) flow/image.tcl $(call log,$1,patch,image)
 final_command = $(merge_gds) flow/gds.py $(call log,$1,final,gds) \
   $(if $(call own_scripts,$1,picture.tcl),&& $(picture) flow/$1/picture.tcl $(call log,$1,final,picture)) \
@@ -244,7 +264,7 @@ FORCE:
 all: $(DESIGNS)
 
 wse_stripe: $(BUILD)/wse_stripe/final/done.sha256 $(BUILD)/wse_stripe/views/done.sha256
-neiva_wse: $(BUILD)/neiva_wse/final/done.sha256
+neiva_wse: $(BUILD)/neiva_wse/final/done.sha256 $(BUILD)/neiva_wse/views/done.sha256
 
 $(foreach design,$(DESIGNS),$(foreach stage,$(STAGES_$(design)),$(eval $(design)-$(stage): $(BUILD)/$(design)/$(stage)/done.sha256)))
 wse_stripe-views: $(BUILD)/wse_stripe/views/done.sha256
@@ -285,7 +305,7 @@ report-capture: neiva_wse
 # The cells that layout adds to each level's synthesized netlist, by class and by the stage
 # that added them, from the DEF of every stage. ADDED_CELLS_BUILD names another build to
 # read. It reports and judges nothing.
-ADDED_CELLS_BUILD ?= $(BASE)/source/build
+ADDED_CELLS_BUILD ?= $(BASE_1_1)/build
 added_cells_lefs = $(KIT_CELL_LEF) $(KIT_MACRO_LEFS) $(ADDED_CELLS_BUILD)/wse_stripe/views/wse_stripe.lef
 .PHONY: report-added-cells
 report-added-cells:
@@ -325,6 +345,10 @@ report-spares: wse_stripe neiva_wse
 	@python3 flow/spare_report.py $(foreach design,$(DESIGNS),--level $(design) $(BUILD)/$(design)/patch/spares.txt) \
 	  --out runs/spare_cells.txt
 	@grep -A 20 "By type" runs/spare_cells.txt | head -n 40
+
+# TOP VIEWS AND MASK LIST
+include flow/top_views.mk
+include flow/mask_list.mk
 
 # OWN CHECKS
 include checks/checks.mk

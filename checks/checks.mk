@@ -2,8 +2,8 @@
 # Both levels are checked even when the first fails, and the target fails if either does.
 # STITCHED=1 turns chains that are not stitched yet from a skip into a failure. Without DEFs
 # given, the check and its faults read the placed DEFs of release 1.1's layouts in the base.
-CHECK_DEF_wse_stripe ?= $(BUILD)/base/source/build/wse_stripe/place/wse_stripe.def
-CHECK_DEF_neiva_wse ?= $(BUILD)/base/source/build/neiva_wse/place/neiva_wse.def
+CHECK_DEF_wse_stripe ?= $(BASE_1_1)/build/wse_stripe/place/wse_stripe.def
+CHECK_DEF_neiva_wse ?= $(BASE_1_1)/build/neiva_wse/place/neiva_wse.def
 CHECK_PARTITION_LEF ?= $(BUILD)/wse_stripe/views/wse_stripe.lef
 STITCHED ?= 0
 check_openroad = openroad -threads $(THREADS) -no_init -no_splash -exit

@@ -1,11 +1,12 @@
 # SCAN SHIFT
 # The final netlists shift a code through all 8 chains in the scan_shift mode, the partition
-# alone and then both levels together. Each chain's length comes from the stitching reports,
-# those of release 1.1's layouts that the ECO starts from, since it keeps their chains.
+# alone and then both levels together. Each chain's length comes from the stitching reports
+# that the ECO stage writes: release 1.1's, which 1.2 kept, with the flops that the metal
+# change adds counted on their chains.
 SCAN_PARTITION_NETLIST ?= $(BUILD)/wse_stripe/patch/wse_stripe.v
 SCAN_TOP_NETLIST ?= $(BUILD)/neiva_wse/patch/neiva_wse.v
-SCAN_PARTITION_CHAINS ?= $(BUILD)/base/source/build/wse_stripe/global/scan_chains.txt
-SCAN_TOP_CHAINS ?= $(BUILD)/base/source/build/neiva_wse/global/scan_chains.txt
+SCAN_PARTITION_CHAINS ?= $(BUILD)/wse_stripe/patch/scan_chains.txt
+SCAN_TOP_CHAINS ?= $(BUILD)/neiva_wse/patch/scan_chains.txt
 SCAN_OUT := $(BUILD)/own_checks/scan_shift
 check-scan-shift check-scan-shift-faults: THREADS := 4
 
