@@ -66,16 +66,16 @@
     "plusargs": [
       "+test=workload",
       "+test=linescan,mixed_height,last_pause",
-      "+test=idle",
+      "+test=idle,framing",
       "+test=backpressure +seed=1",
       "+test=seeds",
       "+test=residue,uniform",
       "+test=reset_core",
-      "+test=reset_reg",
+      "+test=reset_reg,framing_stray",
       "+test=mbist",
-      "+test=registers",
+      "+test=registers,framing_switch",
       "+test=backpressure +seed=2",
-      "+test=realign"
+      "+test=realign,framing_discard"
     ]
   },
   "spec": "doc/specification.rst",

@@ -10,16 +10,20 @@ def = "build/neiva_wse/patch/neiva_wse.def"
 gds = "build/neiva_wse/final/neiva_wse.gds"
 
 # ECO
-# Release 1.2 is release 1.1's routed top with the loader's ready change and spare cells added by
-# ECO. The start is 1.1's layout, built again from its commit by make base and held to its hashes.
+# Release 1.3 is release 1.2's routed top with count framing and the new ID made on its spare
+# cells by connections alone. The start is 1.2's layout, built again from its commit by make base
+# and held to its hashes. The change routes on Metal1 to Metal3; five nets that lost or gained a
+# pin had wires on Metal4 (three of them on Metal5 too), which are gone, so only the TopMetal
+# layers and their vias are held.
 [frozen]
-start = "build/base/source/build/neiva_wse/eco/neiva_wse.def"
-keep = ["placement", "pins", "pin_order", "outline", "ports"]
-except = [
-    "_11267_", "_20835_", "_20836_", "_20837_", "_20838_", "_20839_", "_20840_", "_20841_", "_20842_", "_20843_",
-    "_20844_"
-]
-reason = "the 11 gates of the old ready cone that fed only the loader's pix_tready register are dead after the change and are removed"
+start = "build/base/source/build/neiva_wse/patch/neiva_wse.def"
+keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+
+# The top's abstract must stay release 1.2's, so that the SoC's floorplan and routing still fit.
+[[rebuilt]]
+committed = "views/1.2/neiva_wse.lef"
+built = "build/neiva_wse/views/neiva_wse.lef"
 
 # MODES
 [[mode]]
@@ -97,6 +101,11 @@ names = [
 reason = "a label is at most 256, so bits [15:9] of each 16-bit label field are always 0"
 
 # SCAN
+# The bench's count framing, ID and CONFIG read-back fail on release 1.2's RTL.
+[[fault]]
+patch = "tests/faults/rtl_1_2.patch"
+fails = "bench"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

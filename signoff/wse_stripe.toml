@@ -7,19 +7,21 @@ def = "build/wse_stripe/patch/wse_stripe.def"
 gds = "build/wse_stripe/final/wse_stripe.gds"
 
 # ECO
-# Release 1.2 is release 1.1's routed partition with spare cells added by ECO. The start is 1.1's
-# layout, built again from its commit by make base and held to its hashes, and the abstract and
-# timing views are the ones that 1.1's layout gives.
+# Release 1.3 changes nothing in the partition: its layout, netlist and parasitics are release
+# 1.2's, built again from its commit by make base and held to its hashes.
 [frozen]
-start = "build/base/source/build/wse_stripe/eco/wse_stripe.def"
-keep = ["placement", "pins", "pin_order", "outline", "ports", "netlist"]
-except = ["spare_*"]
-reason = "the spare gates and their tie cells are added, joined to nothing but the tie nets"
+start = "build/base/source/build/wse_stripe/patch/wse_stripe.def"
+keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
 
-# The abstract must stay release 1.1's, so that the top's routed layout still fits it.
+# The abstract and timing views must stay release 1.2's, which the top was built against.
 [[rebuilt]]
 committed = "build/base/source/build/wse_stripe/views/wse_stripe.lef"
 built = "build/wse_stripe/views/wse_stripe.lef"
+
+[[rebuilt]]
+committed = "build/base/source/build/wse_stripe/views/wse_stripe_*.lib"
+built = "build/wse_stripe/views/wse_stripe_*.lib"
 
 # MODES
 [[mode]]
