@@ -150,10 +150,9 @@ module wse_loader (
     end
   end
 
+  // Read only after the tile's first beat, so it needs no clear between tiles
   always @(posedge tile_clk or negedge rst_n) begin
     if (!rst_n) begin
-      count_framing <= 1'b0;
-    end else if (!load_enable || abort || drop) begin
       count_framing <= 1'b0;
     end else if (take && first_beat) begin
       count_framing <= config_count_framing;
