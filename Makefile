@@ -325,7 +325,7 @@ report-layout-figures:
 	  --partition $(LAYOUT_FIGURES_BUILD)/wse_stripe/patch/wse_stripe.def | tee $(BUILD)/layout_figures/figures.txt
 
 # CHANGE PATHS REPORT
-# The worst setup and hold paths through the cells of the top's functional change, in each mode
+# The worst setup and hold paths through the spare cells of the top's metal change, in each mode
 # at the slow and the fast corner, from the layout tool's own timer. It reports and judges nothing.
 ECO_PATH_MODES := func mbist
 .PHONY: report-eco-paths

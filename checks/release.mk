@@ -60,7 +60,8 @@ check-faults:
 # Each level's layout, final netlist, parasitics at every corner and the constraints of every
 # mode, the partition's abstract and timing views, the power check's report on the final
 # netlists, each level's static drop from its sign-off run, the flat timing summary, and each
-# level's ECO report and spare-cell list.
+# level's ECO report and spare-cell list, the top's abstract and timing views, and the list of
+# masks that the metal change needs.
 # The mode constraints source the other files of their folder, which go with them, and the
 # sign-off command's helper, which does not: each mode is also written resolved, as
 # LEVEL_MODE.resolved.sdc, from the final netlist at the slow corner.
@@ -68,11 +69,12 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_MODES := func scan_shift scan_capture mbist
 HANDOFF_wse_stripe := $(BUILD)/wse_stripe/final/wse_stripe.gds $(BUILD)/wse_stripe/views/wse_stripe.lef \
   $(foreach corner,$(CORNERS),$(BUILD)/wse_stripe/views/wse_stripe_$(CELL_CORNER_$(corner)).lib)
-HANDOFF_neiva_wse := $(BUILD)/neiva_wse/final/neiva_wse.gds
+HANDOFF_neiva_wse := $(BUILD)/neiva_wse/final/neiva_wse.gds $(BUILD)/neiva_wse/views/neiva_wse.lef \
+  $(foreach corner,$(CORNERS),$(BUILD)/neiva_wse/views/neiva_wse_$(CELL_CORNER_$(corner)).lib)
 handoff_items = $(HANDOFF_$1) $(BUILD)/$1/patch/$1.v $(foreach corner,$(CORNERS),$(BUILD)/$1/patch/$1_$(corner).spef) \
   $(BUILD)/$1/patch/changes.txt $(BUILD)/$1/patch/spares.txt \
   $(foreach mode,$(HANDOFF_MODES),constraints/$1/$(mode).sdc) $(BUILD)/signoff/$1/report.json
-HANDOFF_REPORTS := $(POWER_OUT)/run.log $(FLAT_OUT)/summary.txt
+HANDOFF_REPORTS := $(POWER_OUT)/run.log $(FLAT_OUT)/summary.txt runs/mask_list.txt
 
 resolve_libs_wse_stripe = $(KIT_LIBS_slow)
 resolve_libs_neiva_wse = $(KIT_LIBS_slow) $(BUILD)/wse_stripe/views/wse_stripe_$(CELL_CORNER_slow).lib
@@ -98,5 +100,6 @@ handoff: wse_stripe neiva_wse
 	  && rm $(HANDOFF)/$(design)/$(design)_$(mode).resolved.log &&)) true
 	@cp $(POWER_OUT)/run.log $(HANDOFF)/power_report.txt
 	@cp $(FLAT_OUT)/summary.txt $(HANDOFF)/flat_timing.txt
+	@cp runs/mask_list.txt $(HANDOFF)/mask_list.txt
 	@cd $(HANDOFF) && find . -type f ! -name contents.sha256 | sort | xargs sha256sum > contents.sha256
 	@echo "handoff: $$(wc -l < $(HANDOFF)/contents.sha256) files in $(HANDOFF), listed in contents.sha256"

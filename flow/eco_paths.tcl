@@ -12,10 +12,15 @@ read_sdc $::env(FLOW_ROOT)/constraints/$design/$mode.sdc
 read_spef $build/$design/patch/${design}_$corner.spef
 
 # PATHS THROUGH THE CHANGE
-# The worst setup and hold paths through the cells that the ECO added for the change, and
-# into the registers whose cones it copied.
-set changed [get_cells -quiet {eco_cell_* eco_repeater_*}]
-if {![llength $changed]} { utl::error FLW 901 "The layout has no cells of the functional change." }
+# The worst setup and hold paths through the spare cells that took the metal change, as the
+# ECO stage lists them.
+set channel [open $build/$design/patch/roles.txt]
+set names [lmap line [split [string trim [read $channel]] \n] { lindex $line 1 }]
+close $channel
+set changed [get_cells -quiet $names]
+if {![llength $names] || [llength $changed] != [llength $names]} {
+  utl::error FLW 901 "The layout lacks cells of the metal change: [llength $changed] of [llength $names] found."
+}
 set report [open $out/eco_paths_${mode}_$corner.txt w]
 foreach {check label} {max setup min hold} {
   set paths [find_timing_paths -path_delay $check -through [get_pins -of_objects $changed -filter "direction == output"] \

@@ -1,19 +1,23 @@
 # RELEASE 1.3: COUNT FRAMING AND ID, ON SPARE CELLS
 # Count framing (CONFIG bit 1) and the ID's minor revision, mapped by hand onto release 1.2's
-# spare clusters spare_10 (register port, beside the read mux) and spare_1 and spare_2
-# (loader). Each line joins an input of a spare to a net of 1.2's netlist, whose role there is
-# given beside it; the nets were found by the cones of the registers named. The new flops
-# keep the RTL's register names as their output nets.
+# spare clusters. The loader's framing select sits on its tile count's critical path, so it
+# takes spare_10, the cluster beside the loader's control logic; the register file, whose read
+# and write paths have over 4 ns to spare, takes spare_2 further west, and the loader's framing
+# register's next state takes two muxes of spare_1 beside it. (spare_9, east of the register
+# file, left wires that the router could not place among the held ones.) Each line joins an input of a spare to a
+# net of 1.2's netlist, whose role there is given beside it; the nets were found by the cones of
+# the registers named. The new flops keep the RTL's register names as their output nets.
 
 # REGISTER FILE: CONFIG BIT 1
 # config_line_scan's next state is wr ? transfer_wdata[0] : itself, with wr on _11088_ and
 # its complement on _11087_. Bit 1 is the same with transfer_wdata[1], as three NANDs; the
-# NAND3 has two inputs on one net.
-spare u_csr.config_count_framing  spare_10_142
-spare framing_write_1             spare_10_133
-spare framing_hold_1              spare_10_134
-spare framing_next_1              spare_10_135
-spare framing_scan_1              spare_10_140
+# NAND3 has two inputs on one net. A buffer drives it to the loader.
+spare u_csr.config_count_framing  spare_2_38
+spare framing_write_1             spare_2_29
+spare framing_hold_1              spare_2_30
+spare framing_next_1              spare_2_31
+spare framing_scan_1              spare_2_36
+spare framing_copy_1              spare_2_37
 join_pin framing_write_1 A _11088_
 join_pin framing_write_1 B u_csr.transfer_wdata\[1\]
 join_pin framing_hold_1 A _11087_
@@ -23,6 +27,7 @@ join_pin framing_next_1 B =framing_hold_1
 join_pin framing_next_1 C =framing_hold_1
 join_pin framing_scan_1 A0 =framing_next_1
 join_pin u_csr.config_count_framing D =framing_scan_1
+join_pin framing_copy_1 A =u_csr.config_count_framing
 branch u_csr.config_count_framing CLK u_csr.config_line_scan\$_DFFE_PP0P_ CLK
 branch u_csr.config_count_framing RESET_B u_csr.config_line_scan\$_DFFE_PP0P_ RESET_B
 chain framing_scan_1 u_csr.config_count_framing u_csr.config_line_scan\$_DFFE_PP0P_
@@ -32,9 +37,9 @@ chain framing_scan_1 u_csr.config_count_framing u_csr.config_line_scan\$_DFFE_PP
 # every other register's term. _06765_ decodes ID's address and _06678_ CONFIG's. Bit 1 gains
 # CONFIG's bit 1 and ID's 1, as NAND(~old, ~(config & bit1 | id)); the O21AI is a NAND2 with
 # both A inputs on one net. Bit 0 gains ID's 1, as ~NOR(old, id).
-spare read_bit1_term              spare_10_138
-spare read_bit1_old_n             spare_10_130
-spare read_bit1                   spare_10_139
+spare read_bit1_term              spare_2_34
+spare read_bit1_old_n             spare_2_26
+spare read_bit1                   spare_2_35
 join_pin read_bit1_term A1 _06678_
 join_pin read_bit1_term A2 =u_csr.config_count_framing
 join_pin read_bit1_term B1 _06765_
@@ -44,28 +49,22 @@ join_pin read_bit1 A2 =read_bit1_old_n
 join_pin read_bit1 B1 =read_bit1_term
 move_pin _16350_ B2 =read_bit1
 
-spare read_bit0_n                 spare_10_136
-spare read_bit0                   spare_10_131
+spare read_bit0_n                 spare_2_32
+spare read_bit0                   spare_2_27
 join_pin read_bit0_n A _06690_
 join_pin read_bit0_n B _06765_
 join_pin read_bit0 A =read_bit0_n
 move_pin _16336_ B2 =read_bit0
 
 # LOADER: FRAMING OF THE TILE BEING COUNTED
-# count_line_scan's next state is ~clear & (load ? config_line_scan : itself), with clear
-# (no load_enable, abort or a drop) on _05021_ and load (a taken first beat) on _11091_.
-# count_framing is the same with CONFIG bit 1.
-spare u_loader.count_framing      spare_1_25
-spare framing_take_2              spare_1_23
-spare framing_take_2_n            spare_1_14
-spare framing_next_2              spare_1_17
-spare framing_scan_2              spare_2_36
-join_pin framing_take_2 S _11091_
-join_pin framing_take_2 A0 =u_loader.count_framing
-join_pin framing_take_2 A1 =u_csr.config_count_framing
-join_pin framing_take_2_n A =framing_take_2
-join_pin framing_next_2 A _05021_
-join_pin framing_next_2 B =framing_take_2_n
+# count_framing takes CONFIG bit 1 on a taken first beat (_11091_, which also loads
+# count_line_scan) and holds otherwise.
+spare u_loader.count_framing      spare_10_142
+spare framing_next_2              spare_1_23
+spare framing_scan_2              spare_1_22
+join_pin framing_next_2 S _11091_
+join_pin framing_next_2 A0 =u_loader.count_framing
+join_pin framing_next_2 A1 =framing_copy_1
 join_pin framing_scan_2 A0 =framing_next_2
 join_pin u_loader.count_framing D =framing_scan_2
 branch u_loader.count_framing CLK u_loader.count_line_scan\$_DFFE_PP0P_ CLK
@@ -73,20 +72,27 @@ branch u_loader.count_framing RESET_B u_loader.count_line_scan\$_DFFE_PP0P_ RESE
 chain framing_scan_2 u_loader.count_framing u_loader.count_line_scan\$_DFFE_PP0P_
 
 # LOADER: THE COUNT MARKS THE LAST BEAT
-# framing_now is ~AOI22(first, CONFIG bit 1, ~first, count_framing), with the first beat on
-# _01579_ and its complement on _01578_ (release 1.2's copy eco_net_3 would keep to Metal2,
-# but the router found no room for its branch there). last_mark takes the count's last beat (_05016_) in
-# place of last_in wherever last_in is read: the buffered copies net29000 and
-# eco_repeater_27_net feed every gate that reads it.
-spare framing_now_n               spare_1_20
-spare last_mark                   spare_1_22
-join_pin framing_now_n A1 _01579_
-join_pin framing_now_n A2 =u_csr.config_count_framing
-join_pin framing_now_n B1 _01578_
-join_pin framing_now_n B2 =u_loader.count_framing
-join_pin last_mark S =framing_now_n
-join_pin last_mark A0 _05016_
-join_pin last_mark A1 net29000
+# framing_now is first ? CONFIG bit 1 : count_framing, with the first beat on _01579_.
+# last_mark takes the count's last beat (_05016_) in place of last_in wherever last_in is read,
+# as NAND(NAND(framing, last beat), NAND(~framing, last_in)); the O21AI is a NAND2 with both A
+# inputs on one net. The buffered copies net29000 and eco_repeater_27_net of last_in feed every
+# gate that reads it.
+spare framing_now                 spare_10_140
+spare framing_now_n               spare_10_131
+spare last_mark_count             spare_10_133
+spare last_mark_stream            spare_10_134
+spare last_mark                   spare_10_139
+join_pin framing_now S _01579_
+join_pin framing_now A0 =u_loader.count_framing
+join_pin framing_now A1 =framing_copy_1
+join_pin framing_now_n A =framing_now
+join_pin last_mark_count A =framing_now
+join_pin last_mark_count B _05016_
+join_pin last_mark_stream A =framing_now_n
+join_pin last_mark_stream B net29000
+join_pin last_mark A1 =last_mark_count
+join_pin last_mark A2 =last_mark_count
+join_pin last_mark B1 =last_mark_stream
 move_pin _14655_ B =last_mark
 move_pin _14662_ A =last_mark
 move_pin _20740_ B =last_mark
@@ -95,9 +101,9 @@ move_pin eco_cell_62 A =last_mark
 
 # LOADER: COUNT FRAMING ENDS A DISCARD
 # discard's next state (_11097_) is held low while framing_now is high.
-spare discard_keep_n              spare_1_15
-spare discard_next                spare_1_13
-join_pin discard_keep_n A =framing_now_n
-join_pin discard_keep_n B _11097_
-join_pin discard_next A =discard_keep_n
+spare discard_next_n              spare_10_130
+spare discard_next                spare_10_136
+join_pin discard_next_n A _11097_
+join_pin discard_next A =framing_now
+join_pin discard_next B =discard_next_n
 move_pin u_loader.discard\$_DFF_PP0_ D =discard_next
