@@ -1,0 +1,15 @@
+# MASK LIST
+# The shapes that differ on each layer between release 1.2's GDS and this build's, both levels
+# read flat, in runs/mask_list.txt. The layers that differ are the masks to make. It fails if a
+# base layer (below Metal1) differs, because the change must be metal-only.
+MASK_LIST_OUT := $(BUILD)/mask_list
+MASK_LIST_LEVELS := neiva_wse wse_stripe
+KIT_KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyt
+mask_list = $(PYTHON_EXE) flow/mask_list.py --top $1 --old $(BASE)/source/build/$1/final/$1.gds \
+  --new $(BUILD)/$1/final/$1.gds --technology $(KIT_KLAYOUT_TECH) --threads $(THREADS) --out $(MASK_LIST_OUT)/$1.txt
+
+.PHONY: report-masks
+report-masks: $(BASE)/done.sha256 $(DESIGNS)
+	@rm -rf $(MASK_LIST_OUT); mkdir -p $(MASK_LIST_OUT)
+	@status=0; $(foreach level,$(MASK_LIST_LEVELS),$(call mask_list,$(level)) || status=1;) \
+	  cat $(foreach level,$(MASK_LIST_LEVELS),$(MASK_LIST_OUT)/$(level).txt) > runs/mask_list.txt; exit $$status
