@@ -21,6 +21,9 @@ GROUP_GATES_SEED ?= 1
 # Release 1.2 changes the loader's ready, which now counts only a taken beat. The 1.0 copy takes
 # the same change, so that the comparison still judges the gates alone, and stops the target if
 # the edit finds nothing to change.
+# Release 1.3's ID goes into 1.0's register file too; CONFIG bit 1, which 1.0 lacks, stays clear
+# in the bench.
+GROUP_GATES_ID_1_3 := s/32'h5753_0100/32'h5753_0103/
 GROUP_GATES_READY_1_2 := s/(beats_through + {11.d0, pix_tready}) < tile_beats/(beats_through + {11'd0, pix_tvalid \& pix_tready}) < tile_beats/
 group_gates_release = mkdir -p $(GROUP_GATES_OUT)/release; \
   $(foreach unit,$(GROUP_GATES_UNITS),git show $(GROUP_GATES_RELEASE):rtl/$(unit).v > $(GROUP_GATES_OUT)/release/$(unit).git \
@@ -28,7 +31,10 @@ group_gates_release = mkdir -p $(GROUP_GATES_OUT)/release; \
     > $(GROUP_GATES_OUT)/release/$(unit).v &&) true; \
   sed -i "$(GROUP_GATES_READY_1_2)" $(GROUP_GATES_OUT)/release/wse_loader.v; \
   grep -q 'pix_tvalid & pix_tready}) < tile_beats' $(GROUP_GATES_OUT)/release/wse_loader.v \
-    || { echo "GROUP GATES FAIL the 1.2 ready change found nothing to change in the 1.0 loader"; exit 1; }
+    || { echo "GROUP GATES FAIL the 1.2 ready change found nothing to change in the 1.0 loader"; exit 1; }; \
+  sed -i "$(GROUP_GATES_ID_1_3)" $(GROUP_GATES_OUT)/release/wse_csr.v; \
+  grep -q "32'h5753_0103" $(GROUP_GATES_OUT)/release/wse_csr.v \
+    || { echo "GROUP GATES FAIL the 1.3 ID found nothing to change in the 1.0 register file"; exit 1; }
 
 # Run $1 on the units in $2 into log $3. Only a clean exit whose last line is GROUP GATES PASS
 # passes, so a compile error or a crash fails too.

@@ -146,6 +146,7 @@ module group_gates_tb;
     .clk (clk), .rst_n (core_rst_n), .scan_en (scan_en),
     .pix_tvalid (pix_tvalid), .pix_tready (loader_pix_tready[0]), .pix_tdata (pix_tdata), .pix_tlast (pix_tlast),
     .load_enable (load_enable), .abort (loader_abort), .config_line_scan (config_line_scan),
+    .config_count_framing (1'b0),
     .tile_start (loader_tile_start[0]), .tile_line_scan (loader_tile_line_scan[0]), .load_done (loader_load_done[0]),
     .length_error (loader_length_error[0]), .load_stripes (loader_load_stripes[0]),
     .ld_valid (loader_ld_valid[0]), .ld_addr (loader_ld_addr[0]), .ld_data (loader_ld_data[0]),
@@ -415,6 +416,7 @@ module group_gates_tb;
     .register_clk (register_clk), .register_rst_n (register_rst_n), .core_reset_register_n (core_reset_register_n),
     .csr_req (csr_req), .csr_write (csr_write), .csr_addr (csr_addr), .csr_wdata (csr_wdata),
     .csr_ack (csr_ack[0]), .csr_rdata (csr_rdata[0]), .config_line_scan (csr_config_line_scan[0]),
+    .config_count_framing (),
     .seed_list_hold (seed_list_hold), .list_take (list_take), .list_free (list_free),
     .list_waiting (csr_list_waiting[0]), .list_bank (csr_list_bank[0]), .list_count (csr_list_count[0]),
     .marker_write_request (csr_marker_write_request[0]), .marker_write_bank (csr_marker_write_bank[0]),
@@ -458,6 +460,8 @@ module group_gates_tb;
     csr_write = $urandom;
     csr_addr  = ($urandom % 16 == 0) ? $urandom : ADDRESSES[$urandom % 13];
     csr_wdata = ($urandom % 2) ? $urandom : ($urandom % 300);
+    // Release 1.0 has no CONFIG bit 1, so it is never written here
+    if (csr_addr == 8'h04) csr_wdata[1] = 1'b0;
   endtask
 
   initial begin

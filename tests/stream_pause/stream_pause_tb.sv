@@ -47,6 +47,7 @@ module stream_pause_tb;
     .load_enable       (load_enable),
     .abort             (1'b0),
     .config_line_scan  (config_line_scan),
+    .config_count_framing (1'b0),
     .tile_start        (tile_start),
     .tile_line_scan    (tile_line_scan),
     .load_done         (load_done),
