@@ -171,7 +171,7 @@ METAL_CHANGE_neiva_wse := flow/neiva_wse/metal_change.tcl
 METAL_LAYERS := Metal2-Metal3
 BASE_STAGE_FILES = $1.def $1.odb $1.v $(foreach corner,$(CORNERS),$1_$(corner).spef) spares.txt summary.txt
 patch_after = $(BASE)/done.sha256 $(BUILD)/$1/synth/done.sha256 $(BLOCK_STAGES_$1)
-patch_reads = $(FLOW_LIBRARY) $(call hooks,$1) flow/metal_edit.tcl flow/metal_route.tcl flow/metal_final.tcl flow/splice_def.py \
+patch_reads = $(FLOW_LIBRARY) $(call hooks,$1) flow/metal_edit.tcl flow/metal_route.tcl flow/metal_final.tcl flow/core_area.tcl flow/splice_def.py \
   flow/rerouted_nets.py flow/metal_changes.py flow/image.tcl flow/$1/setup.tcl $(METAL_CHANGE_$1) $(call constraint_files,$1) $(KIT_FILES) \
   $(foreach file,$(call BASE_STAGE_FILES,$1),$(BASE)/source/build/$1/patch/$(file)) $(BUILD)/$1/synth/$1.v $(BLOCK_VIEWS_$1) \
   $(BASE_1_1)/build/$1/global/scan_chains.txt
@@ -217,9 +217,8 @@ metal_change = METAL_BASE_DEF=$(call base_layout,$1).def METAL_CHANGE=$(METAL_CH
   $(call log,$1,patch,edit) && METAL_LAYERS=$(METAL_LAYERS) $(route_layout) flow/metal_route.tcl $(call log,$1,patch,route) \
   && python3 flow/splice_def.py --edited $(BUILD)/$1/patch/edited.def --routed $(BUILD)/$1/patch/scratch.def \
     --touched $(BUILD)/$1/patch/touched_nets.txt --out $(BUILD)/$1/patch/$1.def $(call log,$1,patch,splice) \
-  && $(layout) flow/metal_final.tcl $(call log,$1,patch,final) \
-  && { awk '{print $$2}' $(BUILD)/$1/patch/roles.txt | grep -v -w -F -f - $(BASE)/source/build/$1/patch/spares.txt \
-    > $(BUILD)/$1/patch/spares.txt || true; }
+  && METAL_BASE_ODB=$(call base_layout,$1).odb $(layout) flow/core_area.tcl $(call log,$1,patch,core) \
+  && $(layout) flow/metal_final.tcl $(call log,$1,patch,final)
 no_change = $(foreach file,$(call BASE_STAGE_FILES,$1),cp $(BASE)/source/build/$1/patch/$(file) $(BUILD)/$1/patch/ &&) \
   : > $(BUILD)/$1/patch/touched_nets.txt && : > $(BUILD)/$1/patch/roles.txt \
   && cp $(BASE_1_1)/build/$1/global/scan_chains.txt $(BUILD)/$1/patch/
@@ -229,6 +228,7 @@ patch_command = $(base_check) && $(if $(METAL_CHANGE_$1),$(metal_change),$(no_ch
   --out $(BUILD)/$1/patch/rerouted.txt $(call log,$1,patch,rerouted) \
   && python3 flow/metal_changes.py --start $(call base_layout,$1).def --final $(BUILD)/$1/patch/$1.def \
     --roles $(BUILD)/$1/patch/roles.txt --rerouted $(BUILD)/$1/patch/rerouted.txt --out $(BUILD)/$1/patch/changes.txt \
+    --spares $(BASE)/source/build/$1/patch/spares.txt --spares-out $(BUILD)/$1/patch/spares.txt \
   && $(picture) flow/image.tcl $(call log,$1,patch,image)
 final_command = $(merge_gds) flow/gds.py $(call log,$1,final,gds) \
   $(if $(call own_scripts,$1,picture.tcl),&& $(picture) flow/$1/picture.tcl $(call log,$1,final,picture)) \

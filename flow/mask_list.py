@@ -126,8 +126,12 @@ def main():
         excused[(int(number), int(datatype))] = reason.strip()
 
     # READ BOTH FILES
+    # Hashed as they are read, so that the table names the files whose shapes it compares.
+    old_hash, new_hash = sha256(arguments.old), sha256(arguments.new)
     old_layout, old_top = read(arguments.old, arguments.top)
     new_layout, new_top = read(arguments.new, arguments.top)
+    if (sha256(arguments.old), sha256(arguments.new)) != (old_hash, new_hash):
+        sys.exit("MASK LIST FAIL a GDS file changed while it was read")
     if abs(old_layout.dbu - new_layout.dbu) > 1e-9:
         sys.exit(f"MASK LIST FAIL database units differ ({old_layout.dbu} and {new_layout.dbu} um)")
     dbu = old_layout.dbu
@@ -195,9 +199,9 @@ def main():
         f"Layer by layer XOR of {arguments.top}, written by flow/mask_list.py.",
         "",
         f"Old GDS       {shown(arguments.old)}",
-        f"  SHA-256     {sha256(arguments.old)}",
+        f"  SHA-256     {old_hash}",
         f"New GDS       {shown(arguments.new)}",
-        f"  SHA-256     {sha256(arguments.new)}",
+        f"  SHA-256     {new_hash}",
         f"Layer names   the kit's {' and '.join(os.path.basename(path) for path in name_files)}",
         f"Outline       {old_top.dbbox().width():.2f} x {old_top.dbbox().height():.2f} um (old), "
         f"{new_top.dbbox().width():.2f} x {new_top.dbbox().height():.2f} um (new)",

@@ -2,7 +2,8 @@
 
 Cells are compared by name, master, placement and orientation, fill included; the spare cells
 that took the change and the nets routed again come from the ECO's own lists. It reports and
-judges nothing: the ECO stage stops on a moved cell itself.
+judges nothing: the ECO stage stops on a moved cell itself. It also writes the list of spares
+still free: the start's list without the spares that took the change.
 """
 
 import argparse
@@ -28,6 +29,8 @@ def main():
     parser.add_argument("--roles", required=True)
     parser.add_argument("--rerouted", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--spares", required=True, help="the start's list of free spare cells")
+    parser.add_argument("--spares-out", required=True)
     arguments = parser.parse_args()
 
     before = components(arguments.start)
@@ -57,8 +60,15 @@ def main():
         for label, names in (("added", added), ("removed", removed), ("resized", resized), ("moved", moved)):
             if names:
                 channel.write(f"{label}: {' '.join(sorted(names))}\n")
+    used = {name for role, name, master in roles}
+    free = [line for line in open(arguments.spares) if line.split() and line.split()[0] not in used]
+    listed = {line.split()[0] for line in open(arguments.spares) if line.split()}
+    if used - listed:
+        raise SystemExit(f"spares used by the change but not free at the start: {' '.join(sorted(used - listed))}")
+    with open(arguments.spares_out, "w") as channel:
+        channel.writelines(free)
     print(f"changes: {len(added)} added, {len(removed)} removed, {len(resized)} resized, {len(moved)} moved, "
-          f"{len(roles)} spare cells used")
+          f"{len(roles)} spare cells used, {len(free)} left free")
 
 
 if __name__ == "__main__":

@@ -20,8 +20,8 @@ proc touch {net} {
   }
 }
 
-# A net that loses a pin loses its wires too, since they would end at nothing; a net that only
-# gains pins keeps its wires and is routed only to the new pins.
+# A net that loses a pin loses its wires too, since they would end at a pin of another net; a
+# net that only gains pins goes to the router with its wires, which the router may reroute.
 set losing {}
 proc connect_pin {iterm net} {
   set old [$iterm getNet]
@@ -109,8 +109,9 @@ proc move_pin {inst pin source} {
 
 # BRANCHES OF BUFFER TREES
 # A new flop takes its clock, reset and scan enable from the tree that serves a named register
-# of its group: the nearest net of that tree that already drives such pins and has room for
-# one more under Liberty's fanout limit of 8.
+# of its group: the net of that tree whose driver is nearest to it, that already drives such
+# pins and has room for one more under Liberty's fanout limit of 8. (Measured from the nearest
+# pin instead, the branches changed and the router found no room for them among the held wires.)
 set max_loads 8
 set tree_cells {^sg13g2_(buf|inv)_\d+$}
 # Scan data also runs through the delay cells of hold repair.

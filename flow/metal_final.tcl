@@ -13,6 +13,10 @@ read_constraints
 uplevel #0 [list source $::flow_dir/$::design/setup.tcl]
 
 set block [ord::get_db_block]
+set channel [open $out/core_area.txt]
+lassign [read $channel] x0 y0 x1 y1
+close $channel
+$block setCoreArea [odb::Rect $x0 $y0 $x1 $y1]
 set antennas [check_antennas -report_file $out/antennas.txt]
 if {$antennas > 0} { utl::error FLW 851 "The spliced layout has $antennas antenna nets." }
 set unrouted {}

@@ -4,9 +4,10 @@ source [file join [file dirname [info script]] lib.tcl]
 # The edited layout, read from its DEF in a session of its own. Every net that the change did
 # not touch becomes special, with its wires as special wires, so that the router can neither
 # move nor reroute it and sees it only as metal to keep clear of. The touched nets are then the
-# only ones left to route, on the layers that the change may use: those that only gained pins
-# keep their wires and get branches to the new pins, those that lost one are routed whole.
-# Their wires are spliced into the edited DEF afterwards; nothing else of this session is kept.
+# only ones left to route, on the layers that the change may use. Those that only gained pins
+# come in with their wires, which the router takes as a start but reroutes as it likes (most
+# are routed again whole); those that lost one come in without wires. Their wires are spliced
+# into the edited DEF afterwards; nothing else of this session is kept.
 read_lefs
 read_def $out/edited.def
 kit_settings
@@ -48,8 +49,10 @@ foreach net [$block getNets] {
 utl::info FLW 841 "Held: [llength $held] nets as $shapes special shapes; [dict size $touched] nets to route."
 
 # LAYERS
-# The change routes on Metal2 and Metal3 and reaches the cells' Metal1 pins through Via1, so
-# that Metal4 and above keep release 1.2's masks.
+# The change routes on the layers that make names and reaches the cells' Metal1 pins through
+# Via1. A touched net with wires above the top one is routed again without them, so its old
+# wires there are removed from those masks; the layers above every touched net's wires keep
+# release 1.2's masks.
 set_routing_layers -signal $::env(METAL_LAYERS)
 global_route -verbose
 detailed_route -output_drc $out/drc.rpt -verbose 1
