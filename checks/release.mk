@@ -74,7 +74,8 @@ HANDOFF_neiva_wse := $(BUILD)/neiva_wse/final/neiva_wse.gds $(BUILD)/neiva_wse/v
 handoff_items = $(HANDOFF_$1) $(BUILD)/$1/patch/$1.v $(foreach corner,$(CORNERS),$(BUILD)/$1/patch/$1_$(corner).spef) \
   $(BUILD)/$1/patch/changes.txt $(BUILD)/$1/patch/spares.txt \
   $(foreach mode,$(HANDOFF_MODES),constraints/$1/$(mode).sdc) $(BUILD)/signoff/$1/report.json
-HANDOFF_REPORTS := $(POWER_OUT)/run.log $(FLAT_OUT)/summary.txt runs/mask_list.txt
+MASK_LISTS := $(foreach design,$(DESIGNS),$(BUILD)/mask_list/$(design).txt)
+HANDOFF_REPORTS := $(POWER_OUT)/run.log $(FLAT_OUT)/summary.txt $(MASK_LISTS)
 
 resolve_libs_wse_stripe = $(KIT_LIBS_slow)
 resolve_libs_neiva_wse = $(KIT_LIBS_slow) $(BUILD)/wse_stripe/views/wse_stripe_$(CELL_CORNER_slow).lib
@@ -88,6 +89,9 @@ handoff: wse_stripe neiva_wse
 	  test -s $$item || { echo "handoff: missing $$item"; missing=1; }; \
 	done; \
 	if [ $$missing -ne 0 ]; then echo "handoff: failed, nothing delivered"; exit 1; fi
+	@$(foreach design,$(DESIGNS),grep -A 1 '^New GDS' $(BUILD)/mask_list/$(design).txt \
+	  | grep -q "$$(sha256sum $(BUILD)/$(design)/final/$(design).gds | cut -c 1-64)" \
+	  || { echo "handoff: the mask list of $(design) is not of the GDS delivered; run make report-masks"; echo "handoff: failed, nothing delivered"; exit 1; } &&) true
 	@rm -rf $(HANDOFF)
 	@$(foreach design,$(DESIGNS),mkdir -p $(HANDOFF)/$(design) \
 	  && cp $(filter-out %.sdc %/report.json %/changes.txt %/spares.txt,$(call handoff_items,$(design))) constraints/$(design)/*.sdc $(HANDOFF)/$(design)/ \
@@ -100,6 +104,6 @@ handoff: wse_stripe neiva_wse
 	  && rm $(HANDOFF)/$(design)/$(design)_$(mode).resolved.log &&)) true
 	@cp $(POWER_OUT)/run.log $(HANDOFF)/power_report.txt
 	@cp $(FLAT_OUT)/summary.txt $(HANDOFF)/flat_timing.txt
-	@cp runs/mask_list.txt $(HANDOFF)/mask_list.txt
+	@cat $(MASK_LISTS) > $(HANDOFF)/mask_list.txt
 	@cd $(HANDOFF) && find . -type f ! -name contents.sha256 | sort | xargs sha256sum > contents.sha256
 	@echo "handoff: $$(wc -l < $(HANDOFF)/contents.sha256) files in $(HANDOFF), listed in contents.sha256"

@@ -49,8 +49,8 @@ foreach net [$block getNets] {
 utl::info FLW 841 "Held: [llength $held] nets as $shapes special shapes; [dict size $touched] nets to route."
 
 # LAYERS
-# The change routes on the layers that make names and reaches the cells' Metal1 pins through
-# Via1. A touched net with wires above the top one is routed again without them, so its old
+# The change routes on the layers that the Makefile's METAL_LAYERS names and reaches the
+# cells' Metal1 pins through Via1. A touched net with wires above the top one is routed again without them, so its old
 # wires there are removed from those masks; the layers above every touched net's wires keep
 # release 1.2's masks.
 set_routing_layers -signal $::env(METAL_LAYERS)

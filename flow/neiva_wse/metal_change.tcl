@@ -1,10 +1,11 @@
 # RELEASE 1.3: COUNT FRAMING AND ID, ON SPARE CELLS
 # Count framing (CONFIG bit 1) and the ID's minor revision, mapped by hand onto release 1.2's
 # spare clusters. The loader's framing select sits on its tile count's critical path, so it
-# takes spare_10, the cluster beside the loader's control logic; the register file, whose read
-# and write paths have over 4 ns to spare, takes spare_2 further west, and the loader's framing
-# register's next state takes two muxes of spare_1 beside it. (spare_9, east of the register
-# file, left wires that the router could not place among the held ones.) Each line joins an input of a spare to a
+# takes spare_10, the cluster beside the loader's control logic, as does the read data's bit 0.
+# The register file's CONFIG bit and read data bit 1, whose paths had over 3 ns to spare in
+# 1.2, take spare_2, 250 um further west, and the loader's framing register's next state two
+# muxes of spare_1, 350 um west. (spare_9, east of the register file, left wires that the
+# router could not place among the held ones.) Each line joins an input of a spare to a
 # net of 1.2's netlist, whose role there is given beside it; the nets were found by the cones of
 # the registers named. The new flops keep the RTL's register names as their output nets.
 
@@ -34,27 +35,31 @@ chain framing_scan_1 u_csr.config_count_framing u_csr.config_line_scan\$_DFFE_PP
 
 # REGISTER FILE: READ DATA
 # cross_rdata[b] takes the read value from _06690_ (bit 0) and _06704_ (bit 1), the OR of
-# every other register's term. _06765_ decodes ID's address and _06678_ CONFIG's. Bit 1 gains
-# CONFIG's bit 1 and ID's 1, as NAND(~old, ~(config & bit1 | id)); the O21AI is a NAND2 with
-# both A inputs on one net. Bit 0 gains ID's 1, as ~NOR(old, id).
-spare read_bit1_term              spare_2_34
-spare read_bit1_old_n             spare_2_26
-spare read_bit1                   spare_2_35
-join_pin read_bit1_term A1 _06678_
-join_pin read_bit1_term A2 =u_csr.config_count_framing
-join_pin read_bit1_term B1 _06765_
-join_pin read_bit1_old_n A _06704_
-join_pin read_bit1 A1 =read_bit1_old_n
-join_pin read_bit1 A2 =read_bit1_old_n
-join_pin read_bit1 B1 =read_bit1_term
-move_pin _16350_ B2 =read_bit1
-
-spare read_bit0_n                 spare_2_32
-spare read_bit0                   spare_2_27
+# every other register's term. _06765_ decodes ID's address and _06678_ CONFIG's. Bit 0 gains
+# ID's 1, as ~NOR(old, id), beside the read mux in spare_10. Bit 1 gains CONFIG's bit 1 and
+# ID's 1, as NAND(~old, ~(config & bit1 | id)) in spare_2, with its old value sent there by
+# spare_10's 8x buffer: the read mux's NAND4 alone would drive the 800 um to spare_2 with a
+# 2.3 ns edge. The O21AI is a NAND2 with both A inputs on one net.
+spare read_bit0_n                 spare_10_137
+spare read_bit0                   spare_10_132
 join_pin read_bit0_n A _06690_
 join_pin read_bit0_n B _06765_
 join_pin read_bit0 A =read_bit0_n
 move_pin _16336_ B2 =read_bit0
+
+spare read_bit1_old               spare_10_141
+spare read_bit1_term              spare_2_34
+spare read_bit1_old_n             spare_2_26
+spare read_bit1                   spare_2_35
+join_pin read_bit1_old A _06704_
+join_pin read_bit1_term A1 _06678_
+join_pin read_bit1_term A2 =u_csr.config_count_framing
+join_pin read_bit1_term B1 _06765_
+join_pin read_bit1_old_n A =read_bit1_old
+join_pin read_bit1 A1 =read_bit1_old_n
+join_pin read_bit1 A2 =read_bit1_old_n
+join_pin read_bit1 B1 =read_bit1_term
+move_pin _16350_ B2 =read_bit1
 
 # LOADER: FRAMING OF THE TILE BEING COUNTED
 # count_framing takes CONFIG bit 1 on a taken first beat (_11091_, which also loads
