@@ -12,6 +12,16 @@ test and R18's timing passed on the design as it stood. R19 is a gap in the
 tests, whose new checks were shown failing on the mutants they are meant to
 catch.
 
+R51 to R66 came from a reading of the 1.3 metal change (the mapping onto
+spare cells, the patch stage's scripts, the splice, the mask list, the RTL diff
+against the interface and sign-off's frozen report) at commit 16f87a1, with the
+patch stage built again from that commit, timing sessions, a scan chain trace,
+exhaustive checks of the mapped cones and a loader simulation. R51, R53 and R54
+were serious; all three are fixed. The fixes were read again, with timing
+sessions, exhaustive cone checks and lockstep loader simulations on their
+build, which gave R67 to R70; those fixes were run but not read again. R61 to
+R63 stay open.
+
 R41 to R50 came from a reading of the 1.2 ECO (the base build, the patch
 stage, the cone writer and the spare cells) and of sign-off's frozen report
 from trial runs, against the rules that the ECO was written to, with DEF
@@ -557,3 +567,164 @@ closed by a sentence in the interface and R21 by one in the specification.
        sign-off compares the abstract alone.
      - DEF comparison, and ``signoff run --only rebuilt`` with the Liberty
        views named (0 of 3 within the tolerance)
+   * - R51
+     - The first mapping put the loader's framing select on spare_1, 250 um
+       west of the tile count. Single-strength gates then drove 500 to 700 um
+       of new wire (``_01579_``, ``_05021_``, ``_05016_``, ``_11097_``), and
+       setup at the slow corner missed by 3.796 ns on ``beat_count[7]`` (31
+       endpoints); the top's timing view gave a minimum period of 12.23 ns.
+     - serious
+     - Fixed (62e15f3, with cfb8242): the select and its last-beat mux sit in
+       spare_10 beside the tile count, the register file's part in spare_2,
+       and the framing register's next state no longer needs a clear. The
+       worst path through the change keeps +0.362 ns.
+     - ``make report-eco-paths``; sign-off ``slack`` of the release run
+   * - R52
+     - The scratch route's comment said that Metal4 and above keep 1.2's
+       masks, and the edit's that a net that only gains pins keeps its
+       wires. Four touched nets lost their Metal4 wires (three their Metal5
+       too), and the router reroutes most nets that only gained a pin.
+     - minor
+     - Fixed (2114e87): the comments say what happens, the top's ``[frozen]``
+       holds the TopMetal layers only, and the mask list names the layers.
+     - mask list, sign-off ``frozen``
+   * - R53
+     - The patch stage's spare filter lost its awk field to make's second
+       expansion and ``|| true`` hid it, so ``spares.txt`` and the hand-off's
+       spare list still named every used spare as free, both new flops among
+       them.
+     - serious
+     - Fixed (2114e87): ``flow/metal_changes.py`` writes the list and stops
+       if a used spare was not free; 290 of 312 remain after the change.
+     - the stage's ``spares.txt``
+   * - R54
+     - The Makefile included ``flow/mask_list.mk`` from e4b8aec on, but the
+       file came only at 723bb49, so no ``make`` target ran at e4b8aec to
+       16f87a1.
+     - serious
+     - Fixed at 723bb49; every later commit builds.
+     - a fresh clone of the release commit
+   * - R55
+     - The frozen report read for the review ran no timing, scan or layout
+       check, and its ``rebuilt`` item failed because the committed 1.2
+       abstract came a minute after the run.
+     - minor
+     - The whole sign-off runs of the release build cover them.
+     - release run
+   * - R56
+     - The mask list hashed each GDS after its 7-minute XOR, so in a shared
+       build a table could pair one file's hash with another's shapes. It
+       fails on base layers only.
+     - minor
+     - Fixed (2114e87): each file is hashed as it is read and again after,
+       and a change fails. Layers above the change's own are held by sign-off
+       ``frozen``, not by the mask list.
+     - mask list
+   * - R57
+     - The integration notes had no section on 1.3, and the README and the
+       tools notes still named the removed ``flow/patch.tcl``.
+     - minor
+     - Fixed in the documents of the release commit.
+     - reading
+   * - R58
+     - The model ends a discard before the first beat that comes with count
+       framing set, and the interface did not say at which beat a discard
+       ends.
+     - minor
+     - The interface and the model's docstring give the rule at the port:
+       beats offered before the write takes effect are discarded, and the
+       first beat offered after it starts a tile (a first wording, which
+       named the loader's registered beat, was wrong at the pins: R69). The
+       bench writes the bit with the sender stopped.
+     - bench ``framing_discard``, a lockstep loader simulation
+   * - R59
+     - Under count framing a dropped or repeated beat shifts every later
+       tile with no length error; the interface did not say so.
+     - note
+     - The interface's Count framing says it.
+     - reading
+   * - R60
+     - ``ID``'s minor revision cannot tell 1.0, 1.1 and 1.2 apart, which all
+       read 0x57530100.
+     - note
+     - The register table says so.
+     - reading
+   * - R61
+     - ``eco_repeater_27`` (a 1.2 repeater) drives nothing once its two loads
+       take ``last_mark``; it still loads ``last_in`` and switches with it.
+     - note
+     - Open: a metal-only change removes no cell.
+     - the DEF
+   * - R62
+     - The new flops' branches sit at the fanout limit of 8 on their nets,
+       and the control clock leaf gains a long branch to spare_2, raising the
+       slews of its sinks; no limit is broken and the skew reports are
+       unchanged.
+     - minor
+     - Open. Measuring branches from the nearest pin instead of the driver
+       chose other nets, which the router could not place among the held
+       wires.
+     - sign-off ``electrical`` and ``clocks``
+   * - R63
+     - Barred from Metal4, the change's long nets run as staircases on Metal2.
+     - note
+     - Open. Metal2 to Metal5 left 1,155 router violations on the same edit.
+     - the scratch route's log
+   * - R64
+     - The stage summary took the core from the DEF's rows (294.84 um high,
+       550% utilized).
+     - note
+     - Fixed (2114e87): the database takes 1.2's core.
+     - the stage's ``summary.txt``
+   * - R65
+     - Checked: every untouched net, every cell and the special nets are
+       byte for byte 1.2's after the splice.
+     - note
+     - Passes. Sign-off ``frozen`` holds only the TopMetal layers, so a
+       change on Metal1 to Metal5 of an untouched net would show only in the
+       DEF comparison (``patch/rerouted.txt``).
+     - ``patch/rerouted.txt``
+   * - R66
+     - Checked: every net role that the mapping names, every spare output
+       against the new RTL (reset, abort, a drop at a first beat, a CONFIG
+       write during a tile, a discard), every spare input driven, and the
+       chains traced from the ports (3 and 5 at 476 flops).
+     - note
+     - Passes; sign-off ``equiv`` and ``rtl`` prove the mapped netlist too.
+     - exhaustive cone checks, sign-off ``equiv``
+   * - R67
+     - The register file's part in spare_2 left 1.2's single-strength gates
+       driving 550 to 800 um: the read mux's NAND4 (``_06704_``) switched
+       with a 2.338 ns edge at the slow corner, 93% of Liberty's limit, and
+       the read path kept 1.77 ns where 1.2 had 3.38. The mapping's comment
+       still said "over 4 ns to spare".
+     - minor
+     - Fixed: bit 0's two gates moved to spare_10 beside the read mux, and
+       bit 1's old value reaches spare_2 through spare_10's 8x buffer. The
+       worst edge on a changed net is now 1.69 ns (``_11091_``), that NAND4's
+       0.72 ns, and the read path keeps 3.20 ns. The comment gives the
+       places.
+     - timing session on the build of the fix
+   * - R68
+     - The hand-off copied ``runs/mask_list.txt``, which no target of the
+       hand-off builds and nothing compares with the GDS delivered, so a
+       stale list could ship.
+     - minor
+     - Fixed: the hand-off takes each level's list from the build and stops,
+       delivering nothing, unless the list names the SHA-256 of the GDS it
+       delivers.
+     - ``make handoff``
+   * - R69
+     - At the pins, the beat offered in the first cycle in which the engine
+       sees bit 1 is taken and starts the tile; the beat before it is the one
+       discarded. The first fix of R58 said the opposite.
+     - note
+     - Fixed in the interface and the model's docstring (R58).
+     - a loader simulation at the pins
+   * - R70
+     - Under count framing the rest of a cut tile counts as a new tile, so a
+       cut by ``rst_n`` or ``mbist_en`` ends a shift only if the sender
+       restarts at a tile's first beat.
+     - note
+     - Fixed in the interface's Count framing.
+     - reading

@@ -7,10 +7,12 @@ Neiva-WSE integration
 banks. It has one supply pair (VDD, VSS), two clocks (``clk`` at 115 MHz and
 ``reg_clk`` at 25 MHz), and every signal pin is on the west edge. The figures
 are those of the 1.1 release build (run 24), whose floorplan, pins, clock
-tree and supply grid release 1.2 keeps unchanged (its layouts are 1.1's with
-one ECO, section "ECO and spare cells"). Where the 1.2 release build (run 25)
-gives another figure, it is named beside it. A figure that neither run gave
-keeps its older run.
+tree and supply grid releases 1.2 and 1.3 keep unchanged (1.2's layouts are
+1.1's with one ECO, section "ECO and spare cells", and 1.3's are 1.2's with a
+metal-only change, section "Release 1.3: a metal-only change"). Where the
+1.2 release build (run 25) or the 1.3 release build (run 26) gives another
+figure, it is named beside it. A figure that no such run gave keeps its
+older run.
 
 Port behaviour and the registers are in the interface description
 (Neiva-WSE interface), and the floorplan's reasoning is in the specification
@@ -756,6 +758,45 @@ a chip flow must keep every ``spare_*`` cell and net itself. The hand-off's
 reconnects a spare's inputs from its tie net and its output to the logic,
 with the partition's abstract unchanged as long as its pins are.
 
+Release 1.3: a metal-only change
+--------------------------------
+
+Release 1.3 changes only wires of release 1.2's top and none of its
+partition. Count framing (``CONFIG`` bit 1) and the ID's minor revision
+(0x57530103) are mapped by hand onto 22 spare cells of three top clusters
+(``flow/neiva_wse/metal_change.tcl``): the loader's framing select and the
+read data's bit 0 beside the tile count and the read mux (``spare_10``), the
+loader's framing register's next state (``spare_1``), and the register file's
+``CONFIG`` bit and read data bit 1 (``spare_2``). The hand-off's
+``eco_changes.txt`` names each spare with its role. No cell is added,
+removed, moved or resized at either level, fill is unchanged, and the tie
+cells keep their places. The two new flops take their clock from the
+nearest leaf of their register group's gated tree with room under the
+fanout limit of 8, their reset from the reset tree, and join scan chains 3
+and 5 (now 476 flops each) through a spare mux.
+
+Only the 52 nets whose pins changed are routed again; every other wire of
+1.2 is held (sign-off ``frozen``: ``nets_rerouted`` 52, no net moved by the
+router alone). The change routes on Metal2 and Metal3 with Metal1 and Via1
+at the pins. Four nets that lost or gained a pin had wires on Metal4, three
+of them also on Metal5, and are routed again without them, so those masks
+change by removal; TopMetal1, TopMetal2 and their vias keep 1.2's masks.
+The hand-off's ``mask_list.txt`` compares 1.3's GDS with 1.2's layer by
+layer and is the list of masks that the change needs. Every base layer
+(active, poly, implants, wells, contact) is unchanged at both levels.
+
+What the SoC redoes for 1.3:
+
+* Replace the GDS, the netlist and the SPEF of ``neiva_wse``; the
+  partition's files are 1.2's, byte for byte.
+* Keep the floorplan and routing: the top's abstract (``neiva_wse.lef``) is
+  1.2's byte for byte, and its pins, outline and supply taps are unchanged.
+* Read the new timing views and time the block again at every corner. The
+  arcs that moved by more than 0.5 ps are listed under Top-level views.
+* Software reads ``ID`` 0x57530103 (minor revision 3) and may set
+  ``CONFIG`` bit 1 for a sender without ``pix_tlast``; with the bit clear
+  the engine behaves as 1.2.
+
 Hand-off
 --------
 
@@ -776,10 +817,12 @@ must have been made first (``make signoff`` makes them all).
      - ``neiva_wse.gds``, merged with the partitions and SRAMs
      - ``wse_stripe.gds``
    * - LEF
-     - none
+     - ``neiva_wse.lef``
      - ``wse_stripe.lef``
    * - Liberty, per corner
-     - none
+     - ``neiva_wse_slow_1p08V_125C.lib``,
+       ``neiva_wse_typ_1p20V_25C.lib``,
+       ``neiva_wse_fast_1p32V_m40C.lib``
      - ``wse_stripe_slow_1p08V_125C.lib``,
        ``wse_stripe_typ_1p20V_25C.lib``,
        ``wse_stripe_fast_1p32V_m40C.lib``
@@ -802,8 +845,9 @@ must have been made first (``make signoff`` makes them all).
      - ``eco_changes.txt``, ``spare_cells.txt``
 
 Beside the folders are ``power_report.txt``, the power check's report on the
-final netlists, and ``flat_timing.txt``, the flat timing check's summary of
-every mode and corner.
+final netlists, ``flat_timing.txt``, the flat timing check's summary of
+every mode and corner, and ``mask_list.txt``, the masks that the metal change
+needs.
 
 The mode SDCs source a Tcl file of the sign-off command, whose
 ``at_mean_arrival`` procedure sets the port delays against the mean clock
@@ -812,9 +856,76 @@ final netlist at the slow corner with that procedure already applied, so a
 chip flow can read them without it. Their port delays name the register
 clock pin whose arrival is nearest the mean (``-reference_pin``).
 
-The hand-off has no abstract (LEF) and no timing view (Liberty) of
-``neiva_wse``. The chip can time the block only flat, from both netlists and
-the SPEF of each level, as our flat timing check does.
+Top-level views
+~~~~~~~~~~~~~~~
+
+``make neiva_wse`` writes the top's abstract and its timing views at the
+three corners (``flow/top_views.tcl``, one run a corner, from
+``constraints/neiva_wse/views.sdc``), and ``make top-views-1-2`` writes
+release 1.2's, which ``views/1.2/`` keeps. The abstract is one macro of
+class BLOCK with every layer that the top uses closed over the die; each pin
+is cut out of its layer's obstruction with that layer's spacing around it,
+and VDD and VSS are the ten TopMetal2 taps. The timing views time the
+functional mode only: ``test_mode`` and ``scan_en`` are held at 0, so the scan
+modes have no view, and the bound on the reset wires has no Liberty form.
+The chip keeps that bound itself, or times the block flat from both
+netlists and the SPEF of each level, as our flat timing check does.
+
+1.3's abstract equals 1.2's byte for byte (sign-off ``rebuilt``). Its timing
+views differ from 1.2's by more than 0.5 ps or 1% on the arcs below
+(``flow/liberty_diff.py``); each is a port of the register file's or the
+loader's logic whose internal paths gained a spare cell's load or a new
+wire, or an output whose clock leaf gained a flop:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 16 16 26
+
+   * - Arcs (pins)
+     - slow
+     - typical
+     - fast
+     - Cause
+   * - ``clk`` minimum period
+     - 7.923 to 8.192 ns
+     - under 0.5 ps
+     - under 0.5 ps
+     - the tile count's path and the discard's now pass the framing select
+       (spare_10)
+   * - ``clk`` minimum pulse width
+     - up to 117 ps longer
+     - up to 125 ps
+     - up to 126 ps
+     - the new flop in spare_2 sits at the end of a 570 um branch of its
+       clock leaf, whose edge there is slower
+   * - ``lab_tdata`` clock to output, 77, 62 and 44 figures
+     - up to 34.5 ps faster
+     - up to 20.3 ps
+     - up to 11.2 ps
+     - their west-going output nets lost up to 11.1 fF of coupling to the
+       Metal4 and Metal5 wires of the rerouted nets (``net29000`` and others)
+   * - ``lab_tready`` setup
+     - up to 14.9 ps
+     - up to 8.2 ps
+     - up to 3.9 ps
+     - coupling, as for ``lab_tdata``
+   * - ``pix_tready`` clock to output
+     - up to 5.3 ps
+     - up to 3.0 ps
+     - up to 1.8 ps
+     - its register's cone reads ``last_mark``
+   * - ``csr_wdata``, ``csr_rdata``, ``csr_write``, ``csr_addr``,
+       ``scan_out``, ``pix_tvalid``, ``mbist_en``
+     - up to 3.0 ps
+     - up to 2.1 ps
+     - up to 1.1 ps
+     - coupling to the register file's rerouted nets, and chain 3's and
+       5's new flops
+
+In all, 161, 160 and 134 figures at the slow, typical and fast corners
+(this build of the release commit; the release record gives the run); no
+arc or pin is new or gone.
+
 
 Checks on the chip side
 -----------------------

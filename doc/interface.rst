@@ -123,9 +123,17 @@ affects the next one. Ready, tile cycles and labels are as for a tile framed by
 ``pix_tlast``. With bit 1 clear the engine behaves exactly as before the bit
 existed.
 
-A discard after a missing ``pix_tlast`` (bit 1 clear) ends in the cycle after
-bit 1 is set, since no ``pix_tlast`` would end it; the next beat taken is the
-first beat of a tile.
+A discard after a missing ``pix_tlast`` (bit 1 clear) ends once bit 1 is set,
+since no ``pix_tlast`` would end it: beats offered at the port before the
+write to ``CONFIG`` takes effect are discarded, and the first beat offered
+after it is the first beat of a tile. The write takes effect on ``clk`` before
+the register port acknowledges it.
+
+Count framing cannot realign. A beat that the sender drops or repeats shifts
+every later tile, with no length error. The sender realigns by clearing bit 1
+and framing by ``pix_tlast`` again, or by starting a tile's first beat after
+``rst_n`` or ``mbist_en`` has cut the tile in progress (the beats after a cut
+count as a new tile).
 
 Label stream
 ~~~~~~~~~~~~
@@ -155,7 +163,7 @@ table says otherwise.
 Address Name              Access Reset      Fields
 ======= ================= ====== ========== ===========================================================================
 0x00    ``ID``            RO     0x57530103 [31:16] 0x5753 ("WS"), [15:8] major revision 1, [7:0] minor revision 3;
-                                            revisions 1.0 to 1.2 read 0x57530100
+                                            revisions 1.0 to 1.2 all read 0x57530100
 0x04    ``CONFIG``        RW     0          [0] line scan (32-row tiles), [1] count framing (``pix_tlast`` ignored)
 0x08    ``MARKER_ADDR``   RW     0          [7:0] entry of the write bank, increments after each ``MARKER_DATA`` write,
                                             255 wraps to 0, [8] the write bank (read only)
@@ -228,7 +236,7 @@ Tile height change                        each tile keeps the height taken at it
 Write to a read-only register or field    ignored, acknowledged
 ``pix_tlast`` off a tile's last beat      tile dropped, sets ``ERROR`` bit 0, see Tile length errors;
                                           ignored with ``CONFIG`` bit 1, see Count framing
-``CONFIG`` bit 1 set during a discard     the discard ends, the next beat starts a tile
+``CONFIG`` bit 1 set during a discard     the discard ends, the next beat offered starts a tile
 ========================================= =========================================================
 
 Resets
