@@ -19,8 +19,8 @@ patch stage built again from that commit, timing sessions, a scan chain trace,
 exhaustive checks of the mapped cones and a loader simulation. R51, R53 and R54
 were serious; all three are fixed. The fixes were read again, with timing
 sessions, exhaustive cone checks and lockstep loader simulations on their
-build, which gave R67 to R70; those fixes were run but not read again. R61 to
-R63 stay open.
+build, which gave R67 to R70; those fixes were run but not read again, as was
+the fix of R71, which sign-off found. R61 to R63 stay open.
 
 R41 to R50 came from a reading of the 1.2 ECO (the base build, the patch
 stage, the cone writer and the spare cells) and of sign-off's frozen report
@@ -700,10 +700,10 @@ closed by a sentence in the interface and R21 by one in the specification.
        still said "over 4 ns to spare".
      - minor
      - Fixed: bit 0's two gates moved to spare_10 beside the read mux, and
-       bit 1's old value reaches spare_2 through spare_10's 8x buffer. The
-       worst edge on a changed net is now 1.69 ns (``_11091_``), that NAND4's
-       0.72 ns, and the read path keeps 3.20 ns. The comment gives the
-       places.
+       bit 1's old value reaches spare_2 through spare_10's 8x buffer. On the
+       release build the worst edge on a changed net is 1.90 ns (``_06678_``,
+       76% of the limit), that NAND4's 0.77 ns, and the read path keeps
+       3.00 ns. The comment gives the places.
      - timing session on the build of the fix
    * - R68
      - The hand-off copied ``runs/mask_list.txt``, which no target of the
@@ -728,3 +728,14 @@ closed by a sentence in the interface and R21 by one in the specification.
      - note
      - Fixed in the interface's Count framing.
      - reading
+   * - R71
+     - With R67's fix the ``CONFIG`` bit's flop stood in spare_2, 570 um from
+       its clock leaf, and its clock edge took 212 ps at the typical corner
+       where sign-off allows 150 (``clocks`` failed in a run of the timing
+       group on that build, a56b3b9).
+     - minor
+     - Fixed: the flop is spare_10's, 95 um from the leaf's nearest flop, and
+       the loader's framing flop is spare_1's beside its muxes; the worst clock
+       edge is 82.6 ps again, at a flop of 1.2's. Found by sign-off, not by a
+       reader, and not read again.
+     - sign-off ``clocks``

@@ -12,8 +12,11 @@
 # REGISTER FILE: CONFIG BIT 1
 # config_line_scan's next state is wr ? transfer_wdata[0] : itself, with wr on _11088_ and
 # its complement on _11087_. Bit 1 is the same with transfer_wdata[1], as three NANDs; the
-# NAND3 has two inputs on one net. A buffer drives it to the loader.
-spare u_csr.config_count_framing  spare_2_38
+# NAND3 has two inputs on one net. The flop is spare_10's, 95 um from its clock leaf's nearest
+# flop: in spare_2 its clock came 570 um from the leaf with a 212 ps edge at the typical
+# corner, over sign-off's 150 ps. A buffer in spare_2 drives it to the loader's framing
+# register.
+spare u_csr.config_count_framing  spare_10_142
 spare framing_write_1             spare_2_29
 spare framing_hold_1              spare_2_30
 spare framing_next_1              spare_2_31
@@ -63,8 +66,9 @@ move_pin _16350_ B2 =read_bit1
 
 # LOADER: FRAMING OF THE TILE BEING COUNTED
 # count_framing takes CONFIG bit 1 on a taken first beat (_11091_, which also loads
-# count_line_scan) and holds otherwise.
-spare u_loader.count_framing      spare_10_142
+# count_line_scan) and holds otherwise. Its flop is spare_1's, beside its two muxes and 190 um
+# from the nearest flop of its clock leaf.
+spare u_loader.count_framing      spare_1_25
 spare framing_next_2              spare_1_23
 spare framing_scan_2              spare_1_22
 join_pin framing_next_2 S _11091_
@@ -89,7 +93,7 @@ spare last_mark_stream            spare_10_134
 spare last_mark                   spare_10_139
 join_pin framing_now S _01579_
 join_pin framing_now A0 =u_loader.count_framing
-join_pin framing_now A1 =framing_copy_1
+join_pin framing_now A1 =u_csr.config_count_framing
 join_pin framing_now_n A =framing_now
 join_pin last_mark_count A =framing_now
 join_pin last_mark_count B _05016_
