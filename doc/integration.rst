@@ -764,10 +764,10 @@ Release 1.3: a metal-only change
 Release 1.3 changes only wires of release 1.2's top and none of its
 partition. Count framing (``CONFIG`` bit 1) and the ID's minor revision
 (0x57530103) are mapped by hand onto 22 spare cells of three top clusters
-(``flow/neiva_wse/metal_change.tcl``): the loader's framing select and the
-read data's bit 0 beside the tile count and the read mux (``spare_10``), the
-loader's framing register's next state (``spare_1``), and the register file's
-``CONFIG`` bit and read data bit 1 (``spare_2``). The hand-off's
+(``flow/neiva_wse/metal_change.tcl``): the loader's framing select, the
+``CONFIG`` bit's flop and the read data's bit 0 beside the tile count and the
+read mux (``spare_10``), the loader's framing register (``spare_1``), and the
+``CONFIG`` bit's next state and read data bit 1 (``spare_2``). The hand-off's
 ``eco_changes.txt`` names each spare with its role. No cell is added,
 removed, moved or resized at either level, fill is unchanged, and the tie
 cells keep their places. The two new flops take their clock from the
@@ -775,8 +775,8 @@ nearest leaf of their register group's gated tree with room under the
 fanout limit of 8, their reset from the reset tree, and join scan chains 3
 and 5 (now 476 flops each) through a spare mux.
 
-Only the 52 nets whose pins changed are routed again; every other wire of
-1.2 is held (sign-off ``frozen``: ``nets_rerouted`` 52, no net moved by the
+Only the 51 nets whose pins changed are routed again; every other wire of
+1.2 is held (sign-off ``frozen``: ``nets_rerouted`` 51, no net moved by the
 router alone). The change routes on Metal2 and Metal3 with Metal1 and Via1
 at the pins. Four nets that lost or gained a pin had wires on Metal4, three
 of them also on Metal5, and are routed again without them, so those masks
@@ -887,42 +887,31 @@ wire, or an output whose clock leaf gained a flop:
      - fast
      - Cause
    * - ``clk`` minimum period
-     - 7.923 to 8.192 ns
+     - 7.923 to 8.224 ns
      - under 0.5 ps
      - under 0.5 ps
      - the tile count's path and the discard's now pass the framing select
        (spare_10)
-   * - ``clk`` minimum pulse width
-     - up to 117 ps longer
-     - up to 125 ps
-     - up to 126 ps
-     - the new flop in spare_2 sits at the end of a 570 um branch of its
-       clock leaf, whose edge there is slower
-   * - ``lab_tdata`` clock to output, 77, 62 and 44 figures
-     - up to 34.5 ps faster
-     - up to 20.3 ps
-     - up to 11.2 ps
+   * - ``lab_tdata`` clock to output, 115, 90 and 72 figures
+     - up to 34.1 ps faster
+     - up to 20.0 ps
+     - up to 11.1 ps
      - their west-going output nets lost up to 11.1 fF of coupling to the
        Metal4 and Metal5 wires of the rerouted nets (``net29000`` and others)
-   * - ``lab_tready`` setup
-     - up to 14.9 ps
-     - up to 8.2 ps
-     - up to 3.9 ps
-     - coupling, as for ``lab_tdata``
    * - ``pix_tready`` clock to output
-     - up to 5.3 ps
-     - up to 3.0 ps
-     - up to 1.8 ps
+     - up to 2.7 ps
+     - up to 1.6 ps
+     - up to 0.9 ps
      - its register's cone reads ``last_mark``
-   * - ``csr_wdata``, ``csr_rdata``, ``csr_write``, ``csr_addr``,
-       ``scan_out``, ``pix_tvalid``, ``mbist_en``
-     - up to 3.0 ps
-     - up to 2.1 ps
-     - up to 1.1 ps
+   * - ``csr_rdata``, ``csr_wdata``, ``csr_write``, ``csr_addr``,
+       ``scan_out``, ``lab_tready``, ``reg_clk``
+     - up to 1.8 ps
+     - up to 1.0 ps
+     - up to 0.6 ps
      - coupling to the register file's rerouted nets, and chain 3's and
        5's new flops
 
-In all, 161, 160 and 134 figures at the slow, typical and fast corners
+In all, 191, 165 and 146 figures at the slow, typical and fast corners
 (this build of the release commit; the release record gives the run); no
 arc or pin is new or gone.
 
