@@ -219,9 +219,12 @@ metal_change = METAL_BASE_DEF=$(call base_layout,$1).def METAL_CHANGE=$(METAL_CH
     --touched $(BUILD)/$1/patch/touched_nets.txt --out $(BUILD)/$1/patch/$1.def $(call log,$1,patch,splice) \
   && METAL_BASE_ODB=$(call base_layout,$1).odb $(layout) flow/core_area.tcl $(call log,$1,patch,core) \
   && $(layout) flow/metal_final.tcl $(call log,$1,patch,final)
+# A level without a change keeps 1.2's database, netlist and parasitics, and its DEF is 1.2's
+# written again by the edit session with nothing to edit, as the changed level's is.
 no_change = $(foreach file,$(call BASE_STAGE_FILES,$1),cp $(BASE)/source/build/$1/patch/$(file) $(BUILD)/$1/patch/ &&) \
-  : > $(BUILD)/$1/patch/touched_nets.txt && : > $(BUILD)/$1/patch/roles.txt \
-  && cp $(BASE_1_1)/build/$1/global/scan_chains.txt $(BUILD)/$1/patch/
+  METAL_BASE_DEF=$(call base_layout,$1).def METAL_CHANGE=/dev/null METAL_LAYERS=$(METAL_LAYERS) \
+  METAL_CHAINS=$(BASE_1_1)/build/$1/global/scan_chains.txt $(layout) flow/metal_edit.tcl $(call log,$1,patch,edit) \
+  && cp $(BUILD)/$1/patch/edited.def $(BUILD)/$1/patch/$1.def
 patch_command = $(base_check) && $(if $(METAL_CHANGE_$1),$(metal_change),$(no_change)) \
   && python3 flow/rerouted_nets.py --start $(call base_layout,$1).def \
   --final $(BUILD)/$1/patch/$1.def --touched $(BUILD)/$1/patch/touched_nets.txt \
@@ -358,6 +361,7 @@ include checks/power.mk
 include checks/scan_shift.mk
 include checks/release.mk
 include checks/antenna.mk
+include checks/partition_unchanged.mk
 include tests/sram_model/sram_model.mk
 include tests/stream_pause/stream_pause.mk
 include tests/group_gates/group_gates.mk

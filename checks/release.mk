@@ -39,6 +39,7 @@ release:
 # Each target plants its faults in copies and passes only if its check fails as expected. The
 # netlist cases read the final netlists.
 FAULT_TARGETS := check-floorplan-faults check-scan-shift-faults check-reset-sim-faults check-clock-gating-faults \
+  check-partition-unchanged-faults \
   check-flat-timing-faults check-power-faults sram-model-faults stream-pause-faults
 FAULTS_OUT := $(BUILD)/own_checks/fault_targets
 

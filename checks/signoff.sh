@@ -70,6 +70,7 @@ own_check antenna "^ANTENNA STRICT (PASS|FAIL)" "^ANTENNA STRICT PASS" check-ant
   own_check scan_shift "^SCAN SHIFT (PASS|FAIL)" "^SCAN SHIFT PASS$" check-scan-shift
   own_check reset_sim "^RESET SIM (PASS|FAIL)" "^RESET SIM PASS$" check-reset-sim $final_netlists
   own_check clock_gating "^CLOCK GATING (PASS|FAIL)" "^CLOCK GATING PASS" check-clock-gating $final_netlists
+  own_check partition_unchanged "^PARTITION UNCHANGED (PASS|FAIL)" "^PARTITION UNCHANGED PASS" check-partition-unchanged
   own_check floorplan "^(wse_stripe|neiva_wse): [0-9]+ passed|^check-floorplan: failed" "^neiva_wse: [0-9]+ passed, 0 failed, 0 skipped" \
     check-floorplan $final_defs
 } &

@@ -8,11 +8,10 @@ gds = "build/wse_stripe/final/wse_stripe.gds"
 
 # ECO
 # Release 1.3 changes nothing in the partition: its layout, netlist and parasitics are release
-# 1.2's, built again from its commit by make base and held to its hashes.
-[frozen]
-start = "build/base/source/build/wse_stripe/patch/wse_stripe.def"
-keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
+# 1.2's, built again from its commit by make base and held to its hashes. Sign-off's frozen
+# check stops on a start equal to the final layout ("frozen.start is the final layout itself"),
+# so the partition has no [frozen] here; make check-partition-unchanged holds its DEF, netlist,
+# database, GDS and views to 1.2's hashes instead.
 
 # The abstract and timing views must stay release 1.2's, which the top was built against.
 [[rebuilt]]
