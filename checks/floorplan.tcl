@@ -28,6 +28,9 @@ set scan_outputs {Q Q_N}
 # Buffers, inverters, delay cells and lockup latches pass a chain on from A or D.
 set scan_pass_cells {sg13g2_buf_* sg13g2_inv_* sg13g2_dlygate* sg13g2_dlh* sg13g2_dll*}
 set scan_pass_inputs {A D}
+# Flops added on spare cells by a metal-only change reach their chain through a spare mux.
+set scan_mux_cells {sg13g2_mux2_*}
+set scan_mux_input A1
 
 # A supply tap counts as on an edge when it lies on the pair of straps nearest it.
 set tap_edge_band 60.0
@@ -558,6 +561,17 @@ proc scan_successors {net} {
         lappend found [list partition $inst $chain]
       } elseif {[is_pass_cell $inst] && $pin in $::scan_pass_inputs} {
         lappend queue {*}[output_nets $inst ""]
+      } elseif {$pin eq $::scan_mux_input && [string match $::scan_mux_cells [[$inst getMaster] getName]]} {
+        # A flop without scan pins joins a chain through a mux whose output feeds only its D
+        set loads {}
+        foreach net_out [output_nets $inst ""] {
+          foreach load [$net_out getITerms] {
+            if {[$load isInputSignal]} { lappend loads $load }
+          }
+        }
+        if {[llength $loads] == 1 && [[[lindex $loads 0] getMTerm] getName] eq "D"} {
+          lappend found [list muxed [[lindex $loads 0] getInst]]
+        }
       }
     }
     foreach bterm [$net getBTerms] {
@@ -608,6 +622,12 @@ proc trace_chain {block chain partition_lengths flops_name} {
         incr length
         set nets [output_nets $object $::scan_outputs]
       }
+      muxed {
+        if {[dict exists $::muxed_flops $object]} { error "chain $chain loops at [$object getName]" }
+        dict set ::muxed_flops $object $chain
+        incr length
+        set nets [output_nets $object $::scan_outputs]
+      }
       partition {
         if {![dict exists $partition_lengths $index]} { error "partition chain $index unknown" }
         incr length [dict get $partition_lengths $index]
@@ -629,6 +649,7 @@ proc scan_state {block} {
   return [list $total $stitched]
 }
 
+set muxed_flops {}
 proc chain_lengths {block partition_lengths} {
   set flops {}
   set lengths {}
