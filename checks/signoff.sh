@@ -101,7 +101,7 @@ for design in wse_stripe neiva_wse; do
 done
 
 # The verdicts go to the summary in a fixed order, whichever group ended first.
-for name in scan_shift reset_sim flat_timing floorplan clock_gating power antenna; do
+for name in scan_shift reset_sim flat_timing floorplan clock_gating partition_unchanged power antenna; do
   if [ -s "$OUT/check_$name.verdict" ]; then
     say "$(cat "$OUT/check_$name.verdict")"
   else
