@@ -5,7 +5,7 @@ One row per run that decided something, newest last. WNS, TNS and hold are
 at the slow corner (hold at the corner the stage times), in ns. Area is the
 standard-cell area in um2. Each record beside this table gives the paths,
 the diagnosis and the fix. ``signoff.csv`` is written by ``signoff run
---record`` (runs 7, 8, 15, 17, 23, 24 and 25) and holds the figures that later runs are held to.
+--record`` (runs 7, 8, 15, 17, 23, 24, 25 and 26) and holds the figures that later runs are held to.
 From run 3 on, WNS and hold are the sign-off
 command's worst over every mode and corner where it was run (runs 3 to 5, 7, 8 and 11 to 17),
 and the flow's own figures otherwise.
@@ -18,7 +18,7 @@ the seed-list commit register and the register port's reset fix. The die
 reached with it is 6,457.44 x 1,882.44 um (12.16 mm2), with the partition at
 1,582.08 x 1,580.04 um (2.50 mm2). From the freeze on, an RTL change needs a
 reason from a report, a review or a failing test, named in its commit. Four
-have gone in since. Commit d63eacb put reset guards on the jump unit's and
+have gone in since, and a fifth for 1.3. Commit d63eacb put reset guards on the jump unit's and
 the crossbar's assertions, after sign-off's netlist simulation stopped on
 them in reset from random start states; it changes no logic. Commit 4ac8acb
 made the loader realign the pixel stream on ``pix_tlast``, after the
@@ -26,9 +26,11 @@ made the loader realign the pixel stream on ``pix_tlast``, after the
 ``rst_n`` shifted for good (review row R17, record "Stream realignment bench
 run"). For release 1.1, commits c1221cd to 4fccbc6 added register-group
 clock gates in the top (record "Power and area recovery for release 1.1"),
-and for release 1.2, commit 4273b64 made the loader's ready count only a
+for release 1.2, commit 4273b64 made the loader's ready count only a
 taken beat, after the stream pause test showed it low every other cycle at
-a paused last beat (record "Release 1.2 run").
+a paused last beat (record "Release 1.2 run"), and for release 1.3, commits
+6eec6ae and cfb8242 added count framing and the ID's minor revision, for a
+sender that never drives ``pix_tlast`` (record "Release 1.3 run").
 
 Table
 -----
@@ -410,3 +412,25 @@ Table
      - 0
      - 412,065
      - Release 1.2 run
+   * - 26
+     - 88be86b
+     - wse_stripe
+     - 1.2's layout unchanged, sign-off
+     - +0.105
+     - 0
+     - +0.105
+     - 0
+     - 0
+     - 729,928
+     - Release 1.3 run
+   * - 26
+     - 88be86b
+     - neiva_wse
+     - metal-only change on 1.2's layout, sign-off (``faults`` failed)
+     - +0.165
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 412,065
+     - Release 1.3 run

@@ -11,10 +11,10 @@ neiva_wse,hold_slack_ns,0.055186
 neiva_wse,max_delays_ns,8
 neiva_wse,period_ns,8.695
 neiva_wse,power_mw,198.761
-neiva_wse,setup_slack_ns,0.165169
-neiva_wse,synth_cells,13564
-neiva_wse,timed_endpoints,47821
-neiva_wse,wire_length_um,4.85082e+06
+neiva_wse,setup_slack_ns,0.165166
+neiva_wse,synth_cells,13575
+neiva_wse,timed_endpoints,47833
+neiva_wse,wire_length_um,4.86244e+06
 wse_stripe,bench_ir_window_end_ns,832326
 wse_stripe,bench_ir_window_start_ns,766591
 wse_stripe,bench_tile_cycles,40184
