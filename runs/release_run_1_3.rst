@@ -71,8 +71,12 @@ on the working build: ``check-floorplan-faults``, ``check-scan-shift-faults``
 ``check-clock-gating-faults`` (91.25% with four gates bypassed),
 ``check-partition-unchanged-faults`` (the changed DEF caught),
 ``stream-pause-faults`` (5 of 5) and ``group-gates-faults`` (6 of 6).
-``make report-masks`` and ``make handoff`` were run on run 26's build after it,
-as a hand-off of the candidate (below).
+``make report-masks`` and ``make handoff`` were run on run 26's build after
+it, as a hand-off of the candidate: 60 files, among them the top's abstract
+and its three timing views, each level's ECO report and spare list (290 of
+312 top spares left) and ``mask_list.txt``, whose GDS hashes the hand-off
+checked against the GDS it delivers. Its sign-off reports are run 26's whole
+runs, the top's with ``faults`` failed.
 
 The base
 ~~~~~~~~
@@ -184,8 +188,8 @@ Mask list
 ~~~~~~~~~
 
 ``make report-masks`` compared 1.3's GDS with 1.2's, both flat, layer by
-layer, in 507 s for the top and 137 s for the partition (on the working
-build, whose GDS hashes equal run 26's). Metal1 gains 20 shapes whose XOR is
+layer, on run 26's build after ``make signoff``, in 403 s for the top and
+117 s for the partition (``runs/mask_list.txt``). Metal1 gains 20 shapes whose XOR is
 empty, so its mask is unchanged:
 
 ::
