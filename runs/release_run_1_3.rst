@@ -75,7 +75,9 @@ on the working build: ``check-floorplan-faults``, ``check-scan-shift-faults``
 it, as a hand-off of the candidate: 60 files, among them the top's abstract
 and its three timing views, each level's ECO report and spare list (290 of
 312 top spares left) and ``mask_list.txt``, whose GDS hashes the hand-off
-checked against the GDS it delivers. Its sign-off reports are run 26's whole
+checked against the GDS it delivers. With one digit of the top list's hash
+changed, ``make handoff`` stopped with "the mask list of neiva_wse is not of
+the GDS delivered" and delivered nothing. Its sign-off reports are run 26's whole
 runs, the top's with ``faults`` failed.
 
 The base
