@@ -8,10 +8,15 @@ gds = "build/wse_stripe/final/wse_stripe.gds"
 
 # ECO
 # Release 1.3 changes nothing in the partition: its layout, netlist and parasitics are release
-# 1.2's, built again from its commit by make base and held to its hashes. Sign-off's frozen
-# check stops on a start equal to the final layout ("frozen.start is the final layout itself"),
-# so the partition has no [frozen] here; make check-partition-unchanged holds its DEF, netlist,
-# database, GDS and views to 1.2's hashes instead.
+# 1.2's, built again from its commit by make base and held to its hashes. The frozen check
+# compares the final layout with release 1.2's netlist for the four kinds that a netlist start
+# allows. With release 1.2's DEF as the start, sign-off stops ("frozen.start is the final layout
+# itself"), since the partition's layout is that DEF unchanged; so placement, base_layers, pins,
+# pin_order and outline are not judged here, and make check-partition-unchanged holds the DEF,
+# netlist, database, GDS and views to release 1.2's hashes instead.
+[frozen]
+start = "build/base/source/build/wse_stripe/patch/wse_stripe.v"
+keep = ["ports", "netlist", "clock_tree", "logic"]
 
 # The abstract and timing views must stay release 1.2's, which the top was built against.
 [[rebuilt]]
