@@ -21,7 +21,8 @@ check-floorplan:
 # FAULT CASES
 # Each copy of a placed DEF carries one fault, and the check must print the line given.
 # The stitched cases take test-only chains, and the top's stitched case reads the
-# partition's stitched copy.
+# partition's stitched copy. A case marked final reads this build's final DEFs, whose
+# metal change joins two flops without scan pins to their chains through muxes.
 FAULT_DIR := $(BUILD)/checks_scratch/faults
 FLOORPLAN_FAULTS := \
   wse_stripe:rotated_sram:FAIL.sram_orientation \
@@ -31,20 +32,25 @@ FLOORPLAN_FAULTS := \
   wse_stripe:unbalanced:FAIL.scan_chains \
   neiva_wse:wide_channel:FAIL.channels \
   neiva_wse:signal_on_top_metal:FAIL.routing_layers \
-  neiva_wse:stitched:PASS.scan_chains
+  neiva_wse:stitched:PASS.scan_chains \
+  neiva_wse:mux_select_tied:FAIL.scan_chains:final
+FINAL_DEF = $(BUILD)/$1/patch/$1.def
 
 check-floorplan-faults:
 	@mkdir -p $(FAULT_DIR); missed=0; \
 	for case in $(FLOORPLAN_FAULTS); do \
-	  IFS=: read design fault expected <<< "$$case"; \
-	  copy=$(FAULT_DIR)/$${design}_$$fault; \
-	  if [ $$design = neiva_wse ]; then \
+	  IFS=: read design fault expected stage <<< "$$case"; \
+	  copy=$(FAULT_DIR)/$${design}_$$fault; stitched=0; \
+	  if [ "$$stage" = final ]; then \
+	    def=$(call FINAL_DEF,neiva_wse); lefs=$(CHECK_PARTITION_LEF); stitched=1; \
+	    top="$(call check_top_env,$(call FINAL_DEF,wse_stripe))"; \
+	  elif [ $$design = neiva_wse ]; then \
 	    def=$(CHECK_DEF_neiva_wse); lefs=$(CHECK_PARTITION_LEF); \
 	    top="$(call check_top_env,$(FAULT_DIR)/wse_stripe_stitched.def)"; \
 	  else def=$(CHECK_DEF_wse_stripe); lefs=; top=; fi; \
 	  FAULT=$$fault FAULT_DEF=$$def FAULT_LEFS="$$lefs" FAULT_OUT=$$copy.def \
 	    $(check_openroad) checks/floorplan_faults.tcl > $$copy.log 2>&1 || { tail -n 5 $$copy.log; missed=1; continue; }; \
-	  status=0; env CHECK_DEF=$$copy.def STITCHED=0 $$top $(check_openroad) checks/floorplan.tcl > $$copy.txt 2>&1 || status=$$?; \
+	  status=0; env CHECK_DEF=$$copy.def STITCHED=$$stitched $$top $(check_openroad) checks/floorplan.tcl > $$copy.txt 2>&1 || status=$$?; \
 	  line=$$(grep -E "^$${expected%%.*} $$design\.$${expected#*.} " $$copy.txt || true); \
 	  verdict=$$([ $$status -eq 0 ] && echo PASS || echo FAIL); \
 	  if [ -n "$$line" ] && [ $$verdict = $${expected%%.*} ]; then echo "$$fault: $$line"; \

@@ -31,6 +31,7 @@ set scan_pass_inputs {A D}
 # Flops added on spare cells by a metal-only change reach their chain through a spare mux.
 set scan_mux_cells {sg13g2_mux2_*}
 set scan_mux_input A1
+set scan_mux_select S
 
 # A supply tap counts as on an edge when it lies on the pair of straps nearest it.
 set tap_edge_band 60.0
@@ -523,6 +524,16 @@ proc is_scan_flop {inst} {
   return [expr {[$master findMTerm $::scan_data_pin] ne "NULL" && [$master findMTerm $::scan_enable_pin] ne "NULL"}]
 }
 
+# A net that reaches the scan enable of at least one scan flop
+proc is_scan_enable_net {net} {
+  if {$net eq "NULL"} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq $::scan_enable_pin
+        && [is_scan_flop [$iterm getInst]]} { return 1 }
+  }
+  return 0
+}
+
 proc is_pass_cell {inst} {
   foreach pattern $::scan_pass_cells {
     if {[string match $pattern [[$inst getMaster] getName]]} { return 1 }
@@ -563,6 +574,8 @@ proc scan_successors {net} {
         lappend queue {*}[output_nets $inst ""]
       } elseif {$pin eq $::scan_mux_input && [string match $::scan_mux_cells [[$inst getMaster] getName]]} {
         # A flop without scan pins joins a chain through a mux whose output feeds only its D
+        # and whose select shares a net with the scan enables of scan flops
+        if {![is_scan_enable_net [[$inst findITerm $::scan_mux_select] getNet]]} { continue }
         set loads {}
         foreach net_out [output_nets $inst ""] {
           foreach load [$net_out getITerms] {

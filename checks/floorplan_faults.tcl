@@ -106,6 +106,28 @@ switch $fault {
   unbalanced {
     stitch {120 100 100 100 100 100 100 100}
   }
+  mux_select_tied {
+    # The first mux that joins a flop without scan pins to its chain loses its scan enable
+    set mux ""
+    foreach inst [lsort -command by_name [$block getInsts]] {
+      if {![string match sg13g2_mux2_* [[$inst getMaster] getName]]} { continue }
+      set output [[$inst findITerm X] getNet]
+      set select [[$inst findITerm S] getNet]
+      if {$output eq "NULL" || $select eq "NULL"} { continue }
+      set loads [lmap iterm [$output getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+      if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "D"} { continue }
+      if {[[[lindex $loads 0] getInst] findITerm SCD] ne "NULL"} { continue }
+      set enables [lmap iterm [$select getITerms] {
+        expr {[[$iterm getMTerm] getName] eq "SCE" ? $iterm : [continue]}
+      }]
+      if {[llength $enables]} { set mux $inst; break }
+    }
+    if {$mux eq ""} { error "no mux joins a flop to a chain" }
+    set select [$mux findITerm S]
+    $select disconnect
+    $select connect [odb::dbNet_create $block fault_select_low]
+    puts "select of [$mux getName] cut from its scan enable"
+  }
   default {
     error "unknown fault $fault"
   }
