@@ -114,12 +114,13 @@ Count framing
 ~~~~~~~~~~~~~
 
 A sender that has no ``pix_tlast`` (AXI4-Stream lets TLAST be absent) sets
-``CONFIG`` bit 1. A tile whose first beat is taken with bit 1 set ends on its
-count, 2,048 or 512 beats, and ``pix_tlast`` is not read for it: a high
-``pix_tlast`` before the last beat and a low one on the last beat are both
-ignored, and no length error comes from either. Bit 1 is taken at a tile's
-first beat and carried with that tile, like bit 0, so a write during a tile
-affects the next one. Ready, tile cycles and labels are as for a tile framed by
+``CONFIG`` bit 1. A tile that takes bit 1 set ends on its count, 2,048 or
+512 beats, and ``pix_tlast`` is not read for it: a high ``pix_tlast`` before
+the last beat and a low one on the last beat are both ignored, and no length
+error comes from either. Bits 0 and 1 are read in the ``clk`` cycle after a
+tile's first beat is taken at the port, because the stream is registered on
+its way in, and are carried with that tile, so a write during a tile affects
+the next one. Ready, tile cycles and labels are as for a tile framed by
 ``pix_tlast``. With bit 1 clear the engine behaves exactly as before the bit
 existed.
 
@@ -132,8 +133,9 @@ the register port acknowledges it.
 Count framing cannot realign. A beat that the sender drops or repeats shifts
 every later tile, with no length error. The sender realigns by clearing bit 1
 and framing by ``pix_tlast`` again, or by starting a tile's first beat after
-``rst_n`` or ``mbist_en`` has cut the tile in progress (the beats after a cut
-count as a new tile).
+``mbist_en`` has cut the tile in progress (the beats after a cut count as a
+new tile). ``rst_n`` cuts the tile too, but it also clears ``CONFIG``, so the
+beats after it are framed by ``pix_tlast`` until bit 1 is set again.
 
 Label stream
 ~~~~~~~~~~~~

@@ -341,9 +341,13 @@ def split_stream(beats, line_scan=False, count_framing=False):
 
     line_scan and count_framing are CONFIG bits 0 and 1, each either one value or
     one per beat; a tile takes both values at its first beat. A tile with count
-    framing ends on its count and never reads pix_tlast. Each value is CONFIG as
-    the engine sees it when that beat is offered at the port. A discard ends before
+    framing ends on its count and never reads pix_tlast. A discard ends before
     the first beat offered with count framing set, and that beat starts a tile.
+    At the pins the two rules read CONFIG a cycle apart: a discard ends on the
+    bit as it stands when a beat is offered, while a tile's settings are read in
+    the cycle after its first beat is taken. The values given here are exact
+    only where CONFIG holds over both cycles, as when it is written with the
+    sender stopped.
     """
     beats = list(beats)
 
