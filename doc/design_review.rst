@@ -19,8 +19,13 @@ patch stage built again from that commit, timing sessions, a scan chain trace,
 exhaustive checks of the mapped cones and a loader simulation. R51, R53 and R54
 were serious; all three are fixed. The fixes were read again, with timing
 sessions, exhaustive cone checks and lockstep loader simulations on their
-build, which gave R67 to R70; those fixes were run but not read again, as was
-the fix of R71, which sign-off found. R61 to R63 stay open.
+build, which gave R67 to R70. The fixes of R67 to R71 (R71 was found by
+sign-off) and the later fixes of the partition check, the floorplan check, the
+fault patch and the partition's frozen check were read a third time on run
+27's build, the release build at commit fbaae96, with timing sessions at three
+corners, exhaustive cone checks of all 22 spares, a DEF comparison with 1.2's,
+a loader simulation at the pins and fault inputs for the own checks; that
+reading gave R72 to R78. R61 to R63 and R72 stay open.
 
 R41 to R50 came from a reading of the 1.2 ECO (the base build, the patch
 stage, the cone writer and the spare cells) and of sign-off's frozen report
@@ -576,8 +581,10 @@ closed by a sentence in the interface and R21 by one in the specification.
      - serious
      - Fixed (62e15f3, with cfb8242): the select and its last-beat mux sit in
        spare_10 beside the tile count, the register file's part in spare_2,
-       and the framing register's next state no longer needs a clear. The
-       worst path through the change keeps +0.362 ns.
+       and the framing register's next state no longer needs a clear. On
+       the release build (run 27) the worst path through the change
+       (``beat_count[7]`` to ``discard``) keeps +0.211 ns in the layout
+       tool's timing and +0.643 ns in sign-off's (+0.362 ns when first fixed).
      - ``make report-eco-paths``; sign-off ``slack`` of the release run
    * - R52
      - The scratch route's comment said that Metal4 and above keep 1.2's
@@ -736,6 +743,79 @@ closed by a sentence in the interface and R21 by one in the specification.
      - minor
      - Fixed: the flop is spare_10's, 95 um from the leaf's nearest flop, and
        the loader's framing flop is spare_1's beside its muxes; the worst clock
-       edge is 82.6 ps again, at a flop of 1.2's. Found by sign-off, not by a
-       reader, and not read again.
+       edge is 82.6 ps again, at a flop of 1.2's. Found by sign-off; read
+       again on run 27's build, where the CONFIG flop's clock edge is 86 ps
+       and the framing flop's 61 ps at the typical corner (R72).
      - sign-off ``clocks``
+   * - R72
+     - R71's fix moved the ``CONFIG`` bit's flop to spare_10 but left its
+       three gates, its scan mux, its copy buffer and its read term in
+       spare_2, about 440 um away, so the bit crosses between the clusters
+       three times, partly on 1.2's single-strength gates: edges of 1.39 ns
+       on ``_11087_``, 0.99 ns on ``_11088_`` and 0.86 ns on the flop's
+       output at the slow corner. The bit's D input keeps 0.777 ns (layout
+       tool) and 1.088 ns (sign-off); 1.2's ``config_line_scan`` fell from
+       5.49 to 1.58 ns, and ``tile_start``'s D from 4.36 to 3.28 ns, since
+       ``_11091_`` now runs 230 um to spare_1 with a 1.36 ns edge. No limit
+       is broken. The mapping's header still put the bit in spare_2.
+     - minor
+     - Open: moving the gates too would reroute other nets among the held
+       wires (R63). The header comment says where the flop and its gates
+       stand (83b1038).
+     - timing session on run 27's build
+   * - R73
+     - The floorplan check's chain trace passed a flop through a spare mux
+       without asking that the mux's select be a scan enable, and no fault
+       case tried the rule: with ``spare_1_22/S`` tied low in a copy of the
+       final DEF, the check still passed (``scan_chains 3762-3768``, 12 of
+       12). The scan shift simulation would still fail such a chain.
+     - minor
+     - Fixed (1f12137): the select must share a net with the scan enables of
+       scan flops, and ``check-floorplan-faults`` cuts it in a copy of the
+       final DEF (``mux_select_tied``), which fails as planted; the final
+       DEFs pass 12 of 12.
+     - ``make check-floorplan-faults``
+   * - R74
+     - The model's docstring said that every per-beat ``CONFIG`` value is the
+       bit as the engine sees it when the beat is offered at the port. That
+       holds for the end of a discard, but a tile's settings are read one
+       cycle after its first beat is taken (the stream is registered on its
+       way in): with bit 1 set one cycle after the first beat, the tile was
+       still count-framed, and two cycles after, it had a length error. The
+       interface said a tile's first beat had to be taken with the bit set.
+     - note
+     - Fixed (1a8a7e1): the interface's Count framing gives the cycle for
+       bits 0 and 1, and the docstring says when its values are exact.
+     - a loader simulation at the pins
+   * - R75
+     - The interface said that a sender can realign a count-framed stream by
+       starting a tile after ``rst_n`` has cut one, but ``rst_n`` clears
+       ``CONFIG``, so the beats after it are framed by ``pix_tlast``.
+     - note
+     - Fixed (1a8a7e1) in the interface's Count framing.
+     - reading of ``wse_csr.v``
+   * - R76
+     - R51's row still gave +0.362 ns for the worst path through the change.
+     - note
+     - Fixed in R51's row with run 27's figures.
+     - reading
+   * - R77
+     - The top DEF's ``VDD`` and ``VSS`` pins carry ``+ SPECIAL``, which
+       1.2's DEF did not; the edit session's DEF writer adds it.
+     - note
+     - Stands: sign-off ``frozen`` reports 0 pin changes, and the GDS of the
+       pins is unchanged (mask list).
+     - DEF comparison
+   * - R78
+     - Gaps in the own checks: the hand-off took a mask list that
+       ``flow/mask_list.py`` had written before it failed; the partition's
+       three parasitics files are copied from 1.2's build but not held to
+       hashes; the partition check reads ``$(ROOT)/build``, not
+       ``$(BUILD)``.
+     - note
+     - The first is fixed (3b917da): a failed table is kept as
+       ``LEVEL.failed.txt`` and the hand-off stops on the missing list. The
+       parasitics come from the base build, whose database is held; the
+       partition check's folder is the build folder wherever ``build`` is
+       not given on make's command line. Both stand.
+     - ``make report-masks`` with a failing stand-in, ``make handoff``
