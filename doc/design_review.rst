@@ -816,6 +816,6 @@ closed by a sentence in the interface and R21 by one in the specification.
      - The first is fixed (3b917da): a failed table is kept as
        ``LEVEL.failed.txt`` and the hand-off stops on the missing list. The
        parasitics come from the base build, whose database is held; the
-       partition check's folder is the build folder wherever ``build`` is
-       not given on make's command line. Both stand.
+       partition check reads the build folder unless ``BUILD`` is set on
+       make's command line. Both stand.
      - ``make report-masks`` with a failing stand-in, ``make handoff``
