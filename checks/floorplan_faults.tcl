@@ -125,7 +125,7 @@ switch $fault {
     if {$mux eq ""} { error "no mux joins a flop to a chain" }
     set select [$mux findITerm S]
     $select disconnect
-    $select connect [odb::dbNet_create $block fault_select_low]
+    $select connect [odb::dbNet_create $block fault_select_undriven]
     puts "select of [$mux getName] cut from its scan enable"
   }
   default {

@@ -183,8 +183,8 @@ Address Name              Access Reset      Fields
 0x30    ``MARKER_COMMIT`` WO     --         any data, hands the write bank to the engine as the next seed list
 ======= ================= ====== ========== ===========================================================================
 
-Write-only registers read 0. ``CONFIG`` bits 0 and 1 are taken at a tile's first pixel beat
-and carried with that tile, so a write during a tile affects the next one.
+Write-only registers read 0. ``CONFIG`` bits 0 and 1 are read in the ``clk`` cycle after a
+tile's first pixel beat is taken, and carried with that tile (see Count framing).
 ``ERROR`` bit 2 is kept in the register port's own domain: ``reg_rst_n``
 clears it and ``rst_n`` does not. ``BIST_RESULT`` bit ``4s + m`` is memory
 ``m`` of stripe ``s`` (0 ``u_mem_height0``, 1 ``u_mem_height1``, 2

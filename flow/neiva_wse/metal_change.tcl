@@ -3,10 +3,11 @@
 # spare clusters. The loader's framing select sits on its tile count's critical path, so it
 # takes spare_10, the cluster beside the loader's control logic, as does the read data's bit 0.
 # The gates of the register file's CONFIG bit and of read data bit 1, whose paths had over
-# 3 ns to spare in 1.2, take spare_2, 250 um further west, and the loader's framing register's
-# next state two muxes of spare_1, 350 um west. The CONFIG bit's flop stays in spare_10 beside
-# its clock leaf, so the bit crosses between the two clusters three times and its next state
-# keeps about 0.8 ns of setup at the slow corner. (spare_9, east of the register file, left wires that the
+# 3 ns to spare in 1.2, take spare_2, about 300 um west and 160 um north, and the loader's
+# framing register's next state two muxes of spare_1, about 200 um west and 140 um north. The
+# CONFIG bit's flop stays in spare_10 beside its clock leaf, so the bit crosses between the
+# clusters three times, and its next state keeps 0.78 ns of setup at the slow corner in the
+# layout tool's timing (1.09 ns in sign-off's). (spare_9, east of the register file, left wires that the
 # router could not place among the held ones.) Each line joins an input of a spare to a
 # net of 1.2's netlist, whose role there is given beside it; the nets were found by the cones of
 # the registers named. The new flops keep the RTL's register names as their output nets.
