@@ -25,7 +25,11 @@ fault patch and the partition's frozen check were read a third time on run
 27's build, the release build at commit fbaae96, with timing sessions at three
 corners, exhaustive cone checks of all 22 spares, a DEF comparison with 1.2's,
 a loader simulation at the pins and fault inputs for the own checks; that
-reading gave R72 to R78. R61 to R63 and R72 stay open.
+reading gave R72 to R78. Their fixes were read once more, with the floorplan
+check run on three further bad copies of the final DEF, the mask list's
+recipe run with a failing stand-in and a loader simulation at the pins, which
+gave R79 to R82. R61 to R63, R72 and R79 stay open; R77 and the second and
+third parts of R78 stand as noted.
 
 R41 to R50 came from a reading of the 1.2 ECO (the base build, the patch
 stage, the cone writer and the spare cells) and of sign-off's frozen report
@@ -819,3 +823,42 @@ closed by a sentence in the interface and R21 by one in the specification.
        partition check reads the build folder unless ``BUILD`` is set on
        make's command line. Both stand.
      - ``make report-masks`` with a failing stand-in, ``make handoff``
+   * - R79
+     - R73's rule is stricter than it needs to be: a spare mux whose select
+       sits higher on the scan enable tree (on a net that feeds only its
+       buffers) fails a correct chain, and the message names neither the mux
+       nor its select. The fault case accepts any failing ``scan_chains``
+       line. The final top has two such muxes (``spare_1_22``,
+       ``spare_2_36``), both on a net that reaches scan flops' enables, and
+       all 559 nets that reach an enable are driven by the tree's buffers.
+       With the mux's inputs swapped or its select on a functional net, the
+       check fails as it should.
+     - note
+     - Open; the fault's select net is now named undriven, which it is.
+     - three bad copies of the final DEF
+   * - R80
+     - With no table written, ``report-masks`` ran ``cat`` with no file and
+       read make's standard input into ``runs/mask_list.txt``, and a failed
+       table went into that file with nothing to mark it.
+     - minor
+     - Fixed (4c21f18): every failed level leaves a table that ends in a
+       ``MASK LIST FAIL`` line, and ``cat`` reads ``/dev/null``; a stand-in
+       failing on both levels gives two marked tables and exit 2.
+     - ``make report-masks`` with a failing stand-in
+   * - R81
+     - The metal change's header gave spare_2 as 250 um west and spare_1 as
+       350 um west; in the DEF spare_2 lies 255 to 300 um west and 160 um
+       north of spare_10, and spare_1 190 to 205 um west and 144 um north.
+     - note
+     - Fixed (4c21f18) with the DEF's offsets and both timings of the
+       ``CONFIG`` bit's next state.
+     - the DEF
+   * - R82
+     - The register table said that ``CONFIG`` bits 0 and 1 are taken at a
+       tile's first beat, looser than Count framing's cycle. The rows named
+       run 27 before its record was written, and this section's first
+       paragraph left R77 and R78 out of the rows that stand.
+     - note
+     - Fixed (4c21f18 and this section); run 27's record is in "Release 1.3
+       run".
+     - reading
