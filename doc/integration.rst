@@ -10,7 +10,8 @@ are those of the 1.1 release build (run 24), whose floorplan, pins, clock
 tree and supply grid releases 1.2 and 1.3 keep unchanged (1.2's layouts are
 1.1's with one ECO, section "ECO and spare cells", and 1.3's are 1.2's with a
 metal-only change, section "Release 1.3: a metal-only change"). Where the
-1.2 release build (run 25) or the 1.3 release build (run 26) gives another
+1.2 release build (run 25) or the 1.3 release build (run 27, whose figures equal
+those of run 26) gives another
 figure, it is named beside it. A figure that no such run gave keeps its
 older run.
 

@@ -1,11 +1,91 @@
 Release 1.3 run
 ===============
 
+Run 27 is the release run of 1.3: ``make signoff`` and then ``make
+release`` at commit fbaae96, in a fresh clone with an empty build folder,
+placed beside the locked limits so that sign-off compared them. Both passed,
+and the tag ``v1.3`` marks that commit. Run 26, the first release run at
+88be86b, failed on the top's ``faults`` check alone, and is kept below. Both
+ran on the 15 cores of the build machine with 4 layout threads, 8 routing
+threads and 8 sign-off cores.
+
+Run 27, ``make signoff`` and ``make release``
+---------------------------------------------
+
+::
+
+  make signoff at commit fbaae96, THREADS=4 ROUTE_THREADS=8 SIGNOFF_JOBS=8
+  FLOW layouts PASS (249 s): both levels to GDS, partition views written
+  SIGNOFF wse_stripe PASS (1794 s): SIGNOFF PASS wse_stripe: 31 passed; not applicable: levels, faults, record
+  SIGNOFF neiva_wse PASS (3174 s): SIGNOFF PASS neiva_wse: 33 passed; not applicable: record
+  CHECK scan_shift PASS (6 s): SCAN SHIFT PASS
+  CHECK reset_sim PASS (1 s): RESET SIM PASS
+  CHECK flat_timing PASS (92 s): FLAT TIMING PASS, 66 passed, 0 failed
+  CHECK floorplan PASS (40 s): neiva_wse: 12 passed, 0 failed, 0 skipped
+  CHECK clock_gating PASS (8 s): CLOCK GATING PASS 99.09% of 30341 flops behind clock gates, target 92%
+  CHECK partition_unchanged PASS (2 s): PARTITION UNCHANGED PASS 8 files equal to release 1.2
+  CHECK power PASS (848 s): power check: 0 failed, in 848 s
+  CHECK antenna PASS (1388 s): ANTENNA STRICT PASS 0 violations over 31 rules
+  WALL TIME 5218 s
+  MAKE SIGNOFF PASS, 11 of 11 steps passed, summary in build/signoff_run/summary.txt
+
+  RELEASE wse_stripe PASS (1522 s): SIGNOFF PASS wse_stripe: 32 passed; not applicable: levels, faults
+  RELEASE neiva_wse PASS (1176 s): SIGNOFF PASS neiva_wse: 34 passed
+  FAULTS PASS, 9 of 9 fault targets saw their checks fail
+  MAKE RELEASE PASS
+
+``make release`` took 2,698 s, the power check's fault target 1,193 s of
+it. Between the two, ``make report-masks`` wrote the mask list in 588 s
+(``runs/mask_list.txt``: the same GDS hashes and table as run 26's, with
+Via1 to Metal5 changed at the top, no base layer and nothing in the
+partition), and ``make handoff`` then wrote 60 files in 114 s, the top's
+abstract and three timing views, each level's ECO report, spare list and
+IR report and the mask list among them, after checking that the list names
+the SHA-256 of each GDS it delivers.
+
+The commit differs from run 26's by the remade fault patch (60ccb0c), the
+summary's count of the partition check, and the partition's ``frozen``
+check, which now starts from 1.2's netlist and judges its ports, netlist,
+clock tree and logic (4 of 4 with 0 changes). Sign-off refuses a layout
+start equal to the final layout, so the partition's placement, base layers,
+pins and outline stay with ``make check-partition-unchanged`` (8 of 8 files
+equal to 1.2's). The top's ``frozen`` passed on base layers, placement,
+pins, pin order, outline, ports and the TopVia1 to TopMetal2 layers (0
+changes each; ``nets_rerouted`` 51), and its ``faults`` caught
+``rtl_1_2`` in 74 s. ``rebuilt`` found the partition's abstract and three
+timing views equal to 1.2's and the top's abstract equal to ``views/1.2``.
+The top's ``drc`` took 3,095 s and the partition's 1,696 s.
+
+Every figure equals run 26's. The top's GDS has the hash that run 26's mask
+list names, and the DEF, netlist, GDS and views of both levels equal those
+of the working build at the same sources:
+
+=============================================== ======================= =======================
+Figure, run 27                                  ``wse_stripe``          ``neiva_wse``
+=============================================== ======================= =======================
+Setup, worst mode and corner                    +0.105 ns               +0.165 ns
+Hold, worst mode and corner                     +0.105 ns               +0.055 ns
+Flat timing, setup and hold                     +0.075 ns (slow), +0.028 ns (fast, ``scan_shift``)
+Clock insertion, slow, flat                     3.870 to 4.252 ns (``func``), skew 0.381 ns, 0.512 ns in ``scan_shift``
+Worst clock edge (sign-off ``clocks``)          88.0 ps                 82.6 ps
+IR drop                                         0.041%                  0.859%
+Power at the heaviest window                    48.90 mW                198.76 mW
+Coverage, lines and branches                    99.4%, 99.3%            99.1%, 98.6%
+Mutants, all and control                        26 of 30, 18 of 20      28 of 30, 16 of 20
+cells added, removed, resized, moved            0, 0, 0, --             0, 0, 0, 0
+=============================================== ======================= =======================
+
+What the run did not judge is as for run 26 below: DRC density, the inside
+of the SRAMs, a gate-level simulation with cell delays and automatic test
+pattern generation were not run, and the partition's layout kinds of
+``frozen`` rest on the own check. The own checks' changes after fbaae96 (the
+floorplan check's mux rule and its fault case, the mask list's failed
+tables) were run on the working build at the same sources, not in this run.
+
 Run 26 is the first release run of 1.3: ``make signoff`` at commit 88be86b,
 in a fresh clone with an empty build folder, placed beside the locked limits
 so that sign-off compared them. It failed on one step, the top's sign-off
-``faults`` check, and ``make release`` was not run, so 1.3 is not released. It ran on the 15 cores of the build machine with 4 layout
-threads, 8 routing threads and 8 sign-off cores. One start before it was
+``faults`` check, and ``make release`` was not run, so 1.3 is not released. One start before it was
 stopped: at e390895, after 24 minutes, when the floorplan check's chain
 trace stopped at the metal change's first flop (``chain 3 reaches 0 scan
 inputs after 3662 flops``). Its spare flops have no scan pins and join their

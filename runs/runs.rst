@@ -5,7 +5,7 @@ One row per run that decided something, newest last. WNS, TNS and hold are
 at the slow corner (hold at the corner the stage times), in ns. Area is the
 standard-cell area in um2. Each record beside this table gives the paths,
 the diagnosis and the fix. ``signoff.csv`` is written by ``signoff run
---record`` (runs 7, 8, 15, 17, 23, 24, 25 and 26) and holds the figures that later runs are held to.
+--record`` (runs 7, 8, 15, 17 and 23 to 27) and holds the figures that later runs are held to.
 From run 3 on, WNS and hold are the sign-off
 command's worst over every mode and corner where it was run (runs 3 to 5, 7, 8 and 11 to 17),
 and the flow's own figures otherwise.
@@ -427,6 +427,28 @@ Table
      - 88be86b
      - neiva_wse
      - metal-only change on 1.2's layout, sign-off (``faults`` failed)
+     - +0.165
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 412,065
+     - Release 1.3 run
+   * - 27
+     - fbaae96
+     - wse_stripe
+     - 1.2's layout unchanged, sign-off, release
+     - +0.105
+     - 0
+     - +0.105
+     - 0
+     - 0
+     - 729,928
+     - Release 1.3 run
+   * - 27
+     - fbaae96
+     - neiva_wse
+     - metal-only change on 1.2's layout, sign-off, release
      - +0.165
      - 0
      - +0.055
