@@ -28,8 +28,9 @@ a loader simulation at the pins and fault inputs for the own checks; that
 reading gave R72 to R78. Their fixes were read once more, with the floorplan
 check run on three further bad copies of the final DEF, the mask list's
 recipe run with a failing stand-in and a loader simulation at the pins, which
-gave R79 to R82. R61 to R63, R72 and R79 stay open; R77 and the second and
-third parts of R78 stand as noted.
+gave R79 to R82. Those fixes and run 27's record were read a last time,
+which gave R83 to R86. R61 to R63, R72 and R79 stay open; R77, R83 and the
+second and third parts of R78 stand as noted.
 
 R41 to R50 came from a reading of the 1.2 ECO (the base build, the patch
 stage, the cone writer and the spare cells) and of sign-off's frozen report
@@ -847,8 +848,9 @@ closed by a sentence in the interface and R21 by one in the specification.
      - ``make report-masks`` with a failing stand-in
    * - R81
      - The metal change's header gave spare_2 as 250 um west and spare_1 as
-       350 um west; in the DEF spare_2 lies 255 to 300 um west and 160 um
-       north of spare_10, and spare_1 190 to 205 um west and 144 um north.
+       350 um west; in the DEF the used spares of spare_2 lie 255 to 323 um
+       west and 155 to 166 um north of the ``CONFIG`` flop in spare_10, and
+       those of spare_1 190 to 205 um west and 144 um north.
      - note
      - Fixed (4c21f18) with the DEF's offsets and both timings of the
        ``CONFIG`` bit's next state.
@@ -860,5 +862,34 @@ closed by a sentence in the interface and R21 by one in the specification.
        paragraph left R77 and R78 out of the rows that stand.
      - note
      - Fixed (4c21f18 and this section); run 27's record is in "Release 1.3
-       run".
+       run". Two sentences of the interface kept the looser wording (R84).
+     - reading
+   * - R83
+     - ``report-masks`` exits 0 with an empty ``runs/mask_list.txt`` if the
+       XOR passes without writing a table. ``flow/mask_list.py`` writes its
+       table before it passes, and the hand-off stops on an empty list.
+     - note
+     - Stands.
+     - ``make report-masks`` with a stand-in that passes
+   * - R84
+     - The interface's tile length errors paragraph and its table of cases
+       still said that ``CONFIG`` is taken at the first beat.
+     - note
+     - Fixed: both point to Count framing's cycle.
+     - reading
+   * - R85
+     - The README's list of commits after the release left out the metal
+       change's comments and the model's docstring, and no build at the
+       later commits had shown the release's layouts.
+     - note
+     - Fixed: the README names them, and the top's patch stage built again
+       at 32febf0 gave the release's DEF, netlist and database byte for
+       byte, so the later stages did not run again.
+     - working build at 32febf0
+   * - R86
+     - The release record counted the power check's fault target as a share
+       of ``make release``'s time, which it ran beside; the README cited R62
+       and R67 for R51's +0.643 ns; R81's offsets left out ``spare_2_26``.
+     - note
+     - Fixed in the record, the README and R81's row.
      - reading

@@ -74,7 +74,8 @@ Both cases set ``ERROR`` bit 0. A dropped tile sends nothing on the label
 stream. Its seed phase and passes are never started, it takes no seed list
 and it is not counted in ``TILE_COUNT``. The labels of the tile before it
 are sent as usual. Discarded beats are not written anywhere, and
-``CONFIG`` is taken again at the first beat of the new tile.
+``CONFIG`` is read again for the new tile, in the cycle after its first beat
+is taken (see Count framing).
 
 ================ ====================== ========================================== ========= ======================
 Tile             ``pix_tlast``          Outcome                                    ERROR[0]  Label stream
@@ -229,7 +230,7 @@ Cases where requests meet
 Case                                      Outcome
 ========================================= =========================================================
 Two seeds on one pixel                    the later seed's label
-Write to ``CONFIG`` during a tile         takes effect at the next tile's first beat
+Write to ``CONFIG`` during a tile         takes effect for the next tile (see Count framing)
 Tile with no committed list waiting       waits before its seed phase until a list is committed
 Commit while the other bank is not free   no bank is writable until the next seed phase ends
 Seed list write with no writable bank     acknowledged, no effect, sets ``ERROR`` bit 3

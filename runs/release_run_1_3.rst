@@ -34,8 +34,9 @@ Run 27, ``make signoff`` and ``make release``
   FAULTS PASS, 9 of 9 fault targets saw their checks fail
   MAKE RELEASE PASS
 
-``make release`` took 2,698 s, the power check's fault target 1,193 s of
-it. Between the two, ``make report-masks`` wrote the mask list in 588 s
+``make release`` took 2,698 s, the partition's and the top's release runs
+one after the other (1,522 and 1,176 s), with the own checks' fault targets
+beside the partition's (the power check's took 1,193 s). Between the two, ``make report-masks`` wrote the mask list in 588 s
 (``runs/mask_list.txt``: the same GDS hashes and table as run 26's, with
 Via1 to Metal5 changed at the top, no base layer and nothing in the
 partition), and ``make handoff`` then wrote 60 files in 114 s, the top's
