@@ -61,20 +61,24 @@ Every figure equals run 26's. The top's GDS has the hash that run 26's mask
 list names, and the DEF, netlist, GDS and views of both levels equal those
 of the working build at the same sources:
 
-=============================================== ======================= =======================
-Figure, run 27                                  ``wse_stripe``          ``neiva_wse``
-=============================================== ======================= =======================
-Setup, worst mode and corner                    +0.105 ns               +0.165 ns
-Hold, worst mode and corner                     +0.105 ns               +0.055 ns
-Flat timing, setup and hold                     +0.075 ns (slow), +0.028 ns (fast, ``scan_shift``)
-Clock insertion, slow, flat                     3.870 to 4.252 ns (``func``), skew 0.381 ns, 0.512 ns in ``scan_shift``
-Worst clock edge (sign-off ``clocks``)          88.0 ps                 82.6 ps
-IR drop                                         0.041%                  0.859%
-Power at the heaviest window                    48.90 mW                198.76 mW
-Coverage, lines and branches                    99.4%, 99.3%            99.1%, 98.6%
-Mutants, all and control                        26 of 30, 18 of 20      28 of 30, 16 of 20
-cells added, removed, resized, moved            0, 0, 0, --             0, 0, 0, 0
-=============================================== ======================= =======================
+=========================================== ============== ===========================
+Figure, run 27                              ``wse_stripe`` ``neiva_wse``
+=========================================== ============== ===========================
+Setup, worst mode and corner                +0.105 ns      +0.165 ns
+Hold, worst mode and corner                 +0.105 ns      +0.055 ns
+Setup and hold, both levels flat            --             +0.075 ns (slow),
+                                                           +0.028 ns (fast)
+Clock insertion and skew, slow, flat        --             3.870 to 4.252 ns,
+                                                           skew 0.381 ns (0.512 ns in
+                                                           ``scan_shift``)
+Worst clock edge (sign-off ``clocks``)      88.0 ps        82.6 ps
+IR drop                                     0.041%         0.859%
+Power at the heaviest window                48.90 mW       198.76 mW
+Coverage, lines and branches                99.4%, 99.3%   99.1%, 98.6%
+Mutants, all and control                    26 of 30,      28 of 30, 16 of 20
+                                            18 of 20
+Cells added, removed, resized, moved        0, 0, 0, --    0, 0, 0, 0
+=========================================== ============== ===========================
 
 What the run did not judge is as for run 26 below: DRC density, the inside
 of the SRAMs, a gate-level simulation with cell delays and automatic test
