@@ -362,6 +362,7 @@ include checks/scan_shift.mk
 include checks/release.mk
 include checks/antenna.mk
 include checks/partition_unchanged.mk
+include checks/release_1_3.mk
 include tests/sram_model/sram_model.mk
 include tests/stream_pause/stream_pause.mk
 include tests/group_gates/group_gates.mk
