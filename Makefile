@@ -366,6 +366,7 @@ include checks/release_1_3.mk
 include tests/sram_model/sram_model.mk
 include tests/stream_pause/stream_pause.mk
 include tests/group_gates/group_gates.mk
+include tests/stil/stil.mk
 
 # CONTINUOUS INTEGRATION
 # The steps, their order and the closing count are in checks/ci.sh.
