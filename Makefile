@@ -359,6 +359,7 @@ include checks/own.mk
 include checks/top.mk
 include checks/power.mk
 include checks/scan_shift.mk
+include checks/patterns.mk
 include checks/release.mk
 include checks/antenna.mk
 include checks/partition_unchanged.mk
@@ -366,6 +367,7 @@ include checks/release_1_3.mk
 include tests/sram_model/sram_model.mk
 include tests/stream_pause/stream_pause.mk
 include tests/group_gates/group_gates.mk
+include atpg/atpg.mk
 include tests/stil/stil.mk
 
 # CONTINUOUS INTEGRATION
