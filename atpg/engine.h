@@ -149,7 +149,7 @@ class Engine {
   bool passes(int cell, int pin, const std::vector<Value> &constant, int &parity) const;
   std::vector<std::string> clock_problems_;
   std::vector<int> gated_clock_gates_;
-  int chain_detected_strict_ = 0;
+  int chain_detected_single_state_ = 0;
   int random_patterns_kept_ = 0;
   std::vector<int> chain_slot_, slot_of_state_, collapsed_of_;
   std::vector<uint8_t> shift_site_fault_;

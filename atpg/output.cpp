@@ -6,6 +6,8 @@
 
 namespace atpg {
 
+static const int chain_patterns = 2;
+
 static void save(const std::string &path, const std::string &text) {
   FILE *file = fopen(path.c_str(), "wb");
   if (!file) fail("cannot write " + path);
@@ -47,15 +49,18 @@ void Engine::write(const std::string &folder, const std::vector<std::string> &he
       text += "cell " + std::to_string(c) + " " + std::to_string(k) + " " + std::to_string(chain.cells[k].in_parity) + " " +
               std::to_string(chain.cells[k].out_parity) + " " + cells[chain.cells[k].cell].path + "\n";
   }
-  text += "patterns " + std::to_string(patterns.size() + 1) + "\n";
-  text += "pattern 0 chain\n";
+  // Two flush patterns in a row keep the chains shifting 0011 through the whole unload of the first,
+  // which the chain test's claims need (see chain_test).
+  text += "patterns " + std::to_string(patterns.size() + chain_patterns) + "\n";
   std::vector<std::string> flush(chains.size());
-  for (size_t c = 0; c < chains.size(); c++) {
+  for (size_t c = 0; c < chains.size(); c++)
     for (size_t k = 0; k < chains[c].cells.size(); k++) flush[c] += "0011"[k % 4];
-    text += "load " + std::to_string(c) + " " + flush[c] + "\n";
+  for (int number = 0; number < chain_patterns; number++) {
+    text += "pattern " + std::to_string(number) + " chain\n";
+    for (size_t c = 0; c < chains.size(); c++) text += "load " + std::to_string(c) + " " + flush[c] + "\n";
+    for (size_t c = 0; c < chains.size(); c++) text += "unload " + std::to_string(c) + " " + flush[c] + "\n";
+    text += "end\n";
   }
-  for (size_t c = 0; c < chains.size(); c++) text += "unload " + std::to_string(c) + " " + flush[c] + "\n";
-  text += "end\n";
   std::vector<Value> good;
   for (size_t start = 0; start < patterns.size(); start += 64) {
     std::vector<const Pattern *> pointers;
@@ -64,7 +69,7 @@ void Engine::write(const std::string &folder, const std::vector<std::string> &he
     simulate(good);
     for (size_t lane = 0; lane < pointers.size(); lane++) {
       const Pattern &pattern = *pointers[lane];
-      text += "pattern " + std::to_string(start + lane + 1) + " capture\n";
+      text += "pattern " + std::to_string(start + lane + chain_patterns) + " capture\n";
       size_t slot = input_ports.size();
       for (size_t c = 0; c < chains.size(); c++) {
         text += "load " + std::to_string(c) + " ";
@@ -94,7 +99,7 @@ void Engine::write(const std::string &folder, const std::vector<std::string> &he
     int fault = representatives[f];
     Class kind = fault_class[f];
     std::string detail = "-";
-    if (kind == detected) detail = first_pattern[f] == -2 ? "pattern=chain" : "pattern=" + std::to_string(first_pattern[f] + 1);
+    if (kind == detected) detail = first_pattern[f] == -2 ? "pattern=chain" : "pattern=" + std::to_string(first_pattern[f] + chain_patterns);
     if (kind == redundant) detail = "sat=unsat";
     if (kind == undecided) detail = "sat=limit";
     std::string unit = fault_unit(int(f));
@@ -122,7 +127,7 @@ void Engine::write(const std::string &folder, const std::vector<std::string> &he
   size_t longest = 0;
   for (auto &chain : chains) longest = std::max(longest, chain.cells.size());
   long capture_patterns = long(patterns.size());
-  double test_time = (double(capture_patterns + 1) * double(longest + 1) + double(capture_patterns)) * 40e-9 * 1e6;
+  double test_time = (double(capture_patterns + chain_patterns) * double(longest + 1) + double(capture_patterns)) * 40e-9 * 1e6;
   text = "design " + design.top_name + "\n";
   text += "faults_uncollapsed " + std::to_string(total_uncollapsed) + "\n";
   text += "faults_collapsed " + std::to_string(total) + "\n";
@@ -146,9 +151,9 @@ void Engine::write(const std::string &folder, const std::vector<std::string> &he
     }
   text += "shift_path_faults " + std::to_string(shift_faults) + "\n";
   text += "chain_detected " + std::to_string(shift_detected) + "\n";
-  text += "chain_detected_strict " + std::to_string(chain_detected_strict_) + "\n";
+  text += "chain_detected_single_state " + std::to_string(chain_detected_single_state_) + "\n";
   text += "patterns " + std::to_string(capture_patterns) + "\n";
-  text += "chain_patterns 1\n";
+  text += "chain_patterns " + std::to_string(chain_patterns) + "\n";
   long random_kept = 0;
   for (auto &pattern : patterns) random_kept += pattern.random;
   text += "random_patterns " + std::to_string(random_kept) + "\n";
@@ -160,7 +165,7 @@ void Engine::write(const std::string &folder, const std::vector<std::string> &he
   text += "runtime_s " + std::string(number) + "\n";
   text += "threads " + std::to_string(threads) + "\n";
   snprintf(number, sizeof number, "%.1f", test_time);
-  text += "# test time: (capture patterns + chain pattern) x (longest chain + 1) shift cycles plus one capture cycle a capture pattern, 40 ns each\n";
+  text += "# test time: (capture patterns + chain patterns) x (longest chain + 1) shift cycles plus one capture cycle a capture pattern, 40 ns each\n";
   text += "test_time_us " + std::string(number) + "\n";
   for (auto &entry : unit_counts) {
     long unit_total = 0;
