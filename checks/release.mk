@@ -39,8 +39,8 @@ release:
 # Each target plants its faults in copies and passes only if its check fails as expected. The
 # netlist cases read the final netlists.
 FAULT_TARGETS := check-floorplan-faults check-scan-shift-faults check-reset-sim-faults check-clock-gating-faults \
-  check-partition-unchanged-faults \
-  check-flat-timing-faults check-power-faults sram-model-faults stream-pause-faults
+  check-partition-unchanged-faults check-release-1-3-faults \
+  check-flat-timing-faults check-power-faults sram-model-faults stream-pause-faults check-patterns-faults atpg-tests-fault
 FAULTS_OUT := $(BUILD)/own_checks/fault_targets
 
 # The clean-up stands on a line of its own, which make -n leaves alone.
@@ -62,7 +62,9 @@ check-faults:
 # mode, the partition's abstract and timing views, the power check's report on the final
 # netlists, each level's static drop from its sign-off run, the flat timing summary, and each
 # level's ECO report and spare-cell list, the top's abstract and timing views, and the list of
-# masks that the metal change needs.
+# masks that the metal change needs, and for production test the stuck-at patterns in STIL, the
+# scan chain report traced from the final netlists and DEFs, the fault summary by class and unit,
+# and the test time.
 # The mode constraints source the other files of their folder, which go with them, and the
 # sign-off command's helper, which does not: each mode is also written resolved, as
 # LEVEL_MODE.resolved.sdc, from the final netlist at the slow corner.
@@ -76,7 +78,8 @@ handoff_items = $(HANDOFF_$1) $(BUILD)/$1/patch/$1.v $(foreach corner,$(CORNERS)
   $(BUILD)/$1/patch/changes.txt $(BUILD)/$1/patch/spares.txt \
   $(foreach mode,$(HANDOFF_MODES),constraints/$1/$(mode).sdc) $(BUILD)/signoff/$1/report.json
 MASK_LISTS := $(foreach design,$(DESIGNS),$(BUILD)/mask_list/$(design).txt)
-HANDOFF_REPORTS := $(POWER_OUT)/run.log $(FLAT_OUT)/summary.txt $(MASK_LISTS)
+HANDOFF_REPORTS := $(POWER_OUT)/run.log $(FLAT_OUT)/summary.txt $(MASK_LISTS) $(PATTERNS_DIR)/patterns.txt $(PATTERNS_DIR)/summary.txt
+HANDOFF_TEST := $(HANDOFF)/test
 
 resolve_libs_wse_stripe = $(KIT_LIBS_slow)
 resolve_libs_neiva_wse = $(KIT_LIBS_slow) $(BUILD)/wse_stripe/views/wse_stripe_$(CELL_CORNER_slow).lib
@@ -106,5 +109,11 @@ handoff: wse_stripe neiva_wse
 	@cp $(POWER_OUT)/run.log $(HANDOFF)/power_report.txt
 	@cp $(FLAT_OUT)/summary.txt $(HANDOFF)/flat_timing.txt
 	@cat $(MASK_LISTS) > $(HANDOFF)/mask_list.txt
+	@mkdir -p $(HANDOFF_TEST) && { python3 flow/stil.py --gzip --patterns $(PATTERNS_DIR)/patterns.txt --stil $(HANDOFF_TEST)/neiva_wse.stil.gz \
+	  && python3 flow/stil.py --check --patterns $(PATTERNS_DIR)/patterns.txt --stil $(HANDOFF_TEST)/neiva_wse.stil.gz \
+	  && python3 flow/scan_report.py --output $(HANDOFF_TEST)/scan_chains.txt --compare $(PATTERNS_DIR)/patterns.txt; } \
+	  > $(HANDOFF_TEST)/patterns.log 2>&1 || { tail -n 5 $(HANDOFF_TEST)/patterns.log; echo "handoff: test patterns failed"; exit 1; }
+	@grep '^test time: ' $(HANDOFF_TEST)/patterns.log > $(HANDOFF_TEST)/test_time.txt && rm $(HANDOFF_TEST)/patterns.log
+	@cp $(PATTERNS_DIR)/summary.txt $(HANDOFF_TEST)/fault_summary.txt
 	@cd $(HANDOFF) && find . -type f ! -name contents.sha256 | sort | xargs sha256sum > contents.sha256
 	@echo "handoff: $$(wc -l < $(HANDOFF)/contents.sha256) files in $(HANDOFF), listed in contents.sha256"

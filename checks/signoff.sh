@@ -48,9 +48,11 @@ done
 say "$(judge FLOW layouts $status $((SECONDS - start)) "$OUT/flow.log" "^both levels to GDS" "^both")"
 
 # OWN CHECKS
-# Three groups side by side, each of at most THREADS threads: the power check's four runs, flat
-# timing, and the rest one after another. They read only the final layouts, so they run beside
-# the partition's sign-off, and the top's sign-off, which takes the most memory, waits for them.
+# Groups side by side, each of at most THREADS threads: the power check's four runs, flat timing,
+# the strict antenna check, the stuck-at patterns with their simulation and timed sample (the
+# generator with PATTERN_THREADS), and the rest one after another. They read only the final
+# layouts, so they run beside the partition's sign-off, and the top's sign-off, which takes the
+# most memory, waits for them.
 final_netlists="CHECK_PARTITION_NETLIST=build/wse_stripe/patch/wse_stripe.v CHECK_TOP_NETLIST=build/neiva_wse/patch/neiva_wse.v"
 final_defs="CHECK_DEF_wse_stripe=build/wse_stripe/patch/wse_stripe.def CHECK_DEF_neiva_wse=build/neiva_wse/patch/neiva_wse.def STITCHED=1"
 
@@ -67,10 +69,15 @@ own_check power "^power check: " "^power check: 0 failed" check-power &
 own_check flat_timing "^FLAT TIMING " "^FLAT TIMING PASS" check-flat-timing &
 own_check antenna "^ANTENNA STRICT (PASS|FAIL)" "^ANTENNA STRICT PASS" check-antenna-strict &
 {
+  own_check patterns "^CHECK PATTERNS (PASS|FAIL)" "^CHECK PATTERNS PASS" patterns check-patterns
+  own_check patterns_timed "^CHECK PATTERNS TIMED (PASS|FAIL)" "^CHECK PATTERNS TIMED PASS" check-patterns-timed
+} &
+{
   own_check scan_shift "^SCAN SHIFT (PASS|FAIL)" "^SCAN SHIFT PASS$" check-scan-shift
   own_check reset_sim "^RESET SIM (PASS|FAIL)" "^RESET SIM PASS$" check-reset-sim $final_netlists
   own_check clock_gating "^CLOCK GATING (PASS|FAIL)" "^CLOCK GATING PASS" check-clock-gating $final_netlists
   own_check partition_unchanged "^PARTITION UNCHANGED (PASS|FAIL)" "^PARTITION UNCHANGED PASS" check-partition-unchanged
+  own_check release_1_3 "^RELEASE 1.3 LAYOUT (PASS|FAIL)" "^RELEASE 1.3 LAYOUT PASS" check-release-1-3
   own_check floorplan "^(wse_stripe|neiva_wse): [0-9]+ passed|^check-floorplan: failed" "^neiva_wse: [0-9]+ passed, 0 failed, 0 skipped" \
     check-floorplan $final_defs
 } &
@@ -101,7 +108,7 @@ for design in wse_stripe neiva_wse; do
 done
 
 # The verdicts go to the summary in a fixed order, whichever group ended first.
-for name in scan_shift reset_sim flat_timing floorplan clock_gating partition_unchanged power antenna; do
+for name in scan_shift reset_sim flat_timing floorplan clock_gating partition_unchanged release_1_3 power antenna patterns patterns_timed; do
   if [ -s "$OUT/check_$name.verdict" ]; then
     say "$(cat "$OUT/check_$name.verdict")"
   else
