@@ -650,15 +650,21 @@ the next segment takes the last bit half a cycle later.
      - 823
      - 474
      - 3,766
-   * - 3 to 7
+   * - 3, 5
+     - 823
+     - 476
+     - 3,768
+   * - 4, 6, 7
      - 823
      - 475
      - 3,767
 
-The lengths are from the stitching reports, and the scan shift check of
-run 24 shifted a code through each chain at these lengths, at each level.
-The chains differ by 0.13%. By calculation, one load at the 40 ns shift
-period takes 3,767 cycles, or 150.7 us.
+The lengths are from the stitching reports, with the flop that the 1.3
+metal change added to each of chains 3 and 5. The scan shift check of run 27
+shifted a code through each chain at these lengths, at each level, and the
+test generator and the scan chain report trace the same chains from the
+final netlists. The chains differ by 0.16%. One load at the 40 ns shift
+period takes 3,768 cycles, or 150.72 us.
 
 The tester must keep to these settings:
 

@@ -607,6 +607,112 @@ then the two marker banks. A memory whose march read differs from the word
 written sets its own bit of ``BIST_RESULT`` and ``mbist_fail``, and the next
 BIST start or ``rst_n`` clears them ("Neiva-WSE interface", section "Memory BIST").
 
+Manufacturing test
+------------------
+
+Production test of the block is stuck-at test through the 8 scan chains. The
+patterns come from the project's own test generator, which reads the flat
+final netlist (``neiva_wse`` with its four ``wse_stripe`` instances, as
+routed) and the final DEFs, and traces the chains from the netlist's
+connections alone. The memories are tested by memory BIST and are on no
+chain.
+
+Test setup
+~~~~~~~~~~
+
+================ ======= =====================================================
+Input            Value   Reason
+================ ======= =====================================================
+``test_mode``    1       bypasses the reset synchronizers and runs
+                         ``reg_clk``'s domain on ``clk``
+``rst_n``        1       the scan modes are timed with both resets released
+``reg_rst_n``    1       as ``rst_n``
+``mbist_en``     0       BIST would take the memories and its own flops
+``reg_clk``      0       unused in ``test_mode``, behind the register clock mux
+``scan_en``      1 or 0  1 to shift, 0 for the capture cycle
+``clk``          pulses  40 ns period in shift and capture
+================ ======= =====================================================
+
+A pattern loads all chains at the 25 MHz shift clock with ``scan_en`` high,
+then lowers ``scan_en`` within 10 ns after a ``clk`` edge, applies the other
+inputs, measures the outputs, and gives one ``clk`` pulse at the 40 ns period
+that the ``scan_capture`` mode times. ``scan_en`` rises again within 10 ns
+after the capture edge and the unload of one pattern overlaps the load of
+the next. In capture the clock gates follow their functional enables, so a
+flop behind a closed gate keeps its loaded value, and the generator models
+that. The lockup latches are open while ``clk`` is low and pass their flop's
+value before the capture edge.
+
+No output is masked. The X sources are the memories' read data, which hold
+whatever the last read gave, and the spare flops, which are on no chain and
+whose value is unknown unless their tied inputs hold them constant. The two
+flops that the 1.3 metal change added are plain flops on chains 3 and 5,
+whose scan select is a spare multiplexer on ``scan_en`` ahead of their data
+input. An expected bit that depends on an X source is
+left unmeasured (X in the pattern file), and no detection is claimed
+through one.
+
+Faults and classes
+~~~~~~~~~~~~~~~~~~
+
+The fault list holds stuck-at-0 and stuck-at-1 on every pin of every logic
+cell and memory and on every port bit. Fill, decoupling and antenna diode
+cells have no logic pins and are left out. Faults are collapsed by
+equivalence (the input and output of a buffer or inverter, a gate's inputs
+at their controlling value with its output, and a net's stem with its only
+branch), and the counts are given before and after collapsing.
+
+===================== ==========================================================
+Class                 Meaning
+===================== ==========================================================
+detected              a capture pattern, or the chain test, shows the fault at
+                      a measured bit
+redundant             a SAT proof on the fault's cone shows that no single
+                      capture under the test setup can show it
+redundant under setup the same proof fails once the held inputs are set free,
+                      so only the test setup hides the fault
+tied                  the net is held by a tie cell or a tied spare input at
+                      the stuck value
+unused                the net reaches no output, scan flop or memory, such as
+                      a spare cell's output or a dead repeater
+blocked by a memory   observable only through a memory's inputs, or
+                      controllable only from its read data
+undecided             the search or the proof reached its limit
+undetected            none of the above
+===================== ==========================================================
+
+Test coverage is detected / (all - redundant - tied - unused), and fault
+coverage is detected / all. Faults redundant under the setup are taken out
+with the redundant ones, and a second test coverage figure counts them as
+undetected. Faults blocked by a memory, undecided and undetected count as
+undetected. Both figures are given on collapsed faults, for the whole block
+and for each unit. The target is a test coverage of at least 95%.
+
+Chain test
+~~~~~~~~~~
+
+The first two patterns shift 0011 through every chain without a capture
+cycle, so the scan inputs carry the flush over two whole loads and both
+unloads compare it. Faults on the shift path (a scan input, the wires and
+buffers from a flop to the next one's scan input, the lockup latches, a scan
+enable stuck at 0, the clock tree, a reset pin stuck at 0) are counted as
+detected by them only where the wrong bit is certain. The generator takes
+the flops that the fault can reach as unknown, simulates them in three values
+over 128 shift cycles, with up to six flops at the ends of the reached
+windows started in every combination and the others unknown, and claims the
+fault only if each start gives a known wrong bit at a flop that every later
+flop of its chain shifts on unchanged. A flop that the
+fault stops from shifting for two cycles in a row also shows, because the
+flush gives every flop both values in any three cycles.
+
+At-speed test
+~~~~~~~~~~~~~
+
+The capture cycle is timed at 40 ns, so the patterns test stuck-at faults
+only. Transition faults would need a launch-on-capture mode with two
+``clk`` pulses at 8.695 ns after the load, timed with ``scan_en`` held low
+and the two pulses as the only fast edges.
+
 Budgets
 -------
 
