@@ -683,9 +683,48 @@ The shift and capture periods are both 40 ns in the locked limits. Both
 levels passed sign-off's slack check in the capture mode in run 24, and its
 flat slack is given under Flat slack.
 
-Some of scan is not covered. The scan shift check runs the final netlists
-without cell delays and has no capture cycle. We have no test patterns and
-no fault coverage figure, and the SRAMs are on no chain.
+Production test
+~~~~~~~~~~~~~~~
+
+The stuck-at patterns of release 1.4 are in the hand-off as
+``test/neiva_wse.stil.gz`` (STIL, IEEE 1450). They hold 2 chain patterns and
+1,483 capture patterns, for a test coverage of 95.73% and a fault coverage
+of 90.19% on collapsed faults (the specification, Manufacturing test, gives
+the classes). ``test/fault_summary.txt`` gives the counts by class and unit,
+``test/scan_chains.txt`` each chain's ports, length and flops in order from
+``scan_in`` with their placement and inversions (there are none), and
+``test/test_time.txt`` the test time, 224.0 ms at 25 MHz. The file is too
+large to keep in the repository, so ``make handoff`` writes it from the
+pattern set of ``make signoff``, and the release record gives its SHA-256.
+
+The tester applies the patterns as follows:
+
+#. Stop the clocks, hold ``rst_n`` and ``reg_rst_n`` high, ``mbist_en`` and
+   ``reg_clk`` low, raise ``test_mode`` and then run ``clk`` (the STIL's
+   ``test_setup``).
+#. Load all 8 chains at once with ``scan_en`` high, one bit a ``clk``
+   period of 40 ns. Chains shorter than 3,768 flops take leading fill bits.
+#. For a capture pattern, lower ``scan_en``, apply the other inputs, measure
+   the outputs, and give one ``clk`` pulse. Raise ``scan_en`` again.
+#. Unload while the next pattern loads, and compare ``scan_out`` where the
+   pattern expects a value.
+
+In each 40 ns cycle ``clk`` rises at 0 ns and falls at 20 ns, inputs change
+at 3 ns and outputs are strobed at 37 ns. These fit every port's budget in
+the ``scan_capture`` mode, the tightest being the pixel stream's 3.5 ns on
+inputs and outputs. Because an edge acts on the inputs of the cycle before
+it, the capture edge is the first pulse of the next load.
+
+In capture the clock gates follow their functional enables, so flops behind
+a closed gate keep their loaded value, as the patterns expect. The SRAMs'
+read data and the spare flops are unknown in capture, and the patterns
+expect X wherever they reach a measured bit. No output is masked otherwise.
+The first two patterns shift 0011 through every chain without a capture
+cycle and must stay first and in a row, because the chain faults that they
+are counted to detect rely on the flush running across both loads.
+
+The patterns test stuck-at faults only. The capture edge is timed at 40 ns,
+so they say nothing about delays, and the SRAMs are tested by memory BIST.
 
 Memory BIST
 -----------
@@ -853,8 +892,9 @@ must have been made first (``make signoff`` makes them all).
 
 Beside the folders are ``power_report.txt``, the power check's report on the
 final netlists, ``flat_timing.txt``, the flat timing check's summary of
-every mode and corner, and ``mask_list.txt``, the masks that the metal change
-needs.
+every mode and corner, ``mask_list.txt``, the masks that the metal change
+needs, and ``test/``, the production test patterns with their chain report,
+fault summary and test time (see Production test).
 
 The mode SDCs source a Tcl file of the sign-off command, whose
 ``at_mean_arrival`` procedure sets the port delays against the mean clock
