@@ -127,7 +127,10 @@ void Engine::write(const std::string &folder, const std::vector<std::string> &he
   size_t longest = 0;
   for (auto &chain : chains) longest = std::max(longest, chain.cells.size());
   long capture_patterns = long(patterns.size());
-  double test_time = (double(capture_patterns + chain_patterns) * double(longest + 1) + double(capture_patterns)) * 40e-9 * 1e6;
+  // one setup cycle, a load for every pattern with the unload before it overlapped, a capture cycle for
+  // every capture pattern, and the last unload
+  double cycles = 1.0 + double(capture_patterns + chain_patterns) * double(longest) + double(capture_patterns) + double(longest);
+  double test_time = cycles * 40e-9 * 1e6;
   text = "design " + design.top_name + "\n";
   text += "faults_uncollapsed " + std::to_string(total_uncollapsed) + "\n";
   text += "faults_collapsed " + std::to_string(total) + "\n";
@@ -135,14 +138,16 @@ void Engine::write(const std::string &folder, const std::vector<std::string> &he
   for (auto &entry : design.physical_by_type) text += "physical_only " + entry.first + " " + std::to_string(entry.second) + "\n";
   for (int k = 0; k < 8; k++) text += std::string("class ") + class_names[k] + " " + std::to_string(counts[k]) + "\n";
   for (int k = 0; k < 8; k++) text += std::string("class_uncollapsed ") + class_names[k] + " " + std::to_string(uncollapsed[k]) + "\n";
-  auto main_figure = coverage(counts, true), constraint_figure = coverage(counts, false);
-  auto main_uncollapsed = coverage(uncollapsed, true), constraint_uncollapsed = coverage(uncollapsed, false);
+  // Faults that only the held inputs hide change the function, so they count as undetected; the
+  // figure that leaves them out is written beside it.
+  auto main_figure = coverage(counts, false), constraint_figure = coverage(counts, true);
+  auto main_uncollapsed = coverage(uncollapsed, false), constraint_uncollapsed = coverage(uncollapsed, true);
   text += "test_coverage " + main_figure.first + "\n";
   text += "fault_coverage " + main_figure.second + "\n";
-  text += "test_coverage_constraint_as_undetected " + constraint_figure.first + "\n";
+  text += "test_coverage_constraint_excluded " + constraint_figure.first + "\n";
   text += "test_coverage_uncollapsed " + main_uncollapsed.first + "\n";
   text += "fault_coverage_uncollapsed " + main_uncollapsed.second + "\n";
-  text += "test_coverage_constraint_as_undetected_uncollapsed " + constraint_uncollapsed.first + "\n";
+  text += "test_coverage_constraint_excluded_uncollapsed " + constraint_uncollapsed.first + "\n";
   long shift_faults = 0, shift_detected = 0;
   for (size_t f = 0; f < representatives.size(); f++)
     if (shift_path[f]) {
@@ -165,19 +170,19 @@ void Engine::write(const std::string &folder, const std::vector<std::string> &he
   text += "runtime_s " + std::string(number) + "\n";
   text += "threads " + std::to_string(threads) + "\n";
   snprintf(number, sizeof number, "%.1f", test_time);
-  text += "# test time: (capture patterns + chain patterns) x (longest chain + 1) shift cycles plus one capture cycle a capture pattern, 40 ns each\n";
+  text += "# test time: 1 setup cycle, (capture + chain patterns) x longest chain shifts, 1 capture cycle a capture pattern and the last unload, 40 ns each\n";
   text += "test_time_us " + std::string(number) + "\n";
   for (auto &entry : unit_counts) {
     long unit_total = 0;
     for (long value : entry.second) unit_total += value;
-    auto figure = coverage(entry.second, true);
+    auto figure = coverage(entry.second, false);
     text += "unit " + entry.first + " " + std::to_string(entry.second[detected]) + " " + std::to_string(unit_total) + " " + figure.first +
             " " + figure.second + "\n";
   }
   for (auto &entry : unit_uncollapsed) {
     long unit_total = 0;
     for (long value : entry.second) unit_total += value;
-    auto figure = coverage(entry.second, true);
+    auto figure = coverage(entry.second, false);
     text += "unit_uncollapsed " + entry.first + " " + std::to_string(entry.second[detected]) + " " + std::to_string(unit_total) + " " +
             figure.first + " " + figure.second + "\n";
   }
