@@ -17,7 +17,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 PERIOD = 40
 CLOCK_RISE = 0
 CLOCK_FALL = 20
-INPUT_TIME = 3
+INPUT_TIME = 4.5
 STROBE_TIME = 37
 
 
@@ -246,11 +246,13 @@ def write_stil(header, patterns, channel, source):
 
     # TIMING
     write("Timing {\n")
-    write("   // The constraints time every input from the clk rise with 0 to 3.5 ns outside the chip at the least\n"
-          "   // (the pixel stream), and every output as valid at least 3.5 ns before the next rise, so inputs\n"
-          f"   // change at {INPUT_TIME} ns and outputs are strobed at {STROBE_TIME} ns. Each edge comes before the inputs of its\n"
-          "   // vector and so acts on the vector before: the capture vector's pulse ends the load, and the capture\n"
-          "   // edge is the first pulse of the next Shift loop.\n")
+    write("   // The constraints time the ports from the mean clock arrival at the block's port registers, 3.70 ns\n"
+          "   // after the clk pin at the slow corner and 1.64 ns at the fast one, with 0 to 3.5 ns for the inputs\n"
+          f"   // at the least (the pixel stream). Inputs change at {INPUT_TIME} ns, after the slow arrival and before the\n"
+          "   // fast one plus 3.5 ns, and outputs, which settle within 7.1 ns of the pin edge at the slow corner,\n"
+          f"   // are strobed at {STROBE_TIME} ns. Each edge comes before the inputs of its vector and so acts on the\n"
+          "   // vector before: the capture vector's pulse ends the load, and the capture edge is the first pulse of\n"
+          "   // the next Shift loop.\n")
     for table in ("shift", "capture"):
         write(f'   WaveformTable "{table}" {{\n')
         write(f"      Period '{PERIOD}ns';\n")
