@@ -12,6 +12,20 @@ test and R18's timing passed on the design as it stood. R19 is a gap in the
 tests, whose new checks were shown failing on the mutants they are meant to
 catch.
 
+R87 to R101 came from a reading of release 1.4's manufacturing test at
+commit 83c701a with the later working changes of the chain test and the
+STIL writer: the test generator's fault classes, collapsing and SAT proofs,
+the chain test, the test setup against the constraints, the STIL writer's
+timing and the pattern check, against the specification's Manufacturing test
+and the integration notes' Scan section, and the last corrections of 1.3
+(R84 to R86). The reading ran a static timing session with the STIL's input
+time at the slow corner, counts over the fault list, a small netlist through
+the generator, and the project's bench on 98 further faults (24 chain-test
+claims, 10 of them from fixed start states, 48 capture faults and 16
+redundant ones), all with the expected result. R87 to R89 are serious. The
+fixes of R87, R88, R93 and R101 landed after release 1.4's tag and were read
+again, which the rows after R101 give.
+
 R51 to R66 came from a reading of the 1.3 metal change (the mapping onto
 spare cells, the patch stage's scripts, the splice, the mask list, the RTL diff
 against the interface and sign-off's frozen report) at commit 16f87a1, with the
@@ -892,4 +906,125 @@ closed by a sentence in the interface and R21 by one in the specification.
        and R67 for R51's +0.643 ns; R81's offsets left out ``spare_2_26``.
      - note
      - Fixed in the record, the README and R81's row.
+     - reading
+   * - R87
+     - The STIL changed the inputs 3 ns after the ``clk`` pin edge, but the
+       port budgets count from the mean clock arrival at the port registers,
+       3.702 ns at the slow corner. With inputs at 3 ns, ``scan_in[3]`` to
+       ``u_stripe0/u_io.out_rsp_data[107]`` misses hold by 0.065 ns at the
+       slow corner, so chain 3 could take a bit one cycle early.
+     - serious
+     - Fixed after the tag: inputs change at 4.5 ns (+1.435 ns of hold at the
+       slow corner, setup met at both corners), and the STIL's comment and the
+       integration notes give the reference. The hand-off's STIL is written
+       at the fix.
+     - timing session in ``scan_capture``, slow and fast, inputs at 3.0 and
+       4.5 ns
+   * - R88
+     - The test coverage of 95.73% left out 35,934 faults that only the held
+       resets hide (30,080 reset pins and 5,827 reset buffer outputs stuck at
+       1, 27 others). They change the block's function. Counted as
+       undetected, the coverage is 92.00%, below the 95% target.
+     - serious
+     - The specification and the generator now count them as undetected and
+       give 95.73% beside it as the figure without them. The target stays
+       open; a pattern that pulses the resets with ``clk`` stopped and
+       unloads zeros would test them.
+     - counts over the fault list of the release's pattern set
+   * - R89
+     - The unit figures cover little of the logic: 528,622 of 940,969
+       collapsed faults (56.2%) are on synthesized cells with no unit in
+       their names, counted under ``top/other`` and ``wse_stripe/other``, and
+       the two flops of 1.3 under ``top/other``. The pattern check samples
+       planted faults by unit, so its 24 detected faults held no
+       combinational gate, where 86% of the capture-detected faults are on
+       one.
+     - serious
+     - Open. The unit rows are described as covering named cells. The reading
+       planted 24 random combinational capture faults on the bench, all
+       caught on their claimed patterns; the check itself does not sample
+       them.
+     - classification of the fault list by instance name; bench runs on 24
+       combinational faults
+   * - R90
+     - Documents spoke against the new test: the integration notes said
+       there were no patterns and no capture cycle, the README's open items
+       the same, and its commit lists called code commits documents.
+     - minor
+     - Fixed in the integration notes and the README.
+     - reading
+   * - R91
+     - When the SAT step reaches its time budget, the memory and setup steps
+       are skipped, and proven faults stay redundant, those blocked by a
+       memory among them.
+     - minor
+     - Open; not reached in the release run (595 s of 1,200).
+     - reading
+   * - R92
+     - A fault hidden only by an unknown source other than a memory (a
+       non-scan flop that is not constant) is classed redundant, since only
+       the memories are set free in the second proof.
+     - minor
+     - Open; no effect here, all 214 non-chain flops being constant in test.
+     - a small netlist through the generator
+   * - R93
+     - The pattern check's direct load cannot see chain order or
+       inversions, and both of its fault cases skip the serial run; the serial
+       bench pads shorter chains with zeros, not with the STIL's flush
+       continuation; chain faults that stay X count as caught; its simulation
+       runner always exits 0, though the report judges every log.
+     - minor
+     - Open, listed in the README.
+     - reading; 10 X-only chain faults from fixed start states all gave
+       known mismatches
+   * - R94
+     - The interface's table of cases still said that a tile keeps the
+       height taken at its first beat (R84 left it).
+     - minor
+     - Fixed: it points to Count framing's cycle.
+     - reading
+   * - R95
+     - A stuck Q of a chain flop is credited to a capture pattern, though the
+       flush would show it for certain.
+     - note
+     - Stands; the class is right.
+     - small netlist case
+   * - R96
+     - The flush load ignores the cells' inversion from the scan input, which
+       the chain test's continuous flush assumes is none.
+     - note
+     - Stands; no cell has an inversion, as the scan chain report shows.
+     - reading
+   * - R97
+     - The summary's test time differed from the STIL's cycle count by
+       0.04%.
+     - note
+     - Fixed after the tag: both count a setup cycle and the last unload.
+     - reading
+   * - R98
+     - The chain test leaves 7,065 scan enable faults and the register clock
+       multiplexer's select undetected, as it should where the state is not
+       known.
+     - note
+     - Stands.
+     - reading
+   * - R99
+     - The SAT encoding, the handling of conflict limits, the fault
+       simulation of every SAT answer and the collapsing were read and found
+       sound; the coverage figures were computed again from the fault list.
+     - note
+     - None needed.
+     - reading; 16 redundant faults planted, all silent
+   * - R100
+     - R81's and R86's offsets, R85's hashes and R86's times were checked
+       against the DEF, the build and the record.
+     - note
+     - None needed.
+     - reading
+   * - R101
+     - The pattern format and the integration notes did not say that the two
+       flush patterns must run first and in a row, with the shorter chains
+       padded by the flush's continuation.
+     - minor
+     - Fixed in the integration notes; the STIL writer pads so.
      - reading

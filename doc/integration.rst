@@ -672,7 +672,8 @@ The tester must keep to these settings:
   it changes. It bypasses the reset synchronizers, feeds the partitions'
   reset from ``rst_n`` and runs the register port on ``clk``, so ``reg_clk``
   is unused.
-* ``rst_n`` and ``reg_rst_n`` are held high, and ``mbist_en`` low.
+* ``rst_n`` and ``reg_rst_n`` are held high, and ``mbist_en`` and ``reg_clk``
+  low.
 * ``scan_en`` is high to shift and low to capture, and changes within the
   first 10 ns after a ``clk`` edge (see Port budgets). In shift it forces all
   clock gates on, and in capture the gates follow their functional enables.
@@ -688,9 +689,10 @@ Production test
 
 The stuck-at patterns of release 1.4 are in the hand-off as
 ``test/neiva_wse.stil.gz`` (STIL, IEEE 1450). They hold 2 chain patterns and
-1,483 capture patterns, for a test coverage of 95.73% and a fault coverage
-of 90.19% on collapsed faults (the specification, Manufacturing test, gives
-the classes). ``test/fault_summary.txt`` gives the counts by class and unit,
+1,483 capture patterns, for a test coverage of 92.00% and a fault coverage
+of 90.19% on collapsed faults, or 95.73% test coverage without the faults
+that only the held resets hide (the specification, Manufacturing test,
+gives the classes). ``test/fault_summary.txt`` gives the counts by class and unit,
 ``test/scan_chains.txt`` each chain's ports, length and flops in order from
 ``scan_in`` with their placement and inversions (there are none), and
 ``test/test_time.txt`` the test time, 224.0 ms at 25 MHz. The file is too
@@ -703,17 +705,22 @@ The tester applies the patterns as follows:
    ``reg_clk`` low, raise ``test_mode`` and then run ``clk`` (the STIL's
    ``test_setup``).
 #. Load all 8 chains at once with ``scan_en`` high, one bit a ``clk``
-   period of 40 ns. Chains shorter than 3,768 flops take leading fill bits.
+   period of 40 ns. Chains shorter than 3,768 flops take leading fill bits,
+   which in the flush patterns continue its 0011.
 #. For a capture pattern, lower ``scan_en``, apply the other inputs, measure
    the outputs, and give one ``clk`` pulse. Raise ``scan_en`` again.
 #. Unload while the next pattern loads, and compare ``scan_out`` where the
    pattern expects a value.
 
 In each 40 ns cycle ``clk`` rises at 0 ns and falls at 20 ns, inputs change
-at 3 ns and outputs are strobed at 37 ns. These fit every port's budget in
-the ``scan_capture`` mode, the tightest being the pixel stream's 3.5 ns on
-inputs and outputs. Because an edge acts on the inputs of the cycle before
-it, the capture edge is the first pulse of the next load.
+at 4.5 ns and outputs are strobed at 37 ns. The port budgets count from the
+mean clock arrival at the port registers (see Port budgets), 3.702 ns after
+the pin edge at the slow corner and 1.638 ns at the fast one, and the pixel
+stream's inputs have 3.5 ns after it. Inputs at 4.5 ns keep +1.435 ns of
+hold at the slow corner, where 3 ns would miss by 0.065 ns on
+``scan_in[3]``. The outputs settle within 7.04 ns of the pin edge at the
+slow corner (``pix_tready``). Because an edge acts on the inputs of the
+cycle before it, the capture edge is the first pulse of the next load.
 
 In capture the clock gates follow their functional enables, so flops behind
 a closed gate keep their loaded value, as the patterns expect. The SRAMs'

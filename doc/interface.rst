@@ -234,8 +234,9 @@ Write to ``CONFIG`` during a tile         takes effect for the next tile (see Co
 Tile with no committed list waiting       waits before its seed phase until a list is committed
 Commit while the other bank is not free   no bank is writable until the next seed phase ends
 Seed list write with no writable bank     acknowledged, no effect, sets ``ERROR`` bit 3
-Tile height change                        each tile keeps the height taken at its first beat;
-                                          a 128-row and a 32-row tile can follow each other directly
+Tile height change                        each tile keeps the height read in the cycle after its
+                                          first beat is taken (see Count framing); a 128-row and a
+                                          32-row tile can follow each other directly
 Write to a read-only register or field    ignored, acknowledged
 ``pix_tlast`` off a tile's last beat      tile dropped, sets ``ERROR`` bit 0, see Tile length errors;
                                           ignored with ``CONFIG`` bit 1, see Count framing

@@ -662,31 +662,36 @@ equivalence (the input and output of a buffer or inverter, a gate's inputs
 at their controlling value with its output, and a net's stem with its only
 branch), and the counts are given before and after collapsing.
 
-===================== ==========================================================
-Class                 Meaning
-===================== ==========================================================
-detected              a capture pattern, or the chain test, shows the fault at
-                      a measured bit
-redundant             a SAT proof on the fault's cone shows that no single
-                      capture under the test setup can show it
-redundant under setup the same proof fails once the held inputs are set free,
-                      so only the test setup hides the fault
-tied                  the net is held by a tie cell or a tied spare input at
-                      the stuck value
-unused                the net reaches no output, scan flop or memory, such as
-                      a spare cell's output or a dead repeater
-blocked by a memory   observable only through a memory's inputs, or
-                      controllable only from its read data
-undecided             the search or the proof reached its limit
-undetected            none of the above
-===================== ==========================================================
+========================= ======================== ===========================================
+Class                     In the fault list        Meaning
+========================= ======================== ===========================================
+detected                  ``detected``             a capture pattern, or the chain test, shows
+                                                   the fault at a measured bit
+redundant                 ``redundant``            a SAT proof on the fault's cone shows that
+                                                   no single capture can show it, even with
+                                                   the memories' pins free
+redundant under the setup ``redundant_constraint`` the same proof fails once the held inputs
+                                                   are set free, so only the test setup hides
+                                                   the fault
+tied                      ``tied``                 the net is held by a tie cell or a tied
+                                                   spare input at the stuck value
+unused                    ``unused``               the net reaches no output, scan flop or
+                                                   memory, such as a spare cell's output or a
+                                                   dead repeater
+blocked by a memory       ``memory_blocked``       observable only through a memory's inputs,
+                                                   or controllable only from its read data
+undecided                 ``undecided``            the search or the proof reached its limit
+undetected                ``undetected``           none of the above
+========================= ======================== ===========================================
 
 Test coverage is detected / (all - redundant - tied - unused), and fault
-coverage is detected / all. Faults redundant under the setup are taken out
-with the redundant ones, and a second test coverage figure counts them as
-undetected. Faults blocked by a memory, undecided and undetected count as
-undetected. Both figures are given on collapsed faults, for the whole block
-and for each unit. The target is a test coverage of at least 95%.
+coverage is detected / all, both on collapsed faults, for the whole block
+and for each unit. A fault redundant under the setup changes the block's
+function (most are reset pins stuck at 1 while the resets are held), so it
+counts as undetected, as do the faults blocked by a memory, undecided and
+undetected. The test coverage that leaves the faults redundant under the
+setup out is given beside it. The target is a test coverage of at least
+95%.
 
 Chain test
 ~~~~~~~~~~
