@@ -12,8 +12,9 @@ PATTERNS_LIBERTY ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_st
 PATTERNS_DIR ?= $(BUILD)/patterns
 PATTERN_THREADS ?= 8
 PATTERN_SEED ?= 1
-# The SAT step stops here and leaves the rest undecided, to keep inside sign-off's time.
-PATTERN_TIME_BUDGET ?= 1200
+# The SAT step stops here and leaves the rest undecided, the faults of a skipped proof among them,
+# to keep inside sign-off's time. Run 28 took 1,311 s under load, so the budget is twice that.
+PATTERN_TIME_BUDGET ?= 2400
 PATTERN_CONSTRAINTS := test_mode=1 rst_n=1 reg_rst_n=1 mbist_en=0 reg_clk=0
 
 ATPG_SOURCES := $(addprefix atpg/,netlist.cpp engine.cpp faults.cpp cnf.cpp chain.cpp output.cpp api.cpp)

@@ -169,8 +169,17 @@ def sat_step(arguments, started):
         print(f"sat: {len(targets)} open, round of {len(chunk)}: {stats}", flush=True)
 
     # untestable faults: with the memories as free inputs and their inputs observed, then with the constraints free
+    # a proof skipped at the budget leaves its faults undecided, never redundant
+    def skip(faults):
+        for fault in faults:
+            if core.atpg_get_class(fault) == CLASS["redundant"]:
+                core.atpg_set_class(fault, CLASS["undecided"], 2)
+                stats["out_of_time"] += 1
+
     memory = 0
-    if not over():
+    if over():
+        skip(proven)
+    else:
         results = pool.map(solve, [(fault, MEMORY_FREE, limit) for fault in proven + unobservable], chunksize=8)
         for fault, status, cube in results:
             if status == "sat":
@@ -178,7 +187,9 @@ def sat_step(arguments, started):
                 memory += 1
     constraint = 0
     targets = [fault for fault in proven if core.atpg_get_class(fault) == CLASS["redundant"]]
-    if targets and not over():
+    if targets and over():
+        skip(targets)
+    elif targets:
         results = pool.map(solve, [(fault, CONSTRAINTS_FREE, limit) for fault in targets], chunksize=8)
         for fault, status, cube in results:
             if status == "sat":
@@ -205,7 +216,7 @@ def main():
     parser.add_argument("--random-words", type=int, default=16)
     parser.add_argument("--random-stop", type=float, default=0.002)
     parser.add_argument("--conflicts", type=int, default=20000)
-    parser.add_argument("--time-budget", type=float, default=1200.0, help="seconds before the SAT step stops")
+    parser.add_argument("--time-budget", type=float, default=2400.0, help="seconds before the SAT step stops")
     parser.add_argument("--round", type=int, default=1024, help="faults a SAT round, fixed so results do not depend on threads")
     parser.add_argument("--no-sat", action="store_true")
     parser.add_argument("--no-compaction", action="store_true")
