@@ -20,11 +20,13 @@ timing and the pattern check, against the specification's Manufacturing test
 and the integration notes' Scan section, and the last corrections of 1.3
 (R84 to R86). The reading ran a static timing session with the STIL's input
 time at the slow corner, counts over the fault list, a small netlist through
-the generator, and the project's bench on 98 further faults (24 chain-test
-claims, 10 of them from fixed start states, 48 capture faults and 16
-redundant ones), all with the expected result. R87 to R89 are serious. The
-fixes of R87, R88, R93 and R101 landed after release 1.4's tag and were read
-again, which the rows after R101 give.
+the generator, and the project's bench on 88 further faults (24 chain-test
+claims, 48 capture faults and 16 redundant ones) and 10 of the chain-test claims again from fixed start
+states, all with the expected result. R87 to R89 are serious. The fixes of
+R87, R88, R90, R94, R97 and R101 landed after release 1.4's tag at 8deb511
+and were read again with timing sessions at three corners, the coverage
+figures computed again from the fault list, and the STIL written and
+checked, which gave R102 to R109.
 
 R51 to R66 came from a reading of the 1.3 metal change (the mapping onto
 spare cells, the patch stage's scripts, the splice, the mask list, the RTL diff
@@ -1022,9 +1024,69 @@ closed by a sentence in the interface and R21 by one in the specification.
      - None needed.
      - reading
    * - R101
-     - The pattern format and the integration notes did not say that the two
+     - The generator's notes and the integration notes did not say that the two
        flush patterns must run first and in a row, with the shorter chains
        padded by the flush's continuation.
      - minor
-     - Fixed in the integration notes; the STIL writer pads so.
+     - Fixed in both; the STIL writer pads so.
+     - reading
+   * - R102
+     - Once faults redundant under the setup count as undetected, a SAT
+       step that reaches its time budget after the capture proofs raised the
+       headline: the memory and setup proofs were skipped without a mark, and
+       their faults stayed redundant (a small case went from 66.07% to
+       72.55%). Run 28's SAT step took 1,311 s against the budget of 1,200 s,
+       which it checks before each round, and its fault list equals the
+       working build's, so no proof was skipped there.
+     - serious
+     - Fixed after the tag: a proof skipped at the budget leaves its faults
+       undecided and counts them in ``sat_stopped_at_budget``, and the budget
+       is 2,400 s. The skip path was read, not run on the full design.
+     - a small netlist with the budget passed at the end of the capture
+       proofs; run 28's summary
+   * - R103
+     - The hand-off of run 28 would carry the STIL with inputs at 3 ns and
+       a summary whose test coverage is 95.73%, against the notes' 4.5 ns
+       and 92.00%.
+     - serious
+     - The hand-off is written again from run 28's build at the commit of
+       the fixes, and the release record gives that commit and its files'
+       hashes.
+     - reading of the release script
+   * - R104
+     - The STIL check compares the order of events, not their times, so a
+       copy with inputs back at 3 ns passed it.
+     - minor
+     - Open.
+     - a STIL edited back to 3 ns, STIL CHECK PASS
+   * - R105
+     - The README still said that the commits after fbaae96 and a77b447
+       changed documents and run records only.
+     - minor
+     - Fixed in the README, with the CI run at 8e670d2.
+     - reading
+   * - R106
+     - The paragraph before R87 counted 98 faults where its parts add to 88,
+       listed R93 as fixed, and promised rows that did not exist.
+     - minor
+     - Fixed.
+     - reading
+   * - R107
+     - The specification still gave the unit figures as if they covered
+       each unit's logic; 632,113 faults (67.2%) are under the ``other``
+       units, 528,622 of them on synthesized cells and 103,491 on cells that
+       layout added.
+     - minor
+     - Fixed: the specification says what a unit holds.
+     - counts over the fault list
+   * - R108
+     - The integration notes named the held resets alone for the faults that
+       the setup hides; 101 of them are hidden by ``test_mode``.
+     - note
+     - Fixed: "held inputs".
+     - counts over the fault list
+   * - R109
+     - No unit case checks the coverage figure that the summary writes.
+     - minor
+     - Open.
      - reading

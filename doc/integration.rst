@@ -691,7 +691,7 @@ The stuck-at patterns of release 1.4 are in the hand-off as
 ``test/neiva_wse.stil.gz`` (STIL, IEEE 1450). They hold 2 chain patterns and
 1,483 capture patterns, for a test coverage of 92.00% and a fault coverage
 of 90.19% on collapsed faults, or 95.73% test coverage without the faults
-that only the held resets hide (the specification, Manufacturing test,
+that only the held inputs hide (the specification, Manufacturing test,
 gives the classes). ``test/fault_summary.txt`` gives the counts by class and unit,
 ``test/scan_chains.txt`` each chain's ports, length and flops in order from
 ``scan_in`` with their placement and inversions (there are none), and
