@@ -13,7 +13,8 @@ PATTERNS_DIR ?= $(BUILD)/patterns
 PATTERN_THREADS ?= 8
 PATTERN_SEED ?= 1
 # The SAT step stops here and leaves the rest undecided, the faults of a skipped proof among them,
-# to keep inside sign-off's time. Run 28 took 1,311 s under load, so the budget is twice that.
+# so that a stuck run ends. It counts wall time from the generator's start and is checked between
+# steps; run 28 reached 1,311 s under load, so it is about twice the former 1,200 s.
 PATTERN_TIME_BUDGET ?= 2400
 PATTERN_CONSTRAINTS := test_mode=1 rst_n=1 reg_rst_n=1 mbist_en=0 reg_clk=0
 

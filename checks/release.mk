@@ -114,6 +114,8 @@ handoff: wse_stripe neiva_wse
 	  && python3 flow/scan_report.py --output $(HANDOFF_TEST)/scan_chains.txt --compare $(PATTERNS_DIR)/patterns.txt; } \
 	  > $(HANDOFF_TEST)/patterns.log 2>&1 || { tail -n 5 $(HANDOFF_TEST)/patterns.log; echo "handoff: test patterns failed"; exit 1; }
 	@grep '^test time: ' $(HANDOFF_TEST)/patterns.log > $(HANDOFF_TEST)/test_time.txt && rm $(HANDOFF_TEST)/patterns.log
+	@grep -q '^test_coverage_constraint_excluded ' $(PATTERNS_DIR)/summary.txt \
+	  || { echo "handoff: $(PATTERNS_DIR)/summary.txt is from a generator that left faults hidden by the setup out of the test coverage; run make patterns"; exit 1; }
 	@cp $(PATTERNS_DIR)/summary.txt $(HANDOFF_TEST)/fault_summary.txt
 	@cd $(HANDOFF) && find . -type f ! -name contents.sha256 | sort | xargs sha256sum > contents.sha256
 	@echo "handoff: $$(wc -l < $(HANDOFF)/contents.sha256) files in $(HANDOFF), listed in contents.sha256"

@@ -26,7 +26,9 @@ states, all with the expected result. R87 to R89 are serious. The fixes of
 R87, R88, R90, R94, R97 and R101 landed after release 1.4's tag at 8deb511
 and were read again with timing sessions at three corners, the coverage
 figures computed again from the fault list, and the STIL written and
-checked, which gave R102 to R109.
+checked, which gave R102 to R109; R102 and R103 are serious. Their fixes
+were read once more, with the skip path run on the small cases, which gave
+R110 and R111.
 
 R51 to R66 came from a reading of the 1.3 metal change (the mapping onto
 spare cells, the patch stage's scripts, the splice, the mask list, the RTL diff
@@ -960,7 +962,8 @@ closed by a sentence in the interface and R21 by one in the specification.
        are skipped, and proven faults stay redundant, those blocked by a
        memory among them.
      - minor
-     - Open; not reached in the release run (595 s of 1,200).
+     - Fixed after the tag by f5e3470 (see R102); not reached in run 28,
+       whose SAT step took 1,311 s and skipped no proof.
      - reading
    * - R92
      - A fault hidden only by an unknown source other than a memory (a
@@ -1049,13 +1052,14 @@ closed by a sentence in the interface and R21 by one in the specification.
        a summary whose test coverage is 95.73%, against the notes' 4.5 ns
        and 92.00%.
      - serious
-     - The hand-off is written again from run 28's build at the commit of
-       the fixes, and the release record gives that commit and its files'
-       hashes.
+     - The generator runs again at the commit of the fixes on run 28's
+       netlists and DEFs, the hand-off is written from that, and the release
+       record gives that commit and the files' hashes. The hand-off now stops
+       on a summary from a generator that left those faults out.
      - reading of the release script
    * - R104
      - The STIL check compares the order of events, not their times, so a
-       copy with inputs back at 3 ns passed it.
+       copy with inputs back at 3 ns, or with the strobe at 2 ns, passed it.
      - minor
      - Open.
      - a STIL edited back to 3 ns, STIL CHECK PASS
@@ -1090,3 +1094,19 @@ closed by a sentence in the interface and R21 by one in the specification.
      - minor
      - Open.
      - reading
+   * - R110
+     - A memory or setup proof that stops at its conflict limit leaves its
+       fault redundant, as R102's skip did, and is not counted; at most the
+       566 redundant faults of run 28 are affected, 0.06 points of test
+       coverage.
+     - minor
+     - Open.
+     - a copy of the driver that returns the limit in those proofs
+   * - R111
+     - Nothing fails when the generator stops at its budget: ``make
+       patterns``, the pattern check and the hand-off pass with a result that
+       depends on the machine's load, and no unit case runs the skip path.
+     - minor
+     - Open; the skip path was run on the small cases by changing the
+       driver's clock (all skipped faults undecided).
+     - the small cases with the budget passed after the capture proofs

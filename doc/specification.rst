@@ -686,9 +686,9 @@ undetected                ``undetected``           none of the above
 
 Test coverage is detected / (all - redundant - tied - unused), and fault
 coverage is detected / all, both on collapsed faults, for the whole block
-and for each unit. A unit holds the cells named after it; synthesized and
-layout cells without a unit in their names count under the level's
-``other``, which holds two thirds of the faults. A fault redundant under the setup changes the block's
+and for each unit. A unit holds the cells named after it. Synthesized and
+layout cells without a unit in their names count under each level's
+``other``, which together hold two thirds of the faults. A fault redundant under the setup changes the block's
 function (most are reset pins stuck at 1 while the resets are held), so it
 counts as undetected, as do the faults blocked by a memory, undecided and
 undetected. The test coverage that leaves the faults redundant under the
