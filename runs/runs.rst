@@ -30,7 +30,9 @@ for release 1.2, commit 4273b64 made the loader's ready count only a
 taken beat, after the stream pause test showed it low every other cycle at
 a paused last beat (record "Release 1.2 run"), and for release 1.3, commits
 6eec6ae and cfb8242 added count framing and the ID's minor revision, for a
-sender that never drives ``pix_tlast`` (record "Release 1.3 run").
+sender that never drives ``pix_tlast`` (record "Release 1.3 run"). Release
+1.4 changed no RTL or layout; it added the stuck-at test patterns (record
+"Release 1.4 run").
 
 Table
 -----
@@ -456,3 +458,25 @@ Table
      - 0
      - 412,065
      - Release 1.3 run
+   * - 28
+     - 8deb511
+     - wse_stripe
+     - 1.3's layout unchanged, sign-off, release
+     - +0.105
+     - 0
+     - +0.105
+     - 0
+     - 0
+     - 729,928
+     - Release 1.4 run
+   * - 28
+     - 8deb511
+     - neiva_wse
+     - 1.3's layout unchanged with test patterns, sign-off, release
+     - +0.165
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 412,065
+     - Release 1.4 run
