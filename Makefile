@@ -366,6 +366,7 @@ include checks/partition_unchanged.mk
 include checks/release_1_3.mk
 include tests/sram_model/sram_model.mk
 include tests/stream_pause/stream_pause.mk
+include tests/capture_skew/capture_skew.mk
 include tests/group_gates/group_gates.mk
 include atpg/atpg.mk
 include tests/stil/stil.mk

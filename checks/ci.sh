@@ -47,6 +47,7 @@ top_level() {
   step signoff_top_function function_checks neiva_wse
   step sram_model build sram-model sram-model-faults sram-model-bench
   step stream_pause build stream-pause stream-pause-faults
+  step capture_skew build capture-skew capture-skew-fault
   step group_gates build group-gates group-gates-early-drop group-gates-spare group-gates-faults
   step atpg_tests build atpg-tests atpg-tests-fault
   step stil_cases build stil-cases
@@ -88,7 +89,7 @@ wait
 cat "$LOGS/group_neiva_wse.log" "$LOGS/group_wse_stripe.log"
 
 # COUNT
-expected="model_tests test_cases signoff_top_function sram_model stream_pause group_gates atpg_tests stil_cases signoff_stripe_function xbar_latency flow_partition early_stripe
+expected="model_tests test_cases signoff_top_function sram_model stream_pause capture_skew group_gates atpg_tests stil_cases signoff_stripe_function xbar_latency flow_partition early_stripe
   top_synthesis early_top reset_sim place_both floorplan clock_gating flow_full scan_shift flat_timing"
 passed=0
 failures=""

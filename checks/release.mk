@@ -40,7 +40,7 @@ release:
 # netlist cases read the final netlists.
 FAULT_TARGETS := check-floorplan-faults check-scan-shift-faults check-reset-sim-faults check-clock-gating-faults \
   check-partition-unchanged-faults check-release-1-3-faults \
-  check-flat-timing-faults check-power-faults sram-model-faults stream-pause-faults check-patterns-faults atpg-tests-fault
+  check-flat-timing-faults check-power-faults sram-model-faults stream-pause-faults capture-skew-fault check-patterns-faults atpg-tests-fault
 FAULTS_OUT := $(BUILD)/own_checks/fault_targets
 
 # The clean-up stands on a line of its own, which make -n leaves alone.

@@ -73,6 +73,7 @@ own_check antenna "^ANTENNA STRICT (PASS|FAIL)" "^ANTENNA STRICT PASS" check-ant
   own_check patterns_timed "^CHECK PATTERNS TIMED (PASS|FAIL)" "^CHECK PATTERNS TIMED PASS" check-patterns-timed
 } &
 {
+  own_check capture_skew "^CAPTURE SKEW (PASS|FAIL)" "^CAPTURE SKEW PASS$" capture-skew
   own_check scan_shift "^SCAN SHIFT (PASS|FAIL)" "^SCAN SHIFT PASS$" check-scan-shift
   own_check reset_sim "^RESET SIM (PASS|FAIL)" "^RESET SIM PASS$" check-reset-sim $final_netlists
   own_check clock_gating "^CLOCK GATING (PASS|FAIL)" "^CLOCK GATING PASS" check-clock-gating $final_netlists
@@ -108,7 +109,7 @@ for design in wse_stripe neiva_wse; do
 done
 
 # The verdicts go to the summary in a fixed order, whichever group ended first.
-for name in scan_shift reset_sim flat_timing floorplan clock_gating partition_unchanged release_1_3 power antenna patterns patterns_timed; do
+for name in capture_skew scan_shift reset_sim flat_timing floorplan clock_gating partition_unchanged release_1_3 power antenna patterns patterns_timed; do
   if [ -s "$OUT/check_$name.verdict" ]; then
     say "$(cat "$OUT/check_$name.verdict")"
   else

@@ -70,11 +70,11 @@
       "+test=backpressure +seed=1",
       "+test=seeds",
       "+test=residue,uniform",
-      "+test=reset_core",
+      "+test=reset_core,reset_list_write",
       "+test=reset_reg,framing_stray",
-      "+test=mbist",
+      "+test=mbist,bist_last_beat",
       "+test=registers,framing_switch",
-      "+test=backpressure +seed=2",
+      "+test=backpressure,bist_list_write +seed=2",
       "+test=realign,framing_discard"
     ]
   },

@@ -21,7 +21,7 @@ module wse_csr (
   output reg         config_count_framing,
 
   // SEED LISTS
-  input  wire        seed_list_hold,          // BIST, hold list writes and clear the lists
+  input  wire        seed_list_hold,          // BIST, drop list writes and clear the lists
   input  wire        list_take,               // a seed phase starts on the oldest list
   input  wire        list_free,               // that seed phase has ended
   output wire        list_waiting,
@@ -73,6 +73,7 @@ module wse_csr (
   localparam [2:0] PORT_CHECK1  = 3'd2;
   localparam [2:0] PORT_CHECK2  = 3'd3;
   localparam [2:0] PORT_ACK     = 3'd4;
+  localparam [2:0] PORT_CHECK3  = 3'd5;
 
   reg        request_in;
   reg        write_in;
@@ -83,6 +84,7 @@ module wse_csr (
   reg        cross_request;              // to the core side, data held in the port registers
   reg [31:0] port_capture;
   reg        error_cut;                  // ERROR bit 2
+  reg        request_in_core_reset;      // the pending request was raised before rst_n ended
 
   wire       cross_ack_seen;
   wire       core_ready;
@@ -91,6 +93,8 @@ module wse_csr (
   reg [31:0] cross_rdata;                // core side, stable while cross_ack is high
 
   wire error_access = (address_in == ADDRESS_ERROR);
+  wire port_list_write = write_in & ((address_in == ADDRESS_MARKER_ADDR) | (address_in == ADDRESS_MARKER_DATA)
+                       | (address_in == ADDRESS_SEED_COUNT) | (address_in == ADDRESS_COMMIT));
 
   // Port registers
   // The host holds the transfer stable while csr_req is high, so the transfer registers load
@@ -141,11 +145,23 @@ module wse_csr (
     .data_out (core_ready)
   );
 
+  // Seed list writes raised in a core reset
+  // A request seen while the core reset is still on its way out of the synchronizer was raised
+  // before rst_n rose. A seed list write among those would act on lists that the reset cleared
+  // after it was issued, so it is dropped as a cut transfer once both sides are ready.
+  always @(posedge register_clk or negedge register_rst_n) begin
+    if (!register_rst_n) begin
+      request_in_core_reset <= 1'b0;
+    end else begin
+      request_in_core_reset <= request_in & (request_in_core_reset | ~core_reset_register_n);
+    end
+  end
+
   // Handshake
-  // The read data is captured one cycle after the acknowledge is seen and kept only if the core
-  // is still out of reset two cycles later. A core reset clears cross_rdata together with
-  // cross_ack, and both crossings take two stages, so a capture that could hold cleared data is
-  // always turned into a cut transfer.
+  // The read data is captured when the acknowledge is first seen and kept only if the core is
+  // still out of reset at a sample of core_ready taken one cycle after that capture. A core
+  // reset clears cross_rdata together with cross_ack, so a capture that could hold cleared data,
+  // even with skew between the two resets, is always turned into a cut transfer.
   // Idle with no request, the handshake holds every register, so its clock stops.
   wse_clock_gate u_port_gate (
     .clk         (register_clk),
@@ -169,8 +185,15 @@ module wse_csr (
         // side that is still in reset, whichever domain leaves reset first.
         PORT_IDLE: begin
           if (request_in && !cross_ack_seen && core_ready) begin
-            cross_request <= 1'b1;
-            port_state    <= PORT_REQUEST;
+            if (request_in_core_reset && port_list_write) begin
+              csr_ack    <= 1'b1;
+              csr_rdata  <= 32'h0000_0000;
+              error_cut  <= 1'b1;
+              port_state <= PORT_ACK;
+            end else begin
+              cross_request <= 1'b1;
+              port_state    <= PORT_REQUEST;
+            end
           end
         end
 
@@ -187,7 +210,7 @@ module wse_csr (
           end
         end
 
-        PORT_CHECK1: begin
+        PORT_CHECK1, PORT_CHECK2: begin
           if (!core_ready) begin
             cross_request <= 1'b0;
             csr_ack       <= 1'b1;
@@ -195,11 +218,11 @@ module wse_csr (
             error_cut     <= 1'b1;
             port_state    <= PORT_ACK;
           end else begin
-            port_state <= PORT_CHECK2;
+            port_state <= (port_state == PORT_CHECK1) ? PORT_CHECK2 : PORT_CHECK3;
           end
         end
 
-        PORT_CHECK2: begin
+        PORT_CHECK3: begin
           cross_request <= 1'b0;
           csr_ack       <= 1'b1;
           port_state    <= PORT_ACK;
@@ -238,6 +261,7 @@ module wse_csr (
   localparam [2:0] CORE_EXECUTE  = 3'd4;
   localparam [2:0] CORE_MARKER   = 3'd5;
   localparam [2:0] CORE_ACK      = 3'd6;
+  localparam [2:0] CORE_CONFIRM3 = 3'd7;
 
   wire       request_seen;
 
@@ -292,19 +316,21 @@ module wse_csr (
   end
 
   // Transfer
-  // A request is captured when first seen and executed only if it is still seen two cycles
-  // later. A register port reset lowers the request and clears the port registers at once,
-  // and the confirmation keeps a capture taken across that edge from being used.
+  // A request is captured when first seen and executed only if it is still seen three cycles
+  // later, in a sample of cross_request taken one cycle after the capture. A register port
+  // reset lowers the request and clears the port registers, and with any skew between them
+  // below one clk cycle the confirmation keeps a capture taken across that reset from being used.
   wire transfer_executes = (core_state == CORE_EXECUTE);
   wire register_write    = transfer_executes & transfer_write;
   wire data_written      = (core_state == CORE_MARKER) & marker_write_ack;
 
-  // Seed list writes wait while BIST holds them, and have no effect while no bank is writable
+  // Seed list writes have no effect while BIST clears the lists or while no bank is writable
   wire list_access   = (transfer_address == ADDRESS_MARKER_ADDR) | (transfer_address == ADDRESS_MARKER_DATA)
                      | (transfer_address == ADDRESS_SEED_COUNT) | (transfer_address == ADDRESS_COMMIT);
-  wire list_held     = list_access & seed_list_hold;
   wire list_write    = register_write & list_access & ~seed_list_hold;
-  wire list_refused  = list_write & ~write_open;
+  wire list_dropped  = (register_write & list_access & seed_list_hold)
+                     | ((core_state == CORE_MARKER) & ~marker_write_ack & seed_list_hold);
+  wire list_refused  = (list_write & ~write_open) | list_dropped;
   wire list_accepted = list_write & write_open;
 
   // The acknowledge is high in reset and until the request has been seen low, which tells the
@@ -350,6 +376,10 @@ module wse_csr (
         end
 
         CORE_CONFIRM2: begin
+          core_state <= request_seen ? CORE_CONFIRM3 : CORE_IDLE;
+        end
+
+        CORE_CONFIRM3: begin
           core_state <= request_seen ? CORE_EXECUTE : CORE_IDLE;
         end
 
@@ -358,11 +388,7 @@ module wse_csr (
             cross_rdata <= read_value;
             cross_ack   <= 1'b1;
             core_state  <= CORE_ACK;
-          end else if (list_held) begin
-            // A register port reset drops the request, so a held write is dropped with it rather
-            // than finishing later and acknowledging the port's next request
-            core_state <= request_seen ? CORE_EXECUTE : CORE_IDLE;
-          end else if (transfer_address == ADDRESS_MARKER_DATA && write_open) begin
+          end else if (transfer_address == ADDRESS_MARKER_DATA && write_open && !seed_list_hold) begin
             if (!marker_write_ack) begin
               marker_write_request <= 1'b1;
               core_state           <= CORE_MARKER;
@@ -374,8 +400,9 @@ module wse_csr (
           end
         end
 
+        // BIST blocks the marker table's write port, and a write that it overtakes is dropped
         CORE_MARKER: begin
-          if (marker_write_ack) begin
+          if (marker_write_ack || seed_list_hold) begin
             marker_write_request <= 1'b0;
             cross_rdata          <= 32'h0000_0000;
             cross_ack            <= 1'b1;

@@ -294,7 +294,7 @@ module wse_labeler (
     if (!rst_n) begin
       tile_sent <= 1'b0;
     end else begin
-      tile_sent <= label_taken & lab_tlast & ~abort;
+      tile_sent <= label_taken & lab_tlast;
     end
   end
 

@@ -78,12 +78,12 @@ reason = "acknowledge level from clk back to the register port through two stage
 [[crossing]]
 scheme = "qualified"
 from = ["u_csr.write_in", "u_csr.address_in", "u_csr.wdata_in"]
-reason = "the host holds the transfer stable while csr_req is high, and clk takes it only after the synchronized request has been seen for two more cycles"
+reason = "the host holds the transfer stable while csr_req is high; clk captures it when it first sees the synchronized request and uses it only if the request is still seen in a sample taken one cycle after the capture, so a register port reset that reaches the fields and the request with any skew below one clk cycle drops the transfer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_csr.cross_rdata"]
-reason = "read data is written before the acknowledge rises and held while it is high, and the register port takes it one cycle after the synchronized acknowledge"
+reason = "read data is written before the acknowledge rises and held while it is high; the register port captures it when it first sees the synchronized acknowledge and uses it only if the core is still seen out of reset in a sample taken one cycle after the capture, since a core reset clears the data"
 
 # STRUCTURE
 [[allow]]
@@ -101,9 +101,9 @@ names = [
 reason = "a label is at most 256, so bits [15:9] of each 16-bit label field are always 0"
 
 # SCAN
-# The bench's count framing, ID and CONFIG read-back fail on release 1.2's RTL.
+# The bench's seed list and tile count tests fail on release 1.3's register port and labeler.
 [[fault]]
-patch = "tests/faults/rtl_1_2.patch"
+patch = "tests/faults/rtl_1_3.patch"
 fails = "bench"
 
 [[inserted]]
