@@ -12,6 +12,11 @@ test and R18's timing passed on the design as it stood. R19 is a gap in the
 tests, whose new checks were shown failing on the mutants they are meant to
 catch.
 
+R112 to R114 are defects of the register port and the label stream in the
+RTL of releases 1.3 and 1.4, and R115 to R117 are statements of the
+interface, the integration notes and the specification that the design did
+not meet. The fixes of R112 to R114 are in the RTL after release 1.4's tag.
+
 R87 to R101 came from a reading of release 1.4's manufacturing test at
 commit 83c701a with the later working changes of the chain test and the
 STIL writer: the test generator's fault classes, collapsing and SAT proofs,
@@ -1110,3 +1115,89 @@ closed by a sentence in the interface and R21 by one in the specification.
      - Open; the skip path was run on the small cases by changing the
        driver's clock (all skipped faults undecided).
      - the small cases with the budget passed after the capture proofs
+   * - R112
+     - A seed list write raised while BIST clears the lists, or raised in a
+       core reset, acted on the lists after the clear, with no error bit.
+       BIST held such a write until two cycles after ``mbist_en`` fell and
+       then served it, so a ``MARKER_COMMIT`` raised during BIST committed
+       the cleared bank with count 0 (label 0 everywhere in the next tile),
+       and a ``MARKER_DATA`` write took entry 0 of the list written after
+       BIST (shifted labels). A write raised while ``rst_n`` was low was
+       served after the reset in the same way.
+     - serious
+     - A seed list write executed during the seed list hold, or a
+       ``MARKER_DATA`` write waiting for the marker table when BIST starts,
+       ends at once with no effect and sets ``ERROR`` bit 3, and the lists
+       read as cleared during BIST. One raised in a core reset ends as a cut
+       transfer once both sides are out of reset and sets ``ERROR`` bit 2.
+       BIST holds no register write. The integration notes read ``ERROR``
+       before the lists are written again.
+     - bench tests ``bist_list_write`` (a commit and a ``MARKER_DATA``
+       write raised during BIST) and ``reset_list_write`` (a commit raised
+       in a core reset, and a seed list write raised in the first
+       ``reg_clk`` cycle after it, which is served)
+   * - R113
+     - A register port reset that reaches the port registers 0.3 ns before
+       the ``clk`` edge at which the ``clk`` side first sees a request, and
+       the request 0.3 ns after it, lets that side capture half-cleared
+       fields, so a ``SCRATCH`` (0x2C) write of 1 executes as a ``CONFIG``
+       (0x04) write.
+     - serious
+     - Each side confirms what it takes. The ``clk`` side executes only if
+       a sample of the request taken one ``clk`` cycle after the capture is
+       still high, and the ``reg_clk`` side uses the read data only if the
+       core is still seen out of reset one ``reg_clk`` cycle after its
+       capture. A transfer takes one more cycle of each clock.
+     - bench test ``capture_skew`` (skew forced on the port registers and
+       the request for a write, and on the read data and the core-ready
+       path for a read)
+   * - R114
+     - A tile's last label beat taken at the ``clk`` edge at which BIST
+       clears ``lab_tvalid`` had been handed over but was not counted, so
+       ``TILE_COUNT`` fell one behind the label stream.
+     - minor
+     - ``TILE_COUNT`` counts every last label beat that is taken, that one
+       included.
+     - bench test ``bist_last_beat`` (the beat taken at the edge at which
+       ``mbist_en`` is first seen high, and at the next one)
+   * - R115
+     - The interface said that ``rst_n`` cuts every transfer whose
+       ``csr_ack`` has not risen. A transfer whose read data the port took
+       before the reset had crossed closes normally, with ``csr_ack`` up to
+       two ``reg_clk`` cycles after the fall: an ``ID`` read raised 6.5
+       ``reg_clk`` cycles before the fall returned 0x57530103 with ``ERROR``
+       bit 2 clear. A write in that window took effect.
+     - minor
+     - The interface's Resets gives the two-cycle window. No change to the
+       RTL.
+     - no bench test; the case was not run in the bench
+   * - R116
+     - The integration notes allowed any ``clk`` below 115 MHz. With ``clk``
+       slower than ``reg_clk``, a ``reg_rst_n`` that cuts a transfer lets the
+       next request take the cut transfer's acknowledge, because the port
+       reads a low acknowledge as an idle ``clk`` side while that side still
+       confirms and executes the old request. With ``clk`` at 10 MHz and
+       ``reg_clk`` at 25 MHz, a ``CONFIG`` write of 1 right after a
+       ``SCRATCH`` write cut by a 100 ns ``reg_rst_n`` was acknowledged with
+       no effect, and an ``ID`` read in its place returned 0.
+     - minor
+     - The integration notes ask for ``clk`` at least twice as fast as
+       ``reg_clk`` where ``reg_rst_n`` can fall during a transfer, and the
+       interface's Resets refers to that. No change to the RTL.
+     - no bench test; the figures (faults at ``clk`` 22.7 MHz and below,
+       none at 23.8 MHz and above or at twice ``reg_clk``) were measured
+       outside the bench on release 1.3's RTL and not again after R113's
+       extra confirmation cycle
+   * - R117
+     - The specification said that the result is the watershed of the
+       lower-complete image. Where a pixel with a strictly lower neighbour
+       has several equally low neighbours at different plateau distances,
+       its arrow takes the first in neighbour order, while steepest descent
+       of the lower-complete image takes the one nearest its plateau's lower
+       edge. On rough terrain the two differ on 1 to 5% of a tile's labels.
+     - note
+     - The specification claims only that plateau pixels follow the
+       distance to their lower edges, and the class 1 arrow rule says that
+       plateau distances do not count. The rule meets the requirement,
+       since those neighbours are equally steep. No change to the RTL.
+     - no test; the 1 to 5% figure was not measured in the project

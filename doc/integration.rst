@@ -614,8 +614,9 @@ been loaded. Memory BIST may be run first (see Memory BIST).
 A core-only reset is ``rst_n`` low with ``reg_rst_n`` high. ``clk`` may be
 stopped during it. The SoC must then expect a label stream in progress to end
 without ``lab_tlast``, write and commit the seed lists again, and read
-``ERROR`` bit 2, which is set if the reset cut a register transfer. A core
-reset also clears ``BIST_RESULT``, so the result must be read before it.
+``ERROR`` bit 2, which is set if the reset cut a register transfer or dropped
+a seed list write raised in it. A core reset also clears ``BIST_RESULT``, so
+the result must be read before it.
 
 In a gate-level chip simulation that starts from random or unknown states,
 the resets need a falling edge. Our bench drops both resets 1 ns into the run
@@ -749,8 +750,11 @@ The SoC runs it as follows:
    until ``mbist_en`` falls. ``STATUS`` bits 1 and 2 copy them.
 #. Read ``BIST_RESULT`` if ``mbist_fail`` is high. It has one fail bit per
    memory.
-#. Lower ``mbist_en``, then write and commit the seed lists again, because
-   BIST clears them and overwrites all memories.
+#. Lower ``mbist_en``.
+#. Read ``ERROR``. Bit 3 set means that a seed list write of software's own
+   was dropped during BIST. Clear the bit.
+#. Write and commit the seed lists again, because BIST clears them and
+   overwrites all memories.
 
 A full run takes 23,082 ``clk`` cycles from the rise of ``mbist_en`` to
 ``mbist_done``, or 200.7 us at 8.695 ns. The figure is the first BIST of the
@@ -982,7 +986,9 @@ The chip team must check these points, which our runs do not cover:
 * Each input is driven at least like an ``sg13g2_buf_4``, and each output
   sees at most 10 fF.
 * ``clk`` runs no faster than 115 MHz and ``reg_clk`` no faster than 25 MHz,
-  asynchronous to each other. The bench ran only these two frequencies.
+  asynchronous to each other. The bench ran only these two frequencies. A
+  ``reg_rst_n`` that can fall during a transfer needs ``clk`` at least twice
+  as fast as ``reg_clk``.
 * All ten taps are fed, and the chip's drop up to them fits its budget.
 * ``test_mode`` is low in functional use and changes only with the clocks
   stopped.

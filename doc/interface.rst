@@ -49,11 +49,11 @@ framing (see Count framing).
 
 ``pix_tready`` is high only while the engine can take the current tile's
 beats. It is low during reset, while a loaded tile waits for a seed list,
-during the seed, plateau and jump phases, while ``mbist_en`` is high and for
-two cycles after it falls. It also falls in the cycle after a tile's last
-beat has been taken, and in no other cycle of a tile. A sender may pause at
-any beat, the last one included, and ``pix_tready`` stays high while it
-waits. The next tile can be sent as soon as the previous one
+during the seed, plateau and jump phases, and while ``mbist_en`` is high.
+After ``mbist_en`` falls it rises at the sixth ``clk`` edge. It also falls in
+the cycle after a tile's last beat has been taken, and in no other cycle of a
+tile. A sender may pause at any beat, the last one included, and
+``pix_tready`` stays high while it waits. The next tile can be sent as soon as the previous one
 has finished its jump phase, while that tile's labels are being sent.
 
 Tile length errors
@@ -159,7 +159,8 @@ read 0 and ignore writes, and are acknowledged like the others.
 Registers
 ---------
 
-Addresses are byte addresses. Reset values apply after ``rst_n`` unless the
+Addresses are byte addresses. Addresses not in the table, also those that are
+not a multiple of 4, are unused. Reset values apply after ``rst_n`` unless the
 table says otherwise.
 
 ======= ================= ====== ========== ===========================================================================
@@ -171,20 +172,26 @@ Address Name              Access Reset      Fields
 0x08    ``MARKER_ADDR``   RW     0          [7:0] entry of the write bank, increments after each ``MARKER_DATA`` write,
                                             255 wraps to 0, [8] the write bank (read only)
 0x0C    ``MARKER_DATA``   WO     --         [13:7] seed row, [6:0] seed column, written at the entry of the write bank
-0x10    ``SEED_COUNT``    RW     0          [8:0] number of seeds of the write bank, 0 to 256, larger values act as 256
-0x18    ``STATUS``        RO     0x8        [0] a tile is in flight, [1] BIST done, [2] BIST failed,
-                                            [3] a bank is writable, [5:4] committed lists waiting (0 to 2)
+0x10    ``SEED_COUNT``    RW     0          [8:0] number of seeds of the write bank, 0 to 256, larger values read
+                                            back as written and act as 256
+0x18    ``STATUS``        RO     0x8        [0] a tile is between its first pixel beat and its last label beat, or
+                                            its drop, [1] BIST done, [2] BIST failed, [3] a bank is writable,
+                                            [5:4] committed lists waiting (0 to 2)
 0x1C    ``ERROR``         RW1C   0          [0] tile length error, [1] jump pass limit reached,
-                                            [2] transfer cut by a core reset, [3] seed list write with no free bank
+                                            [2] transfer cut by a core reset, [3] seed list write with no writable
+                                            bank or during BIST
 0x20    ``BIST_RESULT``   RO     0          [17:0] fail bit per memory, see below
-0x24    ``TILE_COUNT``    RO     0          tiles whose last label beat was sent, wraps
-0x28    ``PASS_COUNT``    RO     0          [7:0] plateau passes and [15:8] jump passes of the last tile to finish its
-                                            jump phase
+0x24    ``TILE_COUNT``    RO     0          tiles whose last label beat (with ``lab_tlast``) was taken, wraps
+0x28    ``PASS_COUNT``    RO     0          [7:0] plateau passes, 255 for 255 or more, and [15:8] jump passes of
+                                            the last tile to finish its jump phase
 0x2C    ``SCRATCH``       RW     0          32 bits, no effect
 0x30    ``MARKER_COMMIT`` WO     --         any data, hands the write bank to the engine as the next seed list
 ======= ================= ====== ========== ===========================================================================
 
-Write-only registers read 0. ``CONFIG`` bits 0 and 1 are read in the ``clk`` cycle after a
+Write-only registers read 0, and bits outside the listed fields read 0 and
+ignore writes. ``TILE_COUNT`` also counts a last label beat that is taken at
+the ``clk`` edge at which BIST clears ``lab_tvalid``, so it always agrees with
+the label stream. ``CONFIG`` bits 0 and 1 are read in the ``clk`` cycle after a
 tile's first pixel beat is taken, and carried with that tile (see Count framing).
 ``ERROR`` bit 2 is kept in the register port's own domain: ``reg_rst_n``
 clears it and ``rst_n`` does not. ``BIST_RESULT`` bit ``4s + m`` is memory
@@ -216,9 +223,10 @@ writable until the next seed phase ends, and that phase's bank then becomes
 the write bank with entry 0 and count 0. While no bank is writable,
 ``MARKER_ADDR`` shows the bank that will be writable next with entry 0, and
 ``SEED_COUNT`` reads 0. A write to ``MARKER_ADDR``, ``MARKER_DATA``,
-``SEED_COUNT`` or ``MARKER_COMMIT`` while no bank is writable is
-acknowledged, has no effect and sets ``ERROR`` bit 3. Software checks
-``STATUS`` bit 3 before it starts a list.
+``SEED_COUNT`` or ``MARKER_COMMIT`` (a seed list write) while no bank is
+writable is acknowledged, has no effect and sets ``ERROR`` bit 3, and so is
+one during BIST (see Memory BIST). Software checks ``STATUS`` bit 3
+before it starts a list.
 
 A seed phase never reads the write bank, so seed list writes do not wait for
 a tile. Software writes the next list while a tile runs on the other bank.
@@ -234,6 +242,9 @@ Write to ``CONFIG`` during a tile         takes effect for the next tile (see Co
 Tile with no committed list waiting       waits before its seed phase until a list is committed
 Commit while the other bank is not free   no bank is writable until the next seed phase ends
 Seed list write with no writable bank     acknowledged, no effect, sets ``ERROR`` bit 3
+Seed list write during BIST               as with no writable bank (see Memory BIST)
+Seed list write raised in a core reset    acknowledged once both sides of the register port are out
+                                          of reset, no effect, sets ``ERROR`` bit 2 (see Resets)
 Tile height change                        each tile keeps the height read in the cycle after its
                                           first beat is taken (see Count framing); a 128-row and a
                                           32-row tile can follow each other directly
@@ -256,35 +267,57 @@ beat in the first cycle that ``pix_tready`` is high starts a new tile.
 
 A register transfer is cut when ``rst_n`` falls while ``csr_req`` is high
 and ``csr_ack`` has not yet risen. It then ends with ``csr_ack``, has no
-effect, returns 0 and sets ``ERROR`` bit 2. A transfer whose ``csr_ack`` had
-risen has taken effect and closes normally. A request raised while ``rst_n``
-is low, or in the first cycles after it rises, is not cut. It waits until
-both sides of the register port are out of reset and is then served
-normally. This holds whichever side leaves reset first, also when ``clk``
-is stopped during the reset. A request raised within three ``reg_clk``
-cycles of the fall of ``rst_n`` is either cut or held and then served.
+effect, returns 0 and sets ``ERROR`` bit 2. A transfer whose ``csr_ack``
+rises within two ``reg_clk`` cycles after the fall may instead close
+normally, with its read data. A write then took effect before the reset. A
+transfer whose ``csr_ack`` had risen has taken effect and closes normally.
 
-``reg_rst_n`` alone resets the ``reg_clk`` side of the register port.
-``csr_ack`` is low in reset and no request is taken. A transfer in flight is
-dropped: if its write had already reached the ``clk`` side it has taken
-effect, otherwise it has not. Tiles are not affected. The first request after
-``reg_rst_n`` rises is served normally.
+A request raised while ``rst_n`` is low, or in the first cycles after it
+rises, is not cut. It waits until both sides of the register port are out of
+reset. A seed list write whose ``csr_req`` is high at the first ``reg_clk``
+edge after ``rst_n`` rises, or at an earlier edge, was issued for the lists
+that the reset cleared. It then ends as a cut transfer does and sets
+``ERROR`` bit 2. The edge counts only if ``rst_n`` rises at least a flop
+setup time before it. Every other request is then served normally. This
+holds whichever side leaves reset first, also when ``clk`` is stopped during
+the reset. A request raised within three ``reg_clk`` cycles of the fall of
+``rst_n`` is either cut or held, and a held one is treated as raised in the
+reset.
+
+``reg_rst_n`` alone resets the ``reg_clk`` side of the register port, and it
+changes no register but ``ERROR`` bit 2. ``csr_ack`` is low in reset and no
+request is taken. A transfer in flight is dropped. If its write had already
+executed on the ``clk`` side it has taken effect, otherwise it has not, and it
+never writes another register. This holds during BIST too, which holds no
+register write. Tiles are not affected. With ``clk`` at least twice as fast
+as ``reg_clk`` (Neiva-WSE integration, Checks on the chip side), the first
+request after ``reg_rst_n`` rises is served normally.
 
 Memory BIST
 ~~~~~~~~~~~
 
-Raising ``mbist_en`` drops any tile in flight, including a label stream in
-progress, which ends without ``lab_tlast``, and runs March C- on all 18
-memories: the four stripes' memories in four groups of one memory from each
-stripe, then the two marker banks. ``mbist_done`` rises when all groups have
-finished, with ``mbist_fail`` set if any memory failed, and both stay until
-``mbist_en`` falls. ``pix_tready`` falls at most 2 cycles after
-``mbist_en`` rises. ``pix_tready`` and writes to ``MARKER_ADDR``,
-``MARKER_DATA``, ``SEED_COUNT`` and ``MARKER_COMMIT`` are held until at least
-two cycles after it falls, and are then served. BIST clears the seed lists as
-``rst_n`` does, and it overwrites every memory, so software writes and
-commits the seed lists again before the next tile. ``STATUS`` bits 1 and 2
-copy ``mbist_done`` and ``mbist_fail``.
+Raising ``mbist_en`` drops any tile in flight, including a label stream
+whose last beat has not been taken, which ends without ``lab_tlast``, and
+runs March C- on all 18 memories: the four stripes' memories in four groups
+of one memory from each stripe, then the two marker banks. ``mbist_done``
+rises when all groups have finished, with ``mbist_fail`` set if any memory
+failed, and both stay until ``mbist_en`` falls. ``pix_tready`` falls at most
+2 cycles after ``mbist_en`` rises, and rises again as given under Pixel
+stream. ``STATUS`` bits 1 and 2 copy ``mbist_done`` and ``mbist_fail``.
+
+BIST clears the seed lists as ``rst_n`` does, and it overwrites every memory,
+so software writes and commits the seed lists again before the next tile.
+The lists are held clear from the first ``clk`` edge at which ``mbist_en`` is
+seen high to the fourth ``clk`` edge after it falls (the seed list hold). A
+seed list write that the ``clk`` side executes at any edge of the hold but the
+first, or a ``MARKER_DATA`` write that is waiting for the marker table's
+write port when BIST starts, ends with ``csr_ack`` at once, has no effect,
+returns 0 and sets ``ERROR`` bit 3. From the second cycle of the hold,
+``MARKER_ADDR`` reads 0 (bank 0, entry 0), ``SEED_COUNT`` reads 0,
+``STATUS`` bit 3 reads 1 and ``STATUS`` bits 5:4 read 0. Reads of every
+register are served during BIST. Apart from the tile that it drops, BIST
+changes no register but the seed lists, ``STATUS`` bits 1 and 2 and
+``BIST_RESULT``.
 
 A memory fails when any read of the march returns a word other than the one
 written last, in any bit. Its bit in ``BIST_RESULT`` is then set and

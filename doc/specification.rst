@@ -4,8 +4,8 @@ Neiva-WSE specification
 Neiva-WSE is the watershed segmentation engine of an inspection vision SoC.
 It takes a tile of 128 x 128 8-bit heights and a list of up to 256 marker
 seeds, and labels every pixel with the marker at the end of its
-steepest-descent path. Plateaus are split by distance from their lower edges,
-so the result is the watershed of the lower-complete image.
+steepest-descent path. Plateau pixels follow the distance to their plateau's
+lower edges.
 
 The engine runs at 115 MHz (8.695 ns) in IHP SG13G2. It is a two-level
 hierarchy: the top level ``neiva_wse`` holds the streams, the register port,
@@ -100,7 +100,7 @@ Every pass also writes the pointer entry of every pixel that is not a seed,
 from the pixel's class after the pass:
 
 * class 1: a pointer to the lowest neighbour; among equal lowest heights, the
-  first in neighbour order;
+  first in neighbour order, whatever their plateau distances;
 * class 3 with residue r: a pointer to the first equal-height neighbour that
   is reached and holds residue (r + 2) mod 3, which is the one at distance
   D - 1;
@@ -186,9 +186,11 @@ Phases of a tile
 
 A tile passes through these phases. Load of tile N+1 overlaps output of tile
 N, since load writes only the height memories and output reads only the
-pointer memories. Every other phase runs in all active stripes at once,
-started by the sequencer and closed by a barrier that waits for every active
-stripe.
+pointer memories. A tile's seed phase starts once every label beat of the
+tile before it has been read from the pointer memories, up to 10 beats before
+that tile's last beat leaves. Every other phase runs in all active stripes at
+once, started by the sequencer and closed by a barrier that waits for every
+active stripe.
 
 ============= ============================================== ==================
 Phase         Work                                           Cycles, 4 lanes
@@ -419,8 +421,18 @@ Mode             Clocks                        Settings
 ================ ============================= ================================
 
 The register port crosses between the domains by a four-phase handshake with
-two-flop synchronizers. The behaviour of each reset alone is in the interface
-description. Line-scan mode is a register setting within ``func``.
+two-flop synchronizers, and each side confirms what it takes from the other.
+The ``clk`` side captures a transfer's fields when it first sees the request,
+and executes the transfer only if the request is still seen three ``clk``
+cycles later, which is a sample of the request taken one cycle after the
+capture. The ``reg_clk`` side captures the read data when it first sees the
+acknowledge, and uses it only if the core is still seen out of reset three
+``reg_clk`` cycles later, in the same way. A register port reset that reaches
+the port registers and the request less than one ``clk`` cycle apart
+therefore cannot execute a half-cleared transfer, and a core reset that
+clears the read data before the port sees it cuts the transfer instead. The
+behaviour of each reset alone is in the interface description. Line-scan
+mode is a register setting within ``func``.
 
 Floorplan
 ---------
