@@ -68,9 +68,9 @@ BLOCK_GDS_neiva_wse := $(BUILD)/wse_stripe/final/wse_stripe.gds
 FLOW_LIBRARY := flow/lib.tcl
 
 # RELEASE 1.2 BASE
-# The metal-only ECO starts from release 1.2's layouts, built again from that commit with its own
-# flow in a folder of their own (which itself builds release 1.1 from its commit first). They must
-# equal the hashes that flow/base_1_2.sha256 keeps of them.
+# The partition is release 1.2's layout, built again from that commit with its own flow in a
+# folder of its own (which itself builds release 1.1 from its commit first). The base must equal
+# the hashes that flow/base_1_2.sha256 keeps of it.
 BASE_COMMIT := fab808261437b40805401639ca5198eee3c9c6b1
 BASE := $(BUILD)/base
 BASE_HASHES := flow/base_1_2.sha256
@@ -137,8 +137,8 @@ global_reads = $(FLOW_LIBRARY) $(call hooks,$1) flow/global.tcl flow/chains.tcl 
 global_tools = $(LAYOUT_VERSION)
 
 place_after = $(BUILD)/$1/global/done.sha256
-place_reads = $(FLOW_LIBRARY) $(call hooks,$1) flow/place.tcl flow/image.tcl flow/$1/setup.tcl $(call constraint_files,$1) $(KIT_FILES) \
-  $(call own_scripts,$1,trees.tcl) $(BUILD)/$1/global/$1.odb $(BLOCK_VIEWS_$1)
+place_reads = $(FLOW_LIBRARY) $(call hooks,$1) flow/place.tcl flow/spares.tcl flow/image.tcl flow/$1/setup.tcl $(call constraint_files,$1) \
+  $(KIT_FILES) $(call own_scripts,$1,trees.tcl spares.tcl) $(BUILD)/$1/global/$1.odb $(BLOCK_VIEWS_$1)
 place_tools = $(LAYOUT_VERSION) $(PICTURE_VERSION)
 
 clock_after = $(BUILD)/$1/place/done.sha256
@@ -162,19 +162,26 @@ eco_reads = $(FLOW_LIBRARY) $(call hooks,$1) flow/eco.tcl flow/image.tcl flow/$1
   $(BUILD)/$1/route/$1.odb $(BLOCK_VIEWS_$1)
 eco_tools = $(LAYOUT_VERSION) $(PICTURE_VERSION)
 
-# Release 1.3 is release 1.2's routed layout with a change made on the top's spare cells by
-# connections alone. The touched nets are routed in a scratch session where every other net is
-# held as special wiring, on the layers named here, and spliced into the edited DEF. The
-# partition has no change: its layout, netlist and parasitics are release 1.2's.
+# The top is laid out anew from its RTL, and its patch stage takes the ECO stage's layout with
+# the spare list of its placement. The partition has no change: its layout, netlist and
+# parasitics are release 1.2's. A level with a metal-only change names its script here; the
+# touched nets are then routed in a scratch session where every other net is held as special
+# wiring, on the layers named here, and spliced into the edited DEF.
+LAYOUT_RUN := neiva_wse
 METAL_CHANGE_wse_stripe :=
-METAL_CHANGE_neiva_wse := flow/neiva_wse/metal_change.tcl
+METAL_CHANGE_neiva_wse :=
 METAL_LAYERS := Metal2-Metal3
 BASE_STAGE_FILES = $1.def $1.odb $1.v $(foreach corner,$(CORNERS),$1_$(corner).spef) spares.txt summary.txt
-patch_after = $(BASE)/done.sha256 $(BUILD)/$1/synth/done.sha256 $(BLOCK_STAGES_$1)
-patch_reads = $(FLOW_LIBRARY) $(call hooks,$1) flow/metal_edit.tcl flow/metal_route.tcl flow/metal_final.tcl flow/core_area.tcl flow/splice_def.py \
+LAYOUT_STAGE_FILES = $1.def $1.odb $1.v $(foreach corner,$(CORNERS),$1_$(corner).spef) summary.txt
+laid_out = $(filter $1,$(LAYOUT_RUN))
+patch_after = $(if $(call laid_out,$1),$(BUILD)/$1/eco/done.sha256 $(BUILD)/$1/place/done.sha256,\
+  $(BASE)/done.sha256 $(BUILD)/$1/synth/done.sha256 $(BLOCK_STAGES_$1))
+patch_reads = $(if $(call laid_out,$1),flow/image.tcl $(foreach file,$(call LAYOUT_STAGE_FILES,$1),$(BUILD)/$1/eco/$(file)) \
+  $(BUILD)/$1/place/spares.txt $(BUILD)/$1/global/scan_chains.txt,\
+  $(FLOW_LIBRARY) $(call hooks,$1) flow/metal_edit.tcl flow/metal_route.tcl flow/metal_final.tcl flow/core_area.tcl flow/splice_def.py \
   flow/rerouted_nets.py flow/metal_changes.py flow/image.tcl flow/$1/setup.tcl $(METAL_CHANGE_$1) $(call constraint_files,$1) $(KIT_FILES) \
   $(foreach file,$(call BASE_STAGE_FILES,$1),$(BASE)/source/build/$1/patch/$(file)) $(BUILD)/$1/synth/$1.v $(BLOCK_VIEWS_$1) \
-  $(BASE_1_1)/build/$1/global/scan_chains.txt
+  $(BASE_1_1)/build/$1/global/scan_chains.txt)
 patch_tools = $(LAYOUT_VERSION) $(PICTURE_VERSION) $(METAL_LAYERS)
 
 final_after = $(BUILD)/$1/patch/done.sha256
@@ -225,7 +232,10 @@ no_change = $(foreach file,$(call BASE_STAGE_FILES,$1),cp $(BASE)/source/build/$
   METAL_BASE_DEF=$(call base_layout,$1).def METAL_CHANGE=/dev/null METAL_LAYERS=$(METAL_LAYERS) \
   METAL_CHAINS=$(BASE_1_1)/build/$1/global/scan_chains.txt $(layout) flow/metal_edit.tcl $(call log,$1,patch,edit) \
   && cp $(BUILD)/$1/patch/edited.def $(BUILD)/$1/patch/$1.def
-patch_command = $(base_check) && $(if $(METAL_CHANGE_$1),$(metal_change),$(no_change)) \
+laid_out_copy = $(foreach file,$(call LAYOUT_STAGE_FILES,$1),cp $(BUILD)/$1/eco/$(file) $(BUILD)/$1/patch/ &&) \
+  cp $(BUILD)/$1/place/spares.txt $(BUILD)/$1/global/scan_chains.txt $(BUILD)/$1/patch/ && $(picture) flow/image.tcl $(call log,$1,patch,image)
+patch_command = $(if $(call laid_out,$1),$(laid_out_copy),$(metal_patch))
+metal_patch = $(base_check) && $(if $(METAL_CHANGE_$1),$(metal_change),$(no_change)) \
   && python3 flow/rerouted_nets.py --start $(call base_layout,$1).def \
   --final $(BUILD)/$1/patch/$1.def --touched $(BUILD)/$1/patch/touched_nets.txt \
   --out $(BUILD)/$1/patch/rerouted.txt $(call log,$1,patch,rerouted) \
@@ -363,7 +373,7 @@ include checks/patterns.mk
 include checks/release.mk
 include checks/antenna.mk
 include checks/partition_unchanged.mk
-include checks/release_1_3.mk
+include checks/top_abstract.mk
 include tests/sram_model/sram_model.mk
 include tests/stream_pause/stream_pause.mk
 include tests/capture_skew/capture_skew.mk

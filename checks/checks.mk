@@ -1,9 +1,10 @@
 # FLOORPLAN CHECK
 # Both levels are checked even when the first fails, and the target fails if either does.
 # STITCHED=1 turns chains that are not stitched yet from a skip into a failure. Without DEFs
-# given, the check and its faults read the placed DEFs of release 1.1's layouts in the base.
+# given, the check and its faults read the placed DEF of release 1.1's partition in the base,
+# which release 1.2 kept, and the top's placed DEF of this build.
 CHECK_DEF_wse_stripe ?= $(BASE_1_1)/build/wse_stripe/place/wse_stripe.def
-CHECK_DEF_neiva_wse ?= $(BASE_1_1)/build/neiva_wse/place/neiva_wse.def
+CHECK_DEF_neiva_wse ?= $(BUILD)/neiva_wse/place/neiva_wse.def
 CHECK_PARTITION_LEF ?= $(BUILD)/wse_stripe/views/wse_stripe.lef
 STITCHED ?= 0
 check_openroad = openroad -threads $(THREADS) -no_init -no_splash -exit
@@ -21,8 +22,7 @@ check-floorplan:
 # FAULT CASES
 # Each copy of a placed DEF carries one fault, and the check must print the line given.
 # The stitched cases take test-only chains, and the top's stitched case reads the
-# partition's stitched copy. A case marked final reads this build's final DEFs, whose
-# metal change joins two flops without scan pins to their chains through muxes.
+# partition's stitched copy. A case marked final reads this build's final DEFs.
 FAULT_DIR := $(BUILD)/checks_scratch/faults
 FLOORPLAN_FAULTS := \
   wse_stripe:rotated_sram:FAIL.sram_orientation \
@@ -32,8 +32,7 @@ FLOORPLAN_FAULTS := \
   wse_stripe:unbalanced:FAIL.scan_chains \
   neiva_wse:wide_channel:FAIL.channels \
   neiva_wse:signal_on_top_metal:FAIL.routing_layers \
-  neiva_wse:stitched:PASS.scan_chains \
-  neiva_wse:mux_select_tied:FAIL.scan_chains:final
+  neiva_wse:stitched:PASS.scan_chains
 FINAL_DEF = $(BUILD)/$1/patch/$1.def
 
 check-floorplan-faults:

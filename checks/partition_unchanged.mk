@@ -1,5 +1,5 @@
 # PARTITION UNCHANGED
-# Release 1.3 keeps the partition of release 1.2. Its DEF, netlist, database, GDS, abstract and
+# The partition is release 1.2's. Its DEF, netlist, database, GDS, abstract and
 # timing views must equal release 1.2's, whose hashes flow/base_1_2.sha256 keeps. It stands in
 # for sign-off's frozen check, which does not take a start equal to the final layout.
 UNCHANGED_FILES := build/wse_stripe/patch/wse_stripe.def build/wse_stripe/patch/wse_stripe.v \

@@ -39,7 +39,7 @@ release:
 # Each target plants its faults in copies and passes only if its check fails as expected. The
 # netlist cases read the final netlists.
 FAULT_TARGETS := check-floorplan-faults check-scan-shift-faults check-reset-sim-faults check-clock-gating-faults \
-  check-partition-unchanged-faults check-release-1-3-faults \
+  check-partition-unchanged-faults check-top-abstract-faults \
   check-flat-timing-faults check-power-faults sram-model-faults stream-pause-faults capture-skew-fault check-patterns-faults atpg-tests-fault
 FAULTS_OUT := $(BUILD)/own_checks/fault_targets
 
@@ -60,9 +60,9 @@ check-faults:
 # HAND-OFF
 # Each level's layout, final netlist, parasitics at every corner and the constraints of every
 # mode, the partition's abstract and timing views, the power check's report on the final
-# netlists, each level's static drop from its sign-off run, the flat timing summary, and each
-# level's ECO report and spare-cell list, the top's abstract and timing views, and the list of
-# masks that the metal change needs, and for production test the stuck-at patterns in STIL, the
+# netlists, each level's static drop from its sign-off run, the flat timing summary, the
+# partition's ECO report, each level's spare-cell list, the top's abstract and timing views, the
+# list of masks that the release needs, and for production test the stuck-at patterns in STIL, the
 # scan chain report traced from the final netlists and DEFs, the fault summary by class and unit,
 # and the test time.
 # The mode constraints source the other files of their folder, which go with them, and the
@@ -75,7 +75,7 @@ HANDOFF_wse_stripe := $(BUILD)/wse_stripe/final/wse_stripe.gds $(BUILD)/wse_stri
 HANDOFF_neiva_wse := $(BUILD)/neiva_wse/final/neiva_wse.gds $(BUILD)/neiva_wse/views/neiva_wse.lef \
   $(foreach corner,$(CORNERS),$(BUILD)/neiva_wse/views/neiva_wse_$(CELL_CORNER_$(corner)).lib)
 handoff_items = $(HANDOFF_$1) $(BUILD)/$1/patch/$1.v $(foreach corner,$(CORNERS),$(BUILD)/$1/patch/$1_$(corner).spef) \
-  $(BUILD)/$1/patch/changes.txt $(BUILD)/$1/patch/spares.txt \
+  $(if $(call laid_out,$1),,$(BUILD)/$1/patch/changes.txt) $(BUILD)/$1/patch/spares.txt \
   $(foreach mode,$(HANDOFF_MODES),constraints/$1/$(mode).sdc) $(BUILD)/signoff/$1/report.json
 MASK_LISTS := $(foreach design,$(DESIGNS),$(BUILD)/mask_list/$(design).txt)
 HANDOFF_REPORTS := $(POWER_OUT)/run.log $(FLAT_OUT)/summary.txt $(MASK_LISTS) $(PATTERNS_DIR)/patterns.txt $(PATTERNS_DIR)/summary.txt
@@ -93,13 +93,13 @@ handoff: wse_stripe neiva_wse
 	  test -s $$item || { echo "handoff: missing $$item"; missing=1; }; \
 	done; \
 	if [ $$missing -ne 0 ]; then echo "handoff: failed, nothing delivered"; exit 1; fi
-	@$(foreach design,$(DESIGNS),grep -A 1 '^New GDS' $(BUILD)/mask_list/$(design).txt \
+	@$(foreach design,$(MASK_LIST_LEVELS),grep -A 1 '^New GDS' $(BUILD)/mask_list/$(design).txt \
 	  | grep -q "$$(sha256sum $(BUILD)/$(design)/final/$(design).gds | cut -c 1-64)" \
 	  || { echo "handoff: the mask list of $(design) is not of the GDS delivered; run make report-masks"; echo "handoff: failed, nothing delivered"; exit 1; } &&) true
 	@rm -rf $(HANDOFF)
 	@$(foreach design,$(DESIGNS),mkdir -p $(HANDOFF)/$(design) \
 	  && cp $(filter-out %.sdc %/report.json %/changes.txt %/spares.txt,$(call handoff_items,$(design))) constraints/$(design)/*.sdc $(HANDOFF)/$(design)/ \
-	  && cp $(BUILD)/$(design)/patch/changes.txt $(HANDOFF)/$(design)/eco_changes.txt \
+	  $(if $(call laid_out,$(design)),,&& cp $(BUILD)/$(design)/patch/changes.txt $(HANDOFF)/$(design)/eco_changes.txt) \
 	  && cp $(BUILD)/$(design)/patch/spares.txt $(HANDOFF)/$(design)/spare_cells.txt \
 	  && python3 checks/ir_report.py --run $(BUILD)/signoff/$(design) --out $(HANDOFF)/$(design)/ir_drop.txt &&) true
 	@$(foreach design,$(DESIGNS),$(foreach mode,$(HANDOFF_MODES),\

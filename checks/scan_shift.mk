@@ -1,8 +1,8 @@
 # SCAN SHIFT
 # The final netlists shift a code through all 8 chains in the scan_shift mode, the partition
 # alone and then both levels together. Each chain's length comes from the stitching reports
-# that the ECO stage writes: release 1.1's, which 1.2 kept, with the flops that the metal
-# change adds counted on their chains.
+# in each level's patch stage: the partition's is release 1.1's, which 1.2 kept, and the top's
+# is that of its own placement.
 SCAN_PARTITION_NETLIST ?= $(BUILD)/wse_stripe/patch/wse_stripe.v
 SCAN_TOP_NETLIST ?= $(BUILD)/neiva_wse/patch/neiva_wse.v
 SCAN_PARTITION_CHAINS ?= $(BUILD)/wse_stripe/patch/scan_chains.txt

@@ -78,7 +78,7 @@ own_check antenna "^ANTENNA STRICT (PASS|FAIL)" "^ANTENNA STRICT PASS" check-ant
   own_check reset_sim "^RESET SIM (PASS|FAIL)" "^RESET SIM PASS$" check-reset-sim $final_netlists
   own_check clock_gating "^CLOCK GATING (PASS|FAIL)" "^CLOCK GATING PASS" check-clock-gating $final_netlists
   own_check partition_unchanged "^PARTITION UNCHANGED (PASS|FAIL)" "^PARTITION UNCHANGED PASS" check-partition-unchanged
-  own_check release_1_3 "^RELEASE 1.3 LAYOUT (PASS|FAIL)" "^RELEASE 1.3 LAYOUT PASS" check-release-1-3
+  own_check top_abstract "^TOP ABSTRACT (PASS|FAIL)" "^TOP ABSTRACT PASS" check-top-abstract
   own_check floorplan "^(wse_stripe|neiva_wse): [0-9]+ passed|^check-floorplan: failed" "^neiva_wse: [0-9]+ passed, 0 failed, 0 skipped" \
     check-floorplan $final_defs
 } &
@@ -109,7 +109,7 @@ for design in wse_stripe neiva_wse; do
 done
 
 # The verdicts go to the summary in a fixed order, whichever group ended first.
-for name in capture_skew scan_shift reset_sim flat_timing floorplan clock_gating partition_unchanged release_1_3 power antenna patterns patterns_timed; do
+for name in capture_skew scan_shift reset_sim flat_timing floorplan clock_gating partition_unchanged top_abstract power antenna patterns patterns_timed; do
   if [ -s "$OUT/check_$name.verdict" ]; then
     say "$(cat "$OUT/check_$name.verdict")"
   else

@@ -155,6 +155,15 @@ proc read_constraints {} {
 
 # Behind the tree the timer lists the unread input ports among the unconstrained
 # endpoints, so those are taken off that list first.
+proc tied_pin {name} {
+  set iterm [[ord::get_db_block] findITerm $name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { return 0 }
+  foreach driver [[$iterm getNet] getITerms] {
+    if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
+
 proc check_constraints {} {
   utl::teeStringBegin
   check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
@@ -164,12 +173,17 @@ proc check_constraints {} {
   set listing ""
   foreach line [split $said \n] {
     if {[regexp {^Warning: There} $line]} {
-      set listing [expr {[regexp {unconstrained endpoints} $line] ? "endpoints" : "other"}]
+      set listing [expr {[regexp {unconstrained endpoints} $line] ? "endpoints"
+        : [regexp {unclocked register} $line] ? "unclocked" : "other"}]
       lappend warnings [list $line {}]
     } elseif {$listing eq "endpoints" && [regexp {^\s+(\S+)\s*$} $line -> name]} {
       set bterm [$block findBTerm $name]
       if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT"
           && ([$bterm getNet] eq "NULL" || ![llength [[$bterm getNet] getITerms]])} { continue }
+      lset warnings end 1 [concat [lindex $warnings end 1] [list $name]]
+    } elseif {$listing eq "unclocked" && [regexp {^\s+(\S+)\s*$} $line -> name]} {
+      # Spare flops have their clock pins tied low
+      if {[tied_pin $name]} { continue }
       lset warnings end 1 [concat [lindex $warnings end 1] [list $name]]
     } elseif {![regexp {^\s} $line]} {
       set listing ""
@@ -178,7 +192,7 @@ proc check_constraints {} {
   set left {}
   foreach warning $warnings {
     lassign $warning line names
-    if {[regexp {unconstrained endpoints} $line] && ![llength $names]} { continue }
+    if {[regexp {unconstrained endpoints|unclocked register} $line] && ![llength $names]} { continue }
     lappend left "$line [lrange $names 0 9]"
   }
   if {[llength $left]} {

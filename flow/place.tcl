@@ -22,6 +22,12 @@ estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup
 
+# SPARE CELLS
+if {[file exists $flow_dir/$design/spares.tcl]} {
+  source $flow_dir/$design/spares.tcl
+  source $flow_dir/spares.tcl
+}
+
 # DETAILED PLACEMENT
 detailed_placement
 check_placement -verbose

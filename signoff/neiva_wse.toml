@@ -9,21 +9,16 @@ synth = "build/neiva_wse/synth/neiva_wse.v"
 def = "build/neiva_wse/patch/neiva_wse.def"
 gds = "build/neiva_wse/final/neiva_wse.gds"
 
-# ECO
-# Release 1.3 is release 1.2's routed top with count framing and the new ID made on its spare
-# cells by connections alone. The start is 1.2's layout, built again from its commit by make base
-# and held to its hashes. The change routes on Metal1 to Metal3; five nets that lost or gained a
-# pin had wires on Metal4 (three of them on Metal5 too), which are gone, so only the TopMetal
-# layers and their vias are held.
-[frozen]
-start = "build/base/source/build/neiva_wse/patch/neiva_wse.def"
-keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-
-# The top's abstract must stay release 1.2's, so that the SoC's floorplan and routing still fit.
+# The top is laid out anew. Its committed views must be those that this build writes, and make
+# check-top-abstract holds the abstract to release 1.2's, antenna figures aside, so that the
+# chip's floorplan and routing still fit.
 [[rebuilt]]
-committed = "views/1.2/neiva_wse.lef"
+committed = "views/1.5/neiva_wse.lef"
 built = "build/neiva_wse/views/neiva_wse.lef"
+
+[[rebuilt]]
+committed = "views/1.5/neiva_wse_*.lib"
+built = "build/neiva_wse/views/neiva_wse_*.lib"
 
 # MODES
 [[mode]]

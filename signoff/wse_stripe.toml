@@ -7,7 +7,7 @@ def = "build/wse_stripe/patch/wse_stripe.def"
 gds = "build/wse_stripe/final/wse_stripe.gds"
 
 # ECO
-# Release 1.3 changes nothing in the partition: its layout, netlist and parasitics are release
+# The partition is unchanged since release 1.2: its layout, netlist and parasitics are release
 # 1.2's, built again from its commit by make base and held to its hashes. The frozen check
 # compares the final layout with release 1.2's netlist for the four kinds that a netlist start
 # allows. With release 1.2's DEF as the start, sign-off stops ("frozen.start is the final layout

@@ -257,6 +257,7 @@ set branches {}
 foreach pin [all_registers -clock_pins] {
   set inst [[sta::sta_to_db_pin $pin] getInst]
   if {[$inst getMaster] eq [$db findMaster wse_stripe]} { continue }
+  if {[tied_pin [get_full_name $pin]]} { continue }
   set root [branch_root $pin $roots]
   if {$root eq ""} {
     utl::error FLW 513 "[get_full_name $pin] hangs on no branch of the trunk."

@@ -13,7 +13,9 @@ set place_repair_overflow 0
 # with a segment of the top's own flops.
 set scan_chains 8
 set scan_last_block u_stripe3
-set scan_unsafe_ends {*.stage1*}
+# No chain ends in the register port or its reset synchronizers, whose reg_clk flops would
+# reach scan_out, which is timed on clk, as a crossing in the functional modes.
+set scan_unsafe_ends {*.stage1* u_csr.* u_register_reset.* u_core_reset_register.*}
 
 # BUFFER TREES
 # Nets into more than this many reset or scan enable pins get a tree by location.
