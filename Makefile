@@ -337,19 +337,6 @@ report-layout-figures:
 	@python3 flow/layout_figures.py --top $(LAYOUT_FIGURES_BUILD)/neiva_wse/patch/neiva_wse.def \
 	  --partition $(LAYOUT_FIGURES_BUILD)/wse_stripe/patch/wse_stripe.def | tee $(BUILD)/layout_figures/figures.txt
 
-# CHANGE PATHS REPORT
-# The worst setup and hold paths through the spare cells of the top's metal change, in each mode
-# at the slow and the fast corner, from the layout tool's own timer. It reports and judges nothing.
-ECO_PATH_MODES := func mbist
-.PHONY: report-eco-paths
-report-eco-paths: neiva_wse
-	@mkdir -p $(BUILD)/neiva_wse/eco_paths
-	@$(foreach mode,$(ECO_PATH_MODES),$(foreach corner,slow fast,( export $(call stage_env,neiva_wse,eco_paths) \
-	  FLOW_MODE=$(mode) FLOW_CORNER=$(corner); $(layout) flow/eco_paths.tcl \
-	  > $(BUILD)/neiva_wse/eco_paths/$(mode)_$(corner).log 2>&1 ) \
-	  || { tail -n 20 $(BUILD)/neiva_wse/eco_paths/$(mode)_$(corner).log; exit 1; }; \
-	  echo "$(mode) $(corner)"; grep -E '^(setup|hold) ' $(BUILD)/neiva_wse/eco_paths/eco_paths_$(mode)_$(corner).txt | head -n 2;))
-
 # SPARE CELLS REPORT
 # The spare gates of both levels by type and by cluster, written to runs/spare_cells.txt from
 # the ECO's lists. It reports and judges nothing.

@@ -5,15 +5,17 @@ Neiva-WSE integration
 1,874.88 um. It contains the top level's spine along the south edge, the four
 ``wse_stripe`` partitions in a row along the north edge, and the two marker
 banks. It has one supply pair (VDD, VSS), two clocks (``clk`` at 115 MHz and
-``reg_clk`` at 25 MHz), and every signal pin is on the west edge. The figures
-are those of the 1.1 release build (run 24), whose floorplan, pins, clock
-tree and supply grid releases 1.2 and 1.3 keep unchanged (1.2's layouts are
-1.1's with one ECO, section "ECO and spare cells", and 1.3's are 1.2's with a
-metal-only change, section "Release 1.3: a metal-only change"). Where the
-1.2 release build (run 25) or the 1.3 release build (run 27, whose figures equal
-those of run 26) gives another
-figure, it is named beside it. A figure that no such run gave keeps its
-older run.
+``reg_clk`` at 25 MHz), and every signal pin is on the west edge.
+
+Release 1.5 keeps the floorplan, the pins and the supply grid of release 1.1
+and the partition of release 1.2, and lays the top out anew from its RTL
+(section "ECO and spare cells"). Figures of the floorplan, pins, grid and
+partition are those of the 1.1 release build (run 24) or, where named, the
+1.2 release build (run 25). The top's clock tree, placement and routing are
+new, and their figures come from the 1.5 release build (run 29). Where run 29
+gives no figure, the figure measured on the old top layout (that of releases
+1.1 to 1.4) stays with its run, and its section says so. Such a figure does
+not describe the release 1.5 top.
 
 Port behaviour and the registers are in the interface description
 (Neiva-WSE interface), and the floorplan's reasoning is in the specification
@@ -54,8 +56,8 @@ with a gap of 11 rows (41.58 um) below the partitions for the port registers.
      - 39.84 um
      - run 24
    * - Top's standard cells, placed
-     - 21,818 (21,327 in 1.1)
-     - run 25
+     - 21,558 (21,818 in 1.2)
+     - run 29
 
 All 298 signal pins are on the west edge, inside the spine's height, in the
 order of the table below. Pin shapes are 0.72 x 0.20 um, centred 0.36 um in
@@ -128,7 +130,8 @@ at a 112.95 um pitch in the layout of run 24) across the whole die.
 The clock trunk runs on Metal5 and TopMetal1 at double width and spacing.
 The wire lengths below are the routed centre lines of the signal nets in each
 level's final DEF, and the straps' pitch comes from the same report (``make
-report-layout-figures``).
+report-layout-figures``). The top's column was measured on the old top
+layout and not again on the release 1.5 top.
 
 .. list-table::
    :header-rows: 1
@@ -156,9 +159,8 @@ report-layout-figures``).
      - 0
      - 0
 
-We deliver no abstract of the top (see Hand-off), so the chip should treat
-the whole die as blocked on every layer. Chip routing over the block has not
-been planned or checked.
+The top's abstract closes every layer that the top uses over the whole die
+(see Top-level views), so the chip routes nothing over the block.
 
 Clock
 -----
@@ -168,15 +170,19 @@ buffers every 600 um runs east along the spine to its middle, then an H-tree
 feeds the four partition clock gates, so all four partitions see the same wire
 length. The top's registers hang on a tap buffer beside each gate, most of
 them behind a register-group clock gate, and each branch is delayed to the
-middle of the partitions' register latency. ``reg_clk`` reaches 120 register
+middle of the partitions' register latency. ``reg_clk`` reaches 121 register
 clock pins of the register port through the test clock multiplexer (flat
-timing, run 24).
+timing, run 29).
 
 Each port budget counts from the mean clock arrival at the block's port
 registers, not from the clock pin. The chip's registers that talk to the
 block must therefore be clocked at the same latency as the block's port
 registers, measured from the point where the chip's tree drives ``clk``. That
 arrival is the window the camera front end and the fabric balance to.
+
+The flat rows below are from the flat timing check of run 29, on the release
+1.5 top. The rows at the port registers are sign-off readings of run 24, on
+the old top layout, not on the new tree.
 
 .. list-table::
    :header-rows: 1
@@ -186,57 +192,59 @@ arrival is the window the camera front end and the fabric balance to.
      - Slow
      - Typical
      - Fast
-   * - ``clk``, mean at the top's port registers (run 24)
+   * - ``clk``, mean at the top's port registers (run 24, old top layout)
      - 3.702
      - 2.379
      - 1.638
-   * - ``clk``, spread of port registers about that mean (run 24)
+   * - ``clk``, spread of port registers about that mean (run 24, old top
+       layout)
      - 0.085
      - 0.077
      - 0.063
-   * - ``clk``, all registers of both levels, flat (flat timing, run 24)
-     - 3.870 to 4.252, mean 4.035
-     - 2.442 to 2.670, mean 2.549
-     - 1.647 to 1.828, mean 1.707
-   * - ``clk``, skew over all registers, flat (flat timing, run 24)
-     - 0.381
-     - 0.228
-     - 0.181
-   * - ``reg_clk``, mean at the port registers (run 24)
+   * - ``clk``, all registers of both levels, flat (flat timing, run 29)
+     - 3.894 to 4.271, mean 4.074
+     - 2.472 to 2.735, mean 2.575
+     - 1.652 to 1.903, mean 1.727
+   * - ``clk``, skew over all registers, flat (flat timing, run 29)
+     - 0.377
+     - 0.263
+     - 0.251
+   * - ``reg_clk``, mean at the port registers (run 24, old top layout)
      - 1.322
      - 0.830
      - 0.552
-   * - ``reg_clk``, all registers, flat (flat timing, run 24)
-     - 1.191 to 1.436
-     - 0.745 to 0.906
-     - 0.497 to 0.604
+   * - ``reg_clk``, all registers, flat (flat timing, run 29)
+     - 1.522 to 1.772, mean 1.623
+     - 0.949 to 1.120, mean 1.022
+     - 0.628 to 0.747, mean 0.678
 
 The requirement bounds insertion at 5.1 ns and skew at 0.7 ns at the slow
-corner. The flat check measures both at every corner over the 29,959 ``clk``
-pins of the functional mode and holds each corner to the same bounds. The
-per-level figures above are the sign-off command's readings of the top with
-the partition's timing views, which leave out the registers inside the
-partitions. In the functional mode they cover 162 ``clk`` and 75 ``reg_clk``
-port registers. The whole sign-off of run 24 reads the same figures.
+corner. The flat check measures both at every corner over the 29,961 ``clk``
+pins of the functional mode in run 29 and holds each corner to the same
+bounds. The per-level figures are the sign-off command's readings of the top
+with the partition's timing views, which leave out the registers inside the
+partitions. In the functional mode of run 24 they covered 162 ``clk`` and 75
+``reg_clk`` port registers.
 
-Sign-off's earliest port register (``u_loader.data_in[26]`` at 3.616 ns,
-slow) lies 0.25 ns below the flat minimum of 3.870 ns, where 1.0's two
-figures were about 0.02 ns apart. Flat timing takes each register's late
-arrival with the 5% late derate, which accounts for about 0.21 ns of it. The
-rest is extraction: sign-off extracts the layout again, while flat timing,
-the partition's views and the delivered parasitics use the layout tool's
-extraction. At that register the two give 3.615 and 3.697 ns, and over all
+On the old top layout, sign-off's earliest port register
+(``u_loader.data_in[26]`` at 3.616 ns, slow, run 24) lay 0.25 ns below the
+flat minimum of that run (3.870 ns), where 1.0's two figures were about
+0.02 ns apart. Flat timing takes each register's late arrival with the 5%
+late derate, which accounted for about 0.21 ns of it. The rest is
+extraction: sign-off extracts the layout again, while flat timing, the
+partition's views and the delivered parasitics use the layout tool's
+extraction. At that register the two gave 3.615 and 3.697 ns, and over all
 top registers 3.699 and 3.825 ns on average (design review R32). The
-delivered parasitics are therefore not the ones that sign-off timed.
+delivered parasitics are therefore not the ones that sign-off times.
 
 The flat skew is lower than in 1.0 (0.573 ns at the slow corner) because each
 SRAM's clock buffer now hangs among the partition's flops, where in 1.0 the
 SRAMs were the latest sinks (record "Power and area recovery for release 1.1",
-Partition layout). ``reg_clk`` arrives about 0.45 ns later than in 1.0 at the
-slow corner, and its registers spread over 0.245 ns, because the register
-port's groups now sit behind clock gates and delay cells bring its ungated
-flops up to them (same record, Register-group gates in the top and All
-together).
+Partition layout). ``reg_clk`` arrives later than in 1.0, because the
+register port's groups sit behind clock gates and delay cells bring its
+ungated flops up to them (same record, Register-group gates in the top and
+All together). In run 29 its flat arrival at the slow corner is about
+0.33 ns later than in run 24 (1.522 to 1.772 ns against 1.191 to 1.436 ns).
 
 Inside the block the clocks carry 0.26 ns of setup and 0.05 ns of hold
 uncertainty and 5% early and late derates on cells and wires. The chip adds
@@ -247,9 +255,10 @@ Flat slack
 
 The flat timing check times both final netlists together, with the SPEF of
 each level, in every mode and at every corner. The table gives the worst
-slack of each, in ns, from the flat timing check of run 25 (release 1.2). No
-path fails. Against run 24 the least figures moved by 0.001 ns at most, and
-``scan_capture`` setup at the slow corner fell from 5.505 to 5.437 ns.
+slack of each, in ns, from the flat timing check of run 29, on the release
+1.5 top. No path fails. Against run 25, on the old top layout, the least
+setup slack is unchanged, the least hold slack rose by 0.001 ns, and
+``scan_capture`` setup at the slow corner fell from 5.437 to 5.211 ns.
 
 .. list-table::
    :header-rows: 1
@@ -264,34 +273,34 @@ path fails. Against run 24 the least figures moved by 0.001 ns at most, and
      - Fast hold
    * - ``func``, ``mbist``
      - 0.075
-     - 0.182
-     - 1.582
-     - 0.089
-     - 2.408
-     - 0.030
+     - 0.180
+     - 1.651
+     - 0.104
+     - 2.494
+     - 0.031
    * - ``scan_shift``
-     - 15.790
-     - 0.177
-     - 17.337
-     - 0.085
-     - 18.192
-     - 0.030
+     - 15.911
+     - 0.180
+     - 17.403
+     - 0.104
+     - 18.251
+     - 0.031
    * - ``scan_capture``
-     - 5.437
-     - 0.177
-     - 15.204
-     - 0.085
-     - 18.192
-     - 0.030
+     - 5.211
+     - 0.180
+     - 15.037
+     - 0.104
+     - 18.251
+     - 0.031
 
 The least setup slack of both levels together is therefore 0.075 ns at the
-slow corner in ``func`` and ``mbist``, and the least hold slack is 0.030 ns at
+slow corner in ``func`` and ``mbist``, and the least hold slack is 0.031 ns at
 the fast corner in every mode. Both are lower than in 1.0 (0.192 and
 0.091 ns). The partition no longer repairs setup at global route, only after
 placement, after the tree and in the ECO on extracted wires, whose own timing
-also ends at 0.075 ns, and the repairs of both levels
-keep 0.02 to 0.03 ns of hold in hand instead of 0.1 ns, which only the SRAM
-inputs keep (record "Power and area recovery for release 1.1").
+also ends at 0.075 ns, and the repairs of both levels keep 0.02 to 0.03 ns of
+hold in hand instead of 0.1 ns, which only the SRAM inputs keep (record
+"Power and area recovery for release 1.1").
 
 Port budgets
 ------------
@@ -490,11 +499,13 @@ power check of run 24), which is 2.18 times 1.25 x jump, so the drop at
      - 0.90% (VSS)
      - run 24
 
-The drops assume ideal supplies at the ten taps. The chip's drop up to
-the taps is not in these figures, and no record assigns it a share of the
-2%. The top has 0.04 points left under its share, at the partition centres
-farthest from the taps, so the chip should feed all ten taps with low
-resistance rather than a subset.
+The top's drop and the IR window were measured on the old top layout and not
+again on release 1.5's. The partition's drop is the same in run 25, on the
+partition layout that release 1.5 keeps. The drops assume ideal supplies at
+the ten taps. The chip's drop up to the taps is not in these figures, and no
+record assigns it a share of the 2%. The top had 0.04 points left under its
+share, at the partition centres farthest from the taps, so the chip should
+feed all ten taps with low resistance rather than a subset.
 
 Power by phase
 --------------
@@ -502,7 +513,8 @@ Power by phase
 The power check simulates the final netlists of both levels through the
 workload, line-scan and idle runs of the bench, and reads each window at the
 typical corner with the final layouts' typical parasitics. The figures are
-from the power check of run 24.
+from the power check of run 24, whose top netlist and parasitics are those
+of the old top layout, not of release 1.5's.
 
 .. list-table::
    :header-rows: 1
@@ -555,11 +567,11 @@ sit behind clock gates that stay closed while idle, and most of the 4.86 mW
 saved at full load is in the flops as well (record "Power and added cells",
 Power by component).
 
-The top's sign-off in run 24 reads 198.74 mW over the same IR window (run
-17, release 1.0: 201.85 mW). It counts each partition at the 48.90 mW of the
-partition's sign-off in the same run (48.13 mW in run 17), which is the power
-of stripe 1, the copy under test, while the power check annotates all four
-copies, so the two figures differ slightly.
+The top's sign-off in run 24, on the same old top layout, reads 198.74 mW over
+the same IR window (run 17, release 1.0: 201.85 mW). It counts each partition
+at the 48.90 mW of the partition's sign-off in the same run (48.13 mW in run
+17), which is the power of stripe 1, the copy under test, while the power
+check annotates all four copies, so the two figures differ slightly.
 
 Note the limits of these figures:
 
@@ -645,27 +657,20 @@ the next segment takes the last bit half a cycle later.
      - Flops in all
    * - 0, 1
      - 822
-     - 474
-     - 3,762
-   * - 2
-     - 823
-     - 474
-     - 3,766
-   * - 3, 5
-     - 823
-     - 476
-     - 3,768
-   * - 4, 6, 7
+     - 475
+     - 3,763
+   * - 2 to 7
      - 823
      - 475
      - 3,767
 
-The lengths are from the stitching reports, with the flop that the 1.3
-metal change added to each of chains 3 and 5. The scan shift check of run 27
-shifted a code through each chain at these lengths, at each level, and the
-test generator and the scan chain report trace the same chains from the
-final netlists. The chains differ by 0.16%. One load at the 40 ns shift
-period takes 3,768 cycles, or 150.72 us.
+The lengths are from the stitching reports of run 29: the partition's is
+release 1.1's, which 1.2 kept, and the top's is that of its own placement.
+The scan shift check of run 29 shifted a code through each chain at these
+lengths, at each level. The 8 chains hold 30,128 flops and differ by 0.11%.
+No chain ends in the register port or its reset synchronizers, whose
+``reg_clk`` flops would make ``scan_out`` a crossing in the functional modes.
+One load at the 40 ns shift period takes 3,767 cycles, or 150.68 us.
 
 The tester must keep to these settings:
 
@@ -682,23 +687,79 @@ The tester must keep to these settings:
 * Both resets are asserted after the test, before functional use.
 
 The shift and capture periods are both 40 ns in the locked limits. Both
-levels passed sign-off's slack check in the capture mode in run 24, and its
-flat slack is given under Flat slack.
+levels passed sign-off's slack check in the capture mode in run 24, on the
+old top layout, and the capture mode's flat slack of run 29 is given under
+Flat slack.
 
 Production test
 ~~~~~~~~~~~~~~~
 
-The stuck-at patterns of release 1.4 are in the hand-off as
-``test/neiva_wse.stil.gz`` (STIL, IEEE 1450). They hold 2 chain patterns and
-1,483 capture patterns, for a test coverage of 92.00% and a fault coverage
-of 90.19% on collapsed faults, or 95.73% test coverage without the faults
-that only the held inputs hide (the specification, Manufacturing test,
-gives the classes). ``test/fault_summary.txt`` gives the counts by class and unit,
-``test/scan_chains.txt`` each chain's ports, length and flops in order from
-``scan_in`` with their placement and inversions (there are none), and
-``test/test_time.txt`` the test time, 224.0 ms at 25 MHz. The file is too
-large to keep in the repository, so ``make handoff`` writes it from the
-pattern set of ``make signoff``, and the release record gives its SHA-256.
+The stuck-at patterns of release 1.5 are in the hand-off as
+``test/neiva_wse.stil.gz`` (STIL, IEEE 1450). The test generator of run 29
+wrote them from the final netlists and DEFs, on the same 8 chains as the
+stitching reports (30,128 flops, the longest 3,767). They hold 2 chain
+patterns and 1,449 capture patterns, for a test coverage of 92.00% and a
+fault coverage of 90.17% on collapsed faults, or 95.72% test coverage
+without the faults that only the held inputs hide (the specification,
+Manufacturing test, gives the classes). ``test/fault_summary.txt`` gives the
+counts by class and unit, ``test/scan_chains.txt`` each chain's ports,
+length and flops in order from ``scan_in`` with their placement and
+inversions (there are none), and ``test/test_time.txt`` the test time. For
+run 29's patterns it is 5,471,134 cycles of 40 ns, or 218.8 ms at 25 MHz,
+counted as the hand-off counts it (one setup cycle, 3,767 shifts a load, one
+capture cycle a capture pattern and a last unload). The file is too large to
+keep in the repository, so ``make handoff`` writes it from the pattern set
+of ``make signoff``, and the release record gives its SHA-256.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Class (run 29)
+     - Collapsed
+     - Uncollapsed
+   * - All faults
+     - 940,361
+     - 1,361,838
+   * - Detected
+     - 847,964
+     - 1,223,868
+   * - Detected by the chain test
+     - 195,703
+     - not given
+   * - Redundant
+     - 500
+     - 953
+   * - Redundant under the setup
+     - 35,896
+     - 41,877
+   * - Tied
+     - 1,407
+     - 3,078
+   * - Unused
+     - 16,724
+     - 22,000
+   * - Blocked by a memory
+     - 28,755
+     - 58,982
+   * - Undetected
+     - 9,051
+     - 10,995
+   * - Undecided
+     - 64
+     - 85
+   * - Test coverage
+     - 92.00%
+     - 91.62%
+   * - Test coverage without the faults redundant under the setup
+     - 95.72%
+     - 94.59%
+   * - Fault coverage
+     - 90.17%
+     - 89.87%
+
+The 487,194 fill and antenna diode cells have no logic pins and are left out
+of the fault list.
 
 The tester applies the patterns as follows:
 
@@ -706,7 +767,7 @@ The tester applies the patterns as follows:
    ``reg_clk`` low, raise ``test_mode`` and then run ``clk`` (the STIL's
    ``test_setup``).
 #. Load all 8 chains at once with ``scan_en`` high, one bit a ``clk``
-   period of 40 ns. Chains shorter than 3,768 flops take leading fill bits,
+   period of 40 ns. Chains shorter than 3,767 flops take leading fill bits,
    which in the flush patterns continue its 0011.
 #. For a capture pattern, lower ``scan_en``, apply the other inputs, measure
    the outputs, and give one ``clk`` pulse. Raise ``scan_en`` again.
@@ -717,11 +778,13 @@ In each 40 ns cycle ``clk`` rises at 0 ns and falls at 20 ns, inputs change
 at 4.5 ns and outputs are strobed at 37 ns. The port budgets count from the
 mean clock arrival at the port registers (see Port budgets), 3.702 ns after
 the pin edge at the slow corner and 1.638 ns at the fast one, and the pixel
-stream's inputs have 3.5 ns after it. Inputs at 4.5 ns keep +1.435 ns of
+stream's inputs have 3.5 ns after it. Inputs at 4.5 ns kept +1.435 ns of
 hold at the slow corner, where 3 ns would miss by 0.065 ns on
-``scan_in[3]``. The outputs settle within 7.04 ns of the pin edge at the
-slow corner (``pix_tready``). Because an edge acts on the inputs of the
-cycle before it, the capture edge is the first pulse of the next load.
+``scan_in[3]``, and the outputs settled within 7.04 ns of the pin edge at
+the slow corner (``pix_tready``). These arrivals and margins were measured
+on the old top layout and not again on release 1.5's.
+Because an edge acts on the inputs of the cycle before it, the capture edge
+is the first pulse of the next load.
 
 In capture the clock gates follow their functional enables, so flops behind
 a closed gate keep their loaded value, as the patterns expect. The SRAMs'
@@ -783,76 +846,46 @@ of the collar.
 ECO and spare cells
 -------------------
 
-Release 1.2 is release 1.1's routed layout of each level, changed by one
-scripted ECO stage (``patch``). Its only functional change is the loader's
-ready at a tile's last beat (interface, Pixel stream). The stage starts from
-1.1's layouts, which ``make base`` builds again from commit 6046164 and holds
-to their hashes. Every 1.1 cell keeps its place, master and orientation. New
-cells go into free sites, and the nets whose pins changed are routed again.
-The router also reroutes some neighbouring nets to clear its own violations,
-and each level's ``patch/rerouted.txt`` lists them (design review R41).
+The top is synthesized from the release 1.5 RTL and laid out by the whole
+flow, on release 1.1's floorplan, pins and supply grid and against the
+partition's release 1.2 views. The partition is release 1.2's layout, which
+``make base`` builds again from release 1.2's commit (fab8082) and holds to
+its hashes. Release 1.2 was release 1.1's routed layout with one scripted ECO
+stage (``patch``), which at the partition only added the spare clusters below:
+every 1.1 cell kept its place, master and orientation, and the new cells went
+into free sites.
 
 Each level carries clusters of spare cells for later metal-only changes.
 A cluster holds 13 cells: inverters of three sizes, two- and three-input
 NAND and NOR, AOI and OAI gates, multiplexers, a 4x or 8x buffer and one
-flop (``sg13g2_dfrbpq_1``). Every input is tied low through tie cells of
-their own (``spare_N_tie_K``), at most 8 pins a tie cell, and outputs are
-open.
+flop (``sg13g2_dfrbpq_1``). Every input, the flop's clock included, is tied
+low through tie cells of their own (``spare_N_tie_K``), at most 8 pins a tie
+cell, and outputs are open.
 
-================ ======== ===== ============================================
-Level            Clusters Cells Placed near
-================ ======== ===== ============================================
-``neiva_wse``    24       312   loader (6), register port (5), sequencer (4),
-                                crossbar ports (9)
-``wse_stripe``   48       624   spread over the datapath by cell count
-================ ======== ===== ============================================
+================ ======== ===== ============================== ==========================
+Level            Clusters Cells Placed near                    Added
+================ ======== ===== ============================== ==========================
+``neiva_wse``    24       312   loader (6), register port (5), after global placement,
+                                sequencer (4), crossbar ports  legalized with the logic
+                                (9)
+``wse_stripe``   48       624   spread over the datapath by    by release 1.2's ECO
+                                cell count
+================ ======== ===== ============================== ==========================
 
-The spares are named ``spare_N_K`` (cluster N, cell K) and carry
-``dont_touch`` in the database. The DEF and the netlists do not carry it, so
-a chip flow must keep every ``spare_*`` cell and net itself. The hand-off's
-``spare_cells.txt`` lists each spare by name, cell and place, and
-``runs/spare_cells.txt`` sums them by type and cluster. A metal-only change
-reconnects a spare's inputs from its tie net and its output to the logic,
-with the partition's abstract unchanged as long as its pins are.
+The top has the same mix and count as in release 1.2, and each cluster sits at
+the centre of a group of its unit's cells (``flow/spares.tcl``). The spares
+are named ``spare_N_K`` (cluster N, cell K). Every spare and tie cell carries
+``dont_touch`` in the database except the top's spare flops, because the tree
+builder stops on a register that must not be touched. The DEF and the netlists
+carry no ``dont_touch``, so a chip flow must keep every ``spare_*`` cell and
+net itself. The hand-off's ``spare_cells.txt`` lists each spare by name, cell
+and place, and ``runs/spare_cells.txt`` sums them by type and cluster. A
+metal-only change reconnects a spare's inputs from its tie net and its output
+to the logic, with the level's abstract unchanged as long as its pins are.
 
-Release 1.3: a metal-only change
---------------------------------
-
-Release 1.3 changes only wires of release 1.2's top and none of its
-partition. Count framing (``CONFIG`` bit 1) and the ID's minor revision
-(0x57530103) are mapped by hand onto 22 spare cells of three top clusters
-(``flow/neiva_wse/metal_change.tcl``): the loader's framing select, the
-``CONFIG`` bit's flop and the read data's bit 0 beside the tile count and the
-read mux (``spare_10``), the loader's framing register (``spare_1``), and the
-``CONFIG`` bit's next state and read data bit 1 (``spare_2``). The hand-off's
-``eco_changes.txt`` names each spare with its role. No cell is added,
-removed, moved or resized at either level, fill is unchanged, and the tie
-cells keep their places. The two new flops take their clock from the
-nearest leaf of their register group's gated tree with room under the
-fanout limit of 8, their reset from the reset tree, and join scan chains 3
-and 5 (now 476 flops each) through a spare mux.
-
-Only the 51 nets whose pins changed are routed again; every other wire of
-1.2 is held (sign-off ``frozen``: ``nets_rerouted`` 51, no net moved by the
-router alone). The change routes on Metal2 and Metal3 with Metal1 and Via1
-at the pins. Four nets that lost or gained a pin had wires on Metal4, three
-of them also on Metal5, and are routed again without them, so those masks
-change by removal; TopMetal1, TopMetal2 and their vias keep 1.2's masks.
-The hand-off's ``mask_list.txt`` compares 1.3's GDS with 1.2's layer by
-layer and is the list of masks that the change needs. Every base layer
-(active, poly, implants, wells, contact) is unchanged at both levels.
-
-What the SoC redoes for 1.3:
-
-* Replace the GDS, the netlist and the SPEF of ``neiva_wse``; the
-  partition's files are 1.2's, byte for byte.
-* Keep the floorplan and routing: the top's abstract (``neiva_wse.lef``) is
-  1.2's byte for byte, and its pins, outline and supply taps are unchanged.
-* Read the new timing views and time the block again at every corner. The
-  arcs that moved by more than 0.5 ps are listed under Top-level views.
-* Software reads ``ID`` 0x57530103 (minor revision 3) and may set
-  ``CONFIG`` bit 1 for a sender without ``pix_tlast``; with the bit clear
-  the engine behaves as 1.2.
+Release 1.3's change (count framing and the ID's minor revision) was made
+by connections alone on the top's spares. It is now part of the RTL from
+which the top is laid out, and the build no longer uses its metal change.
 
 Hand-off
 --------
@@ -883,7 +916,7 @@ must have been made first (``make signoff`` makes them all).
      - ``wse_stripe_slow_1p08V_125C.lib``,
        ``wse_stripe_typ_1p20V_25C.lib``,
        ``wse_stripe_fast_1p32V_m40C.lib``
-   * - Netlist after the routed ECO
+   * - Final netlist
      - ``neiva_wse.v``
      - ``wse_stripe.v``
    * - SPEF, per corner
@@ -898,14 +931,19 @@ must have been made first (``make signoff`` makes them all).
      - ``ir_drop.txt``, from the top's sign-off run
      - ``ir_drop.txt``, from the partition's sign-off run
    * - ECO report and spare cells
-     - ``eco_changes.txt``, ``spare_cells.txt``
-     - ``eco_changes.txt``, ``spare_cells.txt``
+     - ``spare_cells.txt``
+     - ``eco_changes.txt`` (no change against release 1.2),
+       ``spare_cells.txt``
 
 Beside the folders are ``power_report.txt``, the power check's report on the
 final netlists, ``flat_timing.txt``, the flat timing check's summary of
-every mode and corner, ``mask_list.txt``, the masks that the metal change
-needs, and ``test/``, the production test patterns with their chain report,
-fault summary and test time (see Production test).
+every mode and corner, ``mask_list.txt``, and ``test/``, the production test
+patterns with their chain report, fault summary and test time (see
+Production test). ``mask_list.txt`` states that the top needs every mask,
+since it is laid out anew, and compares the partition's GDS with release
+1.2's layer by layer. No partition layer differs, because the partition's
+GDS equals release 1.2's (partition-unchanged check of run 29), so the
+partition needs no new mask.
 
 The mode SDCs source a Tcl file of the sign-off command, whose
 ``at_mean_arrival`` procedure sets the port delays against the mean clock
@@ -919,59 +957,69 @@ Top-level views
 
 ``make neiva_wse`` writes the top's abstract and its timing views at the
 three corners (``flow/top_views.tcl``, one run a corner, from
-``constraints/neiva_wse/views.sdc``), and ``make top-views-1-2`` writes
-release 1.2's, which ``views/1.2/`` keeps. The abstract is one macro of
-class BLOCK with every layer that the top uses closed over the die; each pin
-is cut out of its layer's obstruction with that layer's spacing around it,
-and VDD and VSS are the ten TopMetal2 taps. The timing views time the
-functional mode only: ``test_mode`` and ``scan_en`` are held at 0, so the scan
-modes have no view, and the bound on the reset wires has no Liberty form.
-The chip keeps that bound itself, or times the block flat from both
-netlists and the SPEF of each level, as our flat timing check does.
+``constraints/neiva_wse/views.sdc``). ``views/1.5/`` keeps this release's,
+which sign-off's ``rebuilt`` check holds equal to the build's, and
+``views/1.2/`` keeps release 1.2's, which ``make top-views-1-2`` writes. The
+abstract is one macro of class BLOCK with every layer that the top uses
+closed over the die. Each pin is cut out of its layer's obstruction with
+that layer's spacing around it, and VDD and VSS are the ten TopMetal2 taps.
+The timing views time the functional mode only: ``test_mode`` and
+``scan_en`` are held at 0, so the scan modes have no view, and the bound on
+the reset wires has no Liberty form. The chip keeps that bound itself, or
+times the block flat from both netlists and the SPEF of each level, as our
+flat timing check does.
 
-1.3's abstract equals 1.2's byte for byte (sign-off ``rebuilt``). Its timing
-views differ from 1.2's by more than 0.5 ps or 1% on the arcs below
-(``flow/liberty_diff.py``); each is a port of the register file's or the
-loader's logic whose internal paths gained a spare cell's load or a new
-wire, or an output whose clock leaf gained a flop:
+The abstract equals release 1.2's in every line but the antenna figures of its
+pins, which follow the new wiring (``make check-top-abstract``, part of
+sign-off, passed in run 29). The chip keeps its floorplan and routing, but its
+antenna check of the nets into the west pins must read the new figures.
+
+The timing views are those of a new layout, so almost every arc differs
+from release 1.2's, and the chip must time the block again at every corner.
+Run 29's views equal those in ``views/1.5/`` byte for byte.
+``flow/liberty_diff.py`` on ``views/1.5/`` against ``views/1.2/`` finds
+2,806, 2,792 and 2,790 figures that moved by more than 0.5 ps or 1% at the
+slow, typical and fast corners, over 483 arcs and 305 pins and buses. No arc
+or pin is new or gone. The largest changes:
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 16 16 16 26
+   :widths: 34 22 22 22
 
    * - Arcs (pins)
-     - slow
-     - typical
-     - fast
-     - Cause
+     - Slow
+     - Typical
+     - Fast
    * - ``clk`` minimum period
-     - 7.923 to 8.224 ns
-     - under 0.5 ps
-     - under 0.5 ps
-     - the tile count's path and the discard's now pass the framing select
-       (spare_10)
-   * - ``lab_tdata`` clock to output, 115, 90 and 72 figures
-     - up to 34.1 ps faster
-     - up to 20.0 ps
-     - up to 11.1 ps
-     - their west-going output nets lost up to 11.1 fF of coupling to the
-       Metal4 and Metal5 wires of the rerouted nets (``net29000`` and others)
-   * - ``pix_tready`` clock to output
-     - up to 2.7 ps
-     - up to 1.6 ps
-     - up to 0.9 ps
-     - its register's cone reads ``last_mark``
-   * - ``csr_rdata``, ``csr_wdata``, ``csr_write``, ``csr_addr``,
-       ``scan_out``, ``lab_tready``, ``reg_clk``
-     - up to 1.8 ps
-     - up to 1.0 ps
-     - up to 0.6 ps
-     - coupling to the register file's rerouted nets, and chain 3's and
-       5's new flops
-
-In all, 191, 165 and 146 figures at the slow, typical and fast corners
-(this build of the release commit; the release record gives the run); no
-arc or pin is new or gone.
+     - 7.923 to 8.248 ns
+     - 4.818 to 5.042 ns
+     - 3.101 to 3.264 ns
+   * - ``reg_clk`` minimum period
+     - 4.153 to 4.728 ns
+     - 2.547 to 2.846 ns
+     - 1.642 to 1.800 ns
+   * - Clock tree path, latest (``clk``, ``reg_clk``)
+     - +113 ps, +308 ps
+     - +66 ps, +201 ps
+     - +72 ps, +138 ps
+   * - Clock to output, later (most outputs)
+     - up to +1,153 ps (``lab_tdata[7]``, 6.164 to 7.317 ns)
+     - up to +692 ps
+     - up to +429 ps
+   * - Clock to output, earlier (``mbist_done``, some bits of ``scan_out``,
+       ``lab_tdata`` and ``csr_rdata``)
+     - up to -1,220 ps (``scan_out[4]``, 6.023 to 4.803 ns)
+     - up to -702 ps
+     - up to -409 ps
+   * - Setup and hold of the inputs
+     - up to 1,647 ps (``csr_wdata[14]`` setup, 0.677 to 2.324 ns)
+     - up to 930 ps
+     - up to 543 ps
+   * - Pin capacitance
+     - -5.1 to +5.9 fF (``rst_n``, ``pix_tdata[50]``), ``reg_clk``
+       42.8 to 55.1 fF
+     - -5.6 to +5.3 fF, ``reg_clk`` 38.8 to 49.7 fF
+     - -6.3 to +4.6 fF, ``reg_clk`` 34.7 to 44.4 fF
 
 
 Checks on the chip side

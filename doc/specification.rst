@@ -612,7 +612,9 @@ Test
 
 Full scan with 8 chains at the top. Each chain runs through the top's own
 segment and one chain of each partition in turn, so the chains balance by
-construction, within 10%. A lockup latch ends each partition chain. Memory
+construction, within 10%. A lockup latch ends each partition chain. No chain
+ends in the register port or its reset synchronizers, because a ``reg_clk``
+flop there would make ``scan_out`` a crossing in the functional modes. Memory
 BIST runs March C- on all 18 memories in five groups: one memory from each
 stripe at a time, so no partition draws more than in the plateau passes,
 then the two marker banks. A memory whose march read differs from the word
@@ -657,12 +659,9 @@ value before the capture edge.
 
 No output is masked. The X sources are the memories' read data, which hold
 whatever the last read gave, and the spare flops, which are on no chain and
-whose value is unknown unless their tied inputs hold them constant. The two
-flops that the 1.3 metal change added are plain flops on chains 3 and 5,
-whose scan select is a spare multiplexer on ``scan_en`` ahead of their data
-input. An expected bit that depends on an X source is
-left unmeasured (X in the pattern file), and no detection is claimed
-through one.
+whose value is unknown unless their tied inputs hold them constant. An
+expected bit that depends on an X source is left unmeasured (X in the
+pattern file), and no detection is claimed through one.
 
 Faults and classes
 ~~~~~~~~~~~~~~~~~~
