@@ -5,7 +5,7 @@ One row per run that decided something, newest last. WNS, TNS and hold are
 at the slow corner (hold at the corner the stage times), in ns. Area is the
 standard-cell area in um2. Each record beside this table gives the paths,
 the diagnosis and the fix. ``signoff.csv`` is written by ``signoff run
---record`` (runs 7, 8, 15, 17 and 23 to 27) and holds the figures that later runs are held to.
+--record`` (runs 7, 8, 15, 17 and 23 to 29) and holds the figures that later runs are held to.
 From run 3 on, WNS and hold are the sign-off
 command's worst over every mode and corner where it was run (runs 3 to 5, 7, 8 and 11 to 17),
 and the flow's own figures otherwise.
@@ -32,7 +32,10 @@ a paused last beat (record "Release 1.2 run"), and for release 1.3, commits
 6eec6ae and cfb8242 added count framing and the ID's minor revision, for a
 sender that never drives ``pix_tlast`` (record "Release 1.3 run"). Release
 1.4 changed no RTL or layout; it added the stuck-at test patterns (record
-"Release 1.4 run").
+"Release 1.4 run"). For release 1.5, commit aeece61 mended the register
+port's seed list writes under BIST and a core reset, its confirmations
+after a capture, and the labeler's tile count at a BIST start, after three
+failing cases (design review R112 to R114, record "Release 1.5 run").
 
 Table
 -----
@@ -480,3 +483,25 @@ Table
      - 0
      - 412,065
      - Release 1.4 run
+   * - 29
+     - 8405c75
+     - wse_stripe
+     - 1.2's layout unchanged, sign-off, release
+     - +0.105
+     - 0
+     - +0.105
+     - 0
+     - 0
+     - 729,928
+     - Release 1.5 run
+   * - 29
+     - 8405c75
+     - neiva_wse
+     - laid out anew from the mended RTL, sign-off, release
+     - +0.325
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 409,310
+     - Release 1.5 run
