@@ -15,7 +15,8 @@ catch.
 R112 to R114 are defects of the register port and the label stream in the
 RTL of releases 1.3 and 1.4, and R115 to R117 are statements of the
 interface, the integration notes and the specification that the design did
-not meet. The fixes of R112 to R114 are in the RTL after release 1.4's tag.
+not meet. The fixes of R112 to R114 are in release 1.5 (commit aeece61),
+whose top is laid out anew for them.
 
 R87 to R101 came from a reading of release 1.4's manufacturing test at
 commit 83c701a with the later working changes of the chain test and the

@@ -9,13 +9,10 @@ banks. It has one supply pair (VDD, VSS), two clocks (``clk`` at 115 MHz and
 
 Release 1.5 keeps the floorplan, the pins and the supply grid of release 1.1
 and the partition of release 1.2, and lays the top out anew from its RTL
-(section "ECO and spare cells"). Figures of the floorplan, pins, grid and
-partition are those of the 1.1 release build (run 24) or, where named, the
-1.2 release build (run 25). The top's clock tree, placement and routing are
-new, and their figures come from the 1.5 release build (run 29). Where run 29
-gives no figure, the figure measured on the old top layout (that of releases
-1.1 to 1.4) stays with its run, and its section says so. Such a figure does
-not describe the release 1.5 top.
+(section "ECO and spare cells"). The figures come from the 1.5 release build
+(run 29) unless they name another run. The few that run 29 does not give were
+measured on the old top layout (that of releases 1.1 to 1.4), and their
+sections say so. Such a figure does not describe the release 1.5 top.
 
 Port behaviour and the registers are in the interface description
 (Neiva-WSE interface), and the floorplan's reasoning is in the specification
@@ -39,22 +36,22 @@ with a gap of 11 rows (41.58 um) below the partitions for the port registers.
      - Source
    * - Die
      - 6,426.72 x 1,874.88 um (12.05 mm2)
-     - run 24
+     - run 29
    * - Aspect
      - 3.43 : 1
-     - run 24
+     - run 29
    * - Core
      - 6,417.12 x 1,867.32 um
-     - run 24
+     - run 29
    * - Margins, die to core
      - 4.80 um east and west, 3.78 um north and south
      - top floorplan script
    * - Partition (four placed, all R0)
      - 1,574.40 x 1,572.48 um
-     - run 24
+     - run 29
    * - Channels between partitions
      - 39.84 um
-     - run 24
+     - run 29
    * - Top's standard cells, placed
      - 21,558 (21,818 in 1.2)
      - run 29
@@ -115,7 +112,7 @@ pin, at the southwest corner.
      - 133.14
      - Metal5
 
-Pin positions were read from the top's DEF of run 24 (``make
+Pin positions were read from the top's DEF of run 29 (``make
 report-layout-figures``), and they are the same as in 1.0. Within a group the
 bits follow the floorplan's port order.
 
@@ -126,35 +123,34 @@ Both levels route signals on Metal2 to TopMetal1. TopMetal2 carries power
 only, and no signal wire of either level uses it. The top's grid has Metal1
 rails in the spine, pairs of 5 um TopMetal1 stripes in the spine and the
 channels, and 17 pairs of horizontal TopMetal2 straps (20 um wide, 10 um apart,
-at a 112.95 um pitch in the layout of run 24) across the whole die.
+at a 112.95 um pitch in the layout of run 29) across the whole die.
 The clock trunk runs on Metal5 and TopMetal1 at double width and spacing.
 The wire lengths below are the routed centre lines of the signal nets in each
 level's final DEF, and the straps' pitch comes from the same report (``make
-report-layout-figures``). The top's column was measured on the old top
-layout and not again on the release 1.5 top.
+report-layout-figures``). Sign-off's routing check gives the same lengths.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 36 36
 
    * - Layer
-     - Top's signal wire, um (run 24)
-     - Partition's signal wire, um (run 24)
+     - Top's signal wire, um (run 29)
+     - Partition's signal wire, um (run 29)
    * - Metal2
-     - 350,222
-     - 576,686
+     - 346,457
+     - 578,832
    * - Metal3
-     - 1,769,506
-     - 923,850
+     - 1,708,629
+     - 927,150
    * - Metal4
-     - 693,848
-     - 788,339
+     - 756,570
+     - 788,770
    * - Metal5
-     - 2,012,690
-     - 664,669
+     - 2,013,819
+     - 664,783
    * - TopMetal1
-     - 11,282
-     - 83,180
+     - 12,475
+     - 83,152
    * - TopMetal2
      - 0
      - 0
@@ -180,9 +176,9 @@ block must therefore be clocked at the same latency as the block's port
 registers, measured from the point where the chip's tree drives ``clk``. That
 arrival is the window the camera front end and the fabric balance to.
 
-The flat rows below are from the flat timing check of run 29, on the release
-1.5 top. The rows at the port registers are sign-off readings of run 24, on
-the old top layout, not on the new tree.
+All rows below are from run 29, on the release 1.5 top. The flat rows come
+from the flat timing check, and the rows at the port registers from the top's
+sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -192,15 +188,14 @@ the old top layout, not on the new tree.
      - Slow
      - Typical
      - Fast
-   * - ``clk``, mean at the top's port registers (run 24, old top layout)
-     - 3.702
-     - 2.379
-     - 1.638
-   * - ``clk``, spread of port registers about that mean (run 24, old top
-       layout)
-     - 0.085
-     - 0.077
-     - 0.063
+   * - ``clk``, mean at the top's port registers (sign-off, run 29)
+     - 3.744
+     - 2.417
+     - 1.677
+   * - ``clk``, spread of port registers about that mean (sign-off, run 29)
+     - 0.116
+     - 0.088
+     - 0.073
    * - ``clk``, all registers of both levels, flat (flat timing, run 29)
      - 3.894 to 4.271, mean 4.074
      - 2.472 to 2.735, mean 2.575
@@ -209,10 +204,10 @@ the old top layout, not on the new tree.
      - 0.377
      - 0.263
      - 0.251
-   * - ``reg_clk``, mean at the port registers (run 24, old top layout)
-     - 1.322
-     - 0.830
-     - 0.552
+   * - ``reg_clk``, mean at the port registers (sign-off, run 29)
+     - 1.525
+     - 0.958
+     - 0.634
    * - ``reg_clk``, all registers, flat (flat timing, run 29)
      - 1.522 to 1.772, mean 1.623
      - 0.949 to 1.120, mean 1.022
@@ -223,7 +218,7 @@ corner. The flat check measures both at every corner over the 29,961 ``clk``
 pins of the functional mode in run 29 and holds each corner to the same
 bounds. The per-level figures are the sign-off command's readings of the top
 with the partition's timing views, which leave out the registers inside the
-partitions. In the functional mode of run 24 they covered 162 ``clk`` and 75
+partitions. In the functional mode of run 29 they covered 162 ``clk`` and 75
 ``reg_clk`` port registers.
 
 On the old top layout, sign-off's earliest port register
@@ -235,7 +230,11 @@ extraction: sign-off extracts the layout again, while flat timing, the
 partition's views and the delivered parasitics use the layout tool's
 extraction. At that register the two gave 3.615 and 3.697 ns, and over all
 top registers 3.699 and 3.825 ns on average (design review R32). The
-delivered parasitics are therefore not the ones that sign-off times.
+delivered parasitics are therefore not the ones that sign-off times. Run 29's
+sign-off names only the port register farthest from the mean, here the latest
+(``u_labeler.reserved[1]`` at 3.86 ns, slow). It still lies below the flat
+minimum of that run (3.894 ns), and the gap was not split into derate and
+extraction again.
 
 The flat skew is lower than in 1.0 (0.573 ns at the slow corner) because each
 SRAM's clock buffer now hangs among the partition's flops, where in 1.0 the
@@ -408,7 +407,7 @@ is cut into ten equal slots, and each tap is centred in its slot and snapped
 to 10 nm, VDD in the even slots and VSS in the odd ones. VDD taps alternate
 north, south, north, south, north, and VSS taps the other way round. The
 sign-off configuration's sources are written from the layout's DEF by the tap
-script, and the table shows the positions of run 24.
+script, and the table shows the positions of run 29.
 
 .. list-table::
    :header-rows: 1
@@ -474,7 +473,7 @@ The requirement allows 2% of static drop at 1.25 times the jump-phase power.
 We split 1.6% of it between the levels, 0.9% for the top (taps to partition
 pins) and 0.7% for the partition (pins to cells). Both levels are judged at
 the heaviest full-load window of the workload (the IR window, 202.3 mW in the
-power check of run 24), which is 2.18 times 1.25 x jump, so the drop at
+power check of run 29), which is 2.19 times 1.25 x jump, so the drop at
 1.25 x jump is lower than the figures below.
 
 .. list-table::
@@ -489,23 +488,21 @@ power check of run 24), which is 2.18 times 1.25 x jump, so the drop at
      - 0.9%
      - VSS 0.859% (10.3 mV, at ``u_stripe0``), VDD 0.727% (8.73 mV, at
        ``u_stripe2``)
-     - run 24
+     - run 29
    * - Partition
      - 0.7%
      - VDD 0.028% (0.339 mV), VSS 0.041% (0.495 mV)
-     - run 24
+     - run 29
    * - Both
      - 1.6%
      - 0.90% (VSS)
-     - run 24
+     - run 29
 
-The top's drop and the IR window were measured on the old top layout and not
-again on release 1.5's. The partition's drop is the same in run 25, on the
-partition layout that release 1.5 keeps. The drops assume ideal supplies at
-the ten taps. The chip's drop up to the taps is not in these figures, and no
-record assigns it a share of the 2%. The top had 0.04 points left under its
-share, at the partition centres farthest from the taps, so the chip should
-feed all ten taps with low resistance rather than a subset.
+The drops assume ideal supplies at the ten taps. The chip's drop up to the
+taps is not in these figures, and no record assigns it a share of the 2%. The
+top has 0.04 points left under its share, at the partition centres farthest
+from the taps, so the chip should feed all ten taps with low resistance
+rather than a subset.
 
 Power by phase
 --------------
@@ -513,42 +510,76 @@ Power by phase
 The power check simulates the final netlists of both levels through the
 workload, line-scan and idle runs of the bench, and reads each window at the
 typical corner with the final layouts' typical parasitics. The figures are
-from the power check of run 24, whose top netlist and parasitics are those
-of the old top layout, not of release 1.5's.
+from the power check of run 29, in mW. The clock column holds the clock
+tree's cells and nets with the clock gates, the flops and logic columns the
+internal and switching power of the flops and of the other cells, and the
+leakage column that of every cell and memory.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 30 10 10 10 10 10 10 10
 
    * - Phase
-     - Cells, mW
-     - SRAMs, mW
-     - Total, mW
+     - Cells
+     - SRAMs
+     - Total
+     - Clock
+     - Flops
+     - Logic
+     - Leakage
    * - Full load, one whole 128-row tile interval
-     - 81.29
-     - 18.78
-     - 100.07
+     - 81.083
+     - 18.782
+     - 99.864
+     - 23.125
+     - 49.296
+     - 8.634
+     - 0.048
    * - IR window (plateau passes of a 128-row tile)
-     - 141.82
-     - 60.52
-     - 202.34
+     - 141.735
+     - 60.522
+     - 202.258
+     - 35.593
+     - 88.062
+     - 18.056
+     - 0.048
    * - Jump phase
-     - 60.28
-     - 13.96
-     - 74.23
+     - 59.985
+     - 13.957
+     - 73.942
+     - 19.625
+     - 34.804
+     - 5.516
+     - 0.048
    * - Load and output
-     - 42.40
-     - 8.35
-     - 50.75
+     - 42.621
+     - 8.351
+     - 50.973
+     - 13.301
+     - 23.430
+     - 5.847
+     - 0.048
    * - One partition busy (32-row tiles)
-     - 23.71
-     - 6.90
-     - 30.62
+     - 23.579
+     - 6.901
+     - 30.479
+     - 7.458
+     - 13.329
+     - 2.752
+     - 0.047
    * - Idle, clocks running, no tile
-     - 2.40
-     - 0.01
-     - 2.41
+     - 2.328
+     - 0.007
+     - 2.334
+     - 1.959
+     - 0.323
+     - 0.005
+     - 0.046
    * - Memory BIST
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
      - not recorded
      - not recorded
      - not recorded
@@ -556,22 +587,26 @@ of the old top layout, not of release 1.5's.
      - not recorded
      - not recorded
      - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
 
-For the SoC budget we suggest 100.07 mW as the average at full load and
-202.34 mW, about 169 mA at 1.20 V (our estimate from that figure), as the
-peak window. Idle cell power is 3.0% of full load (limit 15%), and one
-partition is 30.6% (limit 40%).
+For the SoC budget we suggest 99.86 mW as the average at full load and
+202.26 mW, about 169 mA at 1.20 V (our estimate from that figure), as the
+peak window. Idle cell power is 2.9% of full load (limit 15%), and one
+partition is 30.5% (limit 40%).
 
-Idle power fell from 9.58 mW in 1.0 because the top's register groups now
-sit behind clock gates that stay closed while idle, and most of the 4.86 mW
-saved at full load is in the flops as well (record "Power and added cells",
-Power by component).
+Against release 1.0 (run 18, record "Power and added cells", Power by
+component), idle power fell from 9.58 mW because the top's register groups
+now sit behind clock gates that stay closed while idle. The flops also
+account for 4.71 of the 5.07 mW saved at full load.
 
-The top's sign-off in run 24, on the same old top layout, reads 198.74 mW over
-the same IR window (run 17, release 1.0: 201.85 mW). It counts each partition
-at the 48.90 mW of the partition's sign-off in the same run (48.13 mW in run
-17), which is the power of stripe 1, the copy under test, while the power
-check annotates all four copies, so the two figures differ slightly.
+The top's sign-off in run 29 reads 198.66 mW over the same IR window (run 17,
+release 1.0: 201.85 mW). It counts each partition at the 48.91 mW of the
+partition's sign-off in the same run (48.13 mW in run 17), which is the power
+of stripe 1, the copy under test, while the power check annotates all four
+copies, so the two figures differ slightly.
 
 Note the limits of these figures:
 
@@ -687,9 +722,8 @@ The tester must keep to these settings:
 * Both resets are asserted after the test, before functional use.
 
 The shift and capture periods are both 40 ns in the locked limits. Both
-levels passed sign-off's slack check in the capture mode in run 24, on the
-old top layout, and the capture mode's flat slack of run 29 is given under
-Flat slack.
+levels passed sign-off's slack check in every mode, capture included, in
+run 29, and the capture mode's flat slack is given under Flat slack.
 
 Production test
 ~~~~~~~~~~~~~~~
@@ -776,13 +810,15 @@ The tester applies the patterns as follows:
 
 In each 40 ns cycle ``clk`` rises at 0 ns and falls at 20 ns, inputs change
 at 4.5 ns and outputs are strobed at 37 ns. The port budgets count from the
-mean clock arrival at the port registers (see Port budgets), 3.702 ns after
-the pin edge at the slow corner and 1.638 ns at the fast one, and the pixel
-stream's inputs have 3.5 ns after it. Inputs at 4.5 ns kept +1.435 ns of
-hold at the slow corner, where 3 ns would miss by 0.065 ns on
-``scan_in[3]``, and the outputs settled within 7.04 ns of the pin edge at
-the slow corner (``pix_tready``). These arrivals and margins were measured
-on the old top layout and not again on release 1.5's.
+mean clock arrival at the port registers (see Port budgets), which in the
+scan modes of run 29 is 3.744 ns after the pin edge at the slow corner and
+1.675 ns at the fast one (sign-off), and the pixel stream's inputs have
+3.5 ns after it. On the old top layout of release 1.4, inputs at 4.5 ns
+kept +1.435 ns of hold at the slow corner, where 3 ns would miss by 0.065 ns
+on ``scan_in[3]``, and the outputs settled within 7.04 ns of the pin edge at
+the slow corner (``pix_tready``). These margins come from the timing
+sessions of design review R87 and were not measured again on release 1.5's
+layout.
 Because an edge acts on the inputs of the cycle before it, the capture edge
 is the first pulse of the next load.
 
@@ -821,7 +857,7 @@ The SoC runs it as follows:
 
 A full run takes 23,082 ``clk`` cycles from the rise of ``mbist_en`` to
 ``mbist_done``, or 200.7 us at 8.695 ns. The figure is the first BIST of the
-bench's ``mbist`` run in run 24, with ``test_mode`` low, on the RTL and on
+bench's ``mbist`` run in run 29, with ``test_mode`` low, on the RTL and on
 the synthesized and final netlists of both levels. The three BISTs of that
 run with a stuck bit take the same count, and its second fault-free BIST, in
 test mode, does not log its length. March C- has 10 operations an
@@ -838,7 +874,7 @@ The bench's ``mbist`` run makes one bit stuck in three memories in turn: a
 marker bank and a pointer memory in functional mode, and a height memory in
 test mode. Each of those BISTs must end with ``mbist_fail`` high and
 ``BIST_RESULT`` holding that memory's bit alone (record "Failing memories at
-the top"), and in run 24 all three did so at both levels, on the RTL and on
+the top"), and in run 29 all three did so at both levels, on the RTL and on
 both netlists. The other 15 memories were not made to fail at the top. The
 partition's collar fail bits are also checked by the partition-level bench
 of the collar.
