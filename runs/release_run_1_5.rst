@@ -152,6 +152,17 @@ The partition's figures equal run 28's: setup +0.105 ns, hold +0.105 ns,
 power 48.91 mW. The bench's IR window moved by 2,757 ns with the extra
 confirmation cycles, and ``runs/signoff.csv`` holds run 29's figures.
 
+CI
+--
+
+CI in a fresh clone with an empty environment failed one of 22 steps at
+aaed7e4 (1,001 s): the group gate comparison's release 1.0 copy of the
+register port lacked 1.5's mends, so the lockstep run saw the extra
+confirmation cycles as 43,974 core-side mismatches. Commit ee3f818 applies
+the same mends to that copy as a patch that must apply with no fuzz, and CI
+passed all 22 steps there in 1,020 s. The comparison is in CI only, so run
+29's verdicts are unchanged.
+
 Not run or not checked
 ----------------------
 
