@@ -817,8 +817,9 @@ scan modes of run 29 is 3.744 ns after the pin edge at the slow corner and
 kept +1.435 ns of hold at the slow corner, where 3 ns would miss by 0.065 ns
 on ``scan_in[3]``, and the outputs settled within 7.04 ns of the pin edge at
 the slow corner (``pix_tready``). These margins come from the timing
-sessions of design review R87 and were not measured again on release 1.5's
-layout.
+runs of design review R87 on release 1.4's layout and were not measured
+again on release 1.5's.
+
 Because an edge acts on the inputs of the cycle before it, the capture edge
 is the first pulse of the next load.
 
