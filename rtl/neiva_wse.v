@@ -150,6 +150,7 @@ module neiva_wse (
   wire         partition_rst_n;
   wire         partitions_ready;
   wire         abort;
+  wire         abort_register;
   wire         mbist_active;
 
   wire         config_line_scan;
@@ -267,6 +268,7 @@ module neiva_wse (
     .partition_rst_n      (partition_rst_n),
     .partitions_ready     (partitions_ready),
     .abort                (abort),
+    .abort_register       (abort_register),
     .mbist_active         (mbist_active),
     .load_enable          (load_enable),
     .tile_start           (tile_start),
@@ -329,6 +331,7 @@ module neiva_wse (
     .config_line_scan      (config_line_scan),
     .config_count_framing  (config_count_framing),
     .seed_list_hold        (marker_write_hold),
+    .seed_list_hold_flop   (abort_register),
     .list_take             (list_take),
     .list_free             (list_free),
     .list_waiting          (list_waiting),

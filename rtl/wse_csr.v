@@ -22,6 +22,7 @@ module wse_csr (
 
   // SEED LISTS
   input  wire        seed_list_hold,          // BIST, drop list writes and clear the lists
+  input  wire        seed_list_hold_flop,     // the same hold from one register, for register_clk
   input  wire        list_take,               // a seed phase starts on the oldest list
   input  wire        list_free,               // that seed phase has ended
   output wire        list_waiting,
@@ -85,9 +86,12 @@ module wse_csr (
   reg [31:0] port_capture;
   reg        error_cut;                  // ERROR bit 2
   reg        request_in_core_reset;      // the pending request was raised before rst_n ended
+  reg        request_in_hold;            // the pending request was raised in the seed list hold
+  reg        hold_in;                    // to the core side with the transfer
 
   wire       cross_ack_seen;
   wire       core_ready;
+  wire       hold_seen;
 
   reg        cross_ack;                  // core side
   reg [31:0] cross_rdata;                // core side, stable while cross_ack is high
@@ -157,6 +161,25 @@ module wse_csr (
     end
   end
 
+  // Seed list writes raised in BIST
+  // A request raised late in the hold reaches the core side only after the hold has ended, so
+  // the core side cannot tell it from one raised after BIST. The port marks a request seen
+  // while its copy of the hold is high, and the core side drops a marked seed list write.
+  wse_sync #(.RESET_VALUE(1'b0)) u_hold_sync (
+    .clk      (register_clk),
+    .rst_n    (register_rst_n),
+    .data_in  (seed_list_hold_flop),
+    .data_out (hold_seen)
+  );
+
+  always @(posedge register_clk or negedge register_rst_n) begin
+    if (!register_rst_n) begin
+      request_in_hold <= 1'b0;
+    end else begin
+      request_in_hold <= request_in & (request_in_hold | hold_seen);
+    end
+  end
+
   // Handshake
   // The read data is captured when the acknowledge is first seen and kept only if the core is
   // still out of reset at a sample of core_ready taken one cycle after that capture. A core
@@ -174,6 +197,7 @@ module wse_csr (
     if (!register_rst_n) begin
       port_state    <= PORT_IDLE;
       cross_request <= 1'b0;
+      hold_in       <= 1'b0;
       port_capture  <= 32'h0000_0000;
       csr_ack       <= 1'b0;
       csr_rdata     <= 32'h0000_0000;
@@ -192,6 +216,7 @@ module wse_csr (
               port_state <= PORT_ACK;
             end else begin
               cross_request <= 1'b1;
+              hold_in       <= request_in_hold | hold_seen;
               port_state    <= PORT_REQUEST;
             end
           end
@@ -269,6 +294,7 @@ module wse_csr (
   reg        transfer_write;
   reg [7:0]  transfer_address;
   reg [31:0] transfer_wdata;
+  reg        transfer_in_hold;           // raised in the seed list hold
 
   reg        write_bank;
   reg        write_open;                 // a bank is writable
@@ -327,8 +353,9 @@ module wse_csr (
   // Seed list writes have no effect while BIST clears the lists or while no bank is writable
   wire list_access   = (transfer_address == ADDRESS_MARKER_ADDR) | (transfer_address == ADDRESS_MARKER_DATA)
                      | (transfer_address == ADDRESS_SEED_COUNT) | (transfer_address == ADDRESS_COMMIT);
-  wire list_write    = register_write & list_access & ~seed_list_hold;
-  wire list_dropped  = (register_write & list_access & seed_list_hold)
+  wire list_held     = seed_list_hold | transfer_in_hold;
+  wire list_write    = register_write & list_access & ~list_held;
+  wire list_dropped  = (register_write & list_access & list_held)
                      | ((core_state == CORE_MARKER) & ~marker_write_ack & seed_list_hold);
   wire list_refused  = (list_write & ~write_open) | list_dropped;
   wire list_accepted = list_write & write_open;
@@ -350,6 +377,7 @@ module wse_csr (
       transfer_write       <= 1'b0;
       transfer_address     <= 8'h00;
       transfer_wdata       <= 32'h0000_0000;
+      transfer_in_hold     <= 1'b0;
       cross_ack            <= 1'b1;
       cross_rdata          <= 32'h0000_0000;
       marker_write_request <= 1'b0;
@@ -367,6 +395,7 @@ module wse_csr (
             transfer_write   <= write_in;
             transfer_address <= address_in;
             transfer_wdata   <= wdata_in;
+            transfer_in_hold <= hold_in;
             core_state       <= CORE_CONFIRM1;
           end
         end
@@ -388,7 +417,7 @@ module wse_csr (
             cross_rdata <= read_value;
             cross_ack   <= 1'b1;
             core_state  <= CORE_ACK;
-          end else if (transfer_address == ADDRESS_MARKER_DATA && write_open && !seed_list_hold) begin
+          end else if (transfer_address == ADDRESS_MARKER_DATA && write_open && !list_held) begin
             if (!marker_write_ack) begin
               marker_write_request <= 1'b1;
               core_state           <= CORE_MARKER;

@@ -10,6 +10,7 @@ module wse_sequencer (
   output wire        partition_rst_n,
   output wire        partitions_ready,
   output wire        abort,
+  output wire        abort_register,          // abort without mbist_in, for a synchronizer
   output wire        mbist_active,
 
   // LOADER
@@ -118,7 +119,10 @@ module wse_sequencer (
     .gated_clk   (reset_clk)
   );
 
-  // Tiles and marker writes stay stopped for two cycles after mbist_en falls
+  // BIST hold
+  // abort stops tiles and marker writes and holds the seed lists clear from the first edge that
+  // sees mbist_en high to the fourth edge after it falls. The register port marks the seed list
+  // writes raised in it by its own synchronized copy of abort_hold.
   always @(posedge reset_clk or negedge rst_n) begin
     if (!rst_n) begin
       abort_hold    <= 1'b0;
@@ -134,6 +138,7 @@ module wse_sequencer (
   end
 
   assign abort             = abort_hold | mbist_in;
+  assign abort_register    = abort_hold;
   assign mbist_active      = mbist_in;
   assign marker_write_hold = abort;
 

@@ -71,9 +71,14 @@ from = ["u_csr.cross_ack"]
 reason = "acknowledge level from clk back to the register port through two stages"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_sequencer.abort_hold"]
+reason = "seed list hold level from clk to the register port through two stages, which marks a request raised in it"
+
+[[crossing]]
 scheme = "qualified"
-from = ["u_csr.write_in", "u_csr.address_in", "u_csr.wdata_in"]
-reason = "the host holds the transfer stable while csr_req is high; clk captures it when it first sees the synchronized request and uses it only if the request is still seen in a sample taken one cycle after the capture, so a register port reset that reaches the fields and the request with any skew below one clk cycle drops the transfer"
+from = ["u_csr.write_in", "u_csr.address_in", "u_csr.wdata_in", "u_csr.hold_in"]
+reason = "the host holds the transfer stable while csr_req is high, and the port writes hold_in with the request and holds it while the request is high; clk captures it when it first sees the synchronized request and uses it only if the request is still seen in a sample taken one cycle after the capture, so a register port reset that reaches the fields and the request with any skew below one clk cycle drops the transfer"
 
 [[crossing]]
 scheme = "qualified"
