@@ -242,7 +242,8 @@ Write to ``CONFIG`` during a tile         takes effect for the next tile (see Co
 Tile with no committed list waiting       waits before its seed phase until a list is committed
 Commit while the other bank is not free   no bank is writable until the next seed phase ends
 Seed list write with no writable bank     acknowledged, no effect, sets ``ERROR`` bit 3
-Seed list write during BIST               as with no writable bank (see Memory BIST)
+Seed list write raised during BIST        as with no writable bank, up to the first ``reg_clk``
+                                          edge after ``mbist_en`` falls (see Memory BIST)
 Seed list write raised in a core reset    acknowledged once both sides of the register port are out
                                           of reset, no effect, sets ``ERROR`` bit 2 (see Resets)
 Tile height change                        each tile keeps the height read in the cycle after its
@@ -309,10 +310,19 @@ BIST clears the seed lists as ``rst_n`` does, and it overwrites every memory,
 so software writes and commits the seed lists again before the next tile.
 The lists are held clear from the first ``clk`` edge at which ``mbist_en`` is
 seen high to the fourth ``clk`` edge after it falls (the seed list hold). A
-seed list write that the ``clk`` side executes at any edge of the hold but the
-first, or a ``MARKER_DATA`` write that is waiting for the marker table's
-write port when BIST starts, ends with ``csr_ack`` at once, has no effect,
-returns 0 and sets ``ERROR`` bit 3. From the second cycle of the hold,
+seed list write raised during BIST is acknowledged, has no effect, returns 0
+and sets ``ERROR`` bit 3. This holds for every seed list write whose
+``csr_req`` is high at a ``reg_clk`` edge from the third after ``mbist_en``
+rises to the first after it falls. One whose ``csr_req`` is first high at the
+second ``reg_clk`` edge after the fall is either dropped so or served, and
+one first high at the third edge or later is served normally. These counts
+hold whenever four ``clk`` periods are shorter than one ``reg_clk`` period, as
+at the nominal clocks. For slower ``clk``, count the edges after the fall from
+the end of the hold instead. A seed list write raised just before the third
+``reg_clk`` edge after ``mbist_en`` rises may instead take effect before the
+lists are cleared, and it is dropped so if the ``clk`` side executes it in
+the hold. So is a ``MARKER_DATA`` write that is waiting for the marker
+table's write port when BIST starts. From the second cycle of the hold,
 ``MARKER_ADDR`` reads 0 (bank 0, entry 0), ``SEED_COUNT`` reads 0,
 ``STATUS`` bit 3 reads 1 and ``STATUS`` bits 5:4 read 0. Reads of every
 register are served during BIST. Apart from the tile that it drops, BIST
