@@ -539,10 +539,10 @@ Top register-group gate                      Flops  Clock runs
 ``u_loader.g_halo[s].u_down_gate`` and
 ``u_up_gate``                                6 x 64 when the halo row is valid
 ``u_csr.u_port_input_gate``                  41     while ``csr_req`` is high
-``u_csr.u_port_gate``                        70     with a request or an open transfer
-``u_csr.u_transfer_gate``                    78     with a request seen on ``clk`` or an
+``u_csr.u_port_gate``                        71     with a request or an open transfer
+``u_csr.u_transfer_gate``                    79     with a request seen on ``clk`` or an
                                                     open transfer
-``u_csr.u_control_gate``                     45     on a register or marker write, a seed
+``u_csr.u_control_gate``                     46     on a register or marker write, a seed
                                                     phase, BIST or an error event
 ``u_csr.u_scratch_gate``                     32     on a write of ``SCRATCH``
 ``u_csr.u_tile_count_gate``                  32     when a tile is sent
@@ -563,16 +563,17 @@ gate opens in each cycle in which one of its registers can change, so those
 registers hold the same values as in 1.0 (``make group-gates``).
 
 On the synthesized netlists the own clock gating check (``make
-check-clock-gating``) counts 99.79% of 30,125 flops behind a gate. The 63
+check-clock-gating``) counts 99.78% of 30,133 flops behind a gate. The 67
 flops without a gate are all in the top.
 
 =============================================== ===== ===========================================
 Flops without a gate                            Count Reason
 =============================================== ===== ===========================================
 Reset synchronizers (three)                     6     synchronizer stages
-Register port synchronizers (three)             6     synchronizer stages
-``u_csr.request_in``                            1     samples ``csr_req`` on every ``reg_clk``
-                                                      edge
+Register port synchronizers (four)              8     synchronizer stages
+``u_csr`` ``request_in``,                       3     sample ``csr_req`` on every ``reg_clk``
+``request_in_core_reset``, ``request_in_hold``        edge and mark a request raised in a core
+                                                      reset or in the seed list hold
 ``u_loader`` ``valid_in``, ``ready_in``,        3     stream handshake, sampled or decided in
 ``pix_tready``                                        every cycle
 ``u_loader`` halo valid flags                   6     follow the partitions' halo valids in
