@@ -106,6 +106,11 @@ reason = "a label is at most 256, so bits [15:9] of each 16-bit label field are 
 patch = "tests/faults/rtl_1_3.patch"
 fails = "bench"
 
+# The bench's late BIST write test fails on release 1.5's register port.
+[[fault]]
+patch = "tests/faults/rtl_1_5.patch"
+fails = "bench"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
