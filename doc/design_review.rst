@@ -16,7 +16,9 @@ R112 to R114 are defects of the register port and the label stream in the
 RTL of releases 1.3 and 1.4, and R115 to R117 are statements of the
 interface, the integration notes and the specification that the design did
 not meet. The fixes of R112 to R114 are in release 1.5 (commit aeece61),
-whose top is laid out anew for them.
+whose top is laid out anew for them. R118 is a gap in release 1.5's fix of
+R112, mended in release 1.6 (commit aef3232), whose top is laid out anew
+again.
 
 R87 to R101 came from a reading of release 1.4's manufacturing test at
 commit 83c701a with the later working changes of the chain test and the
@@ -1202,3 +1204,26 @@ closed by a sentence in the interface and R21 by one in the specification.
        plateau distances do not count. The rule meets the requirement,
        since those neighbours are equally steep. No change to the RTL.
      - no test; the 1 to 5% figure was not measured in the project
+   * - R118
+     - Release 1.5 dropped a seed list write only if the ``clk`` side
+       executed it during the seed list hold, which ends at the fourth
+       ``clk`` edge after ``mbist_en`` falls. A request takes about one
+       ``reg_clk`` cycle and seven ``clk`` cycles to reach execution, so one
+       raised in the last two or so ``reg_clk`` cycles before the fall acted
+       on the lists that BIST had cleared, with ``ERROR`` bit 3 clear. A
+       ``MARKER_COMMIT`` raised 2.15 cycles before the fall committed bank 0
+       empty, the list written after BIST went to bank 1 and the next tile
+       took the empty list. A ``MARKER_DATA`` in that window took entry 0
+       of bank 0.
+     - serious
+     - The register port synchronizes the hold's register into ``reg_clk``
+       and marks a request that it sees while that copy is high. The mark
+       goes with the transfer, and the ``clk`` side drops a marked seed
+       list write with ``ERROR`` bit 3. The interface states the window in
+       ``reg_clk`` edges: dropped up to the first edge after the fall,
+       served from the third.
+     - bench test ``bist_late_write`` (a commit falling 2.15 and 1.6
+       cycles after ``csr_req`` rose, a ``MARKER_DATA`` at 2.3 cycles,
+       each followed by the procedure and a checked tile, and a write
+       first high at the third edge after the fall, which is served); each
+       drop case fails alone on release 1.5's RTL
