@@ -312,17 +312,17 @@ The lists are held clear from the first ``clk`` edge at which ``mbist_en`` is
 seen high to the fourth ``clk`` edge after it falls (the seed list hold). A
 seed list write raised during BIST is acknowledged, has no effect, returns 0
 and sets ``ERROR`` bit 3. This holds for every seed list write whose
-``csr_req`` is high at a ``reg_clk`` edge from the third after ``mbist_en``
-rises to the first after it falls. One whose ``csr_req`` is first high at the
+``csr_req`` is first high at a ``reg_clk`` edge from the last one before
+``mbist_en`` rises to the first one after it falls. One first high at the
 second ``reg_clk`` edge after the fall is either dropped so or served, and
-one first high at the third edge or later is served normally. These counts
-hold whenever four ``clk`` periods are shorter than one ``reg_clk`` period, as
-at the nominal clocks. For slower ``clk``, count the edges after the fall from
-the end of the hold instead. A seed list write raised just before the third
-``reg_clk`` edge after ``mbist_en`` rises may instead take effect before the
-lists are cleared, and it is dropped so if the ``clk`` side executes it in
-the hold. So is a ``MARKER_DATA`` write that is waiting for the marker
-table's write port when BIST starts. From the second cycle of the hold,
+one first high at the third edge or later is served normally. The counts
+after the fall hold whenever four ``clk`` periods are shorter than one
+``reg_clk`` period, as at the nominal clocks. For slower ``clk``, count
+those edges from the end of the hold instead. A seed list write raised
+earlier and still waiting when BIST starts either takes effect before the
+lists are cleared, with no error bit, or is dropped so. A ``MARKER_DATA``
+write that is waiting for the marker table's write port when BIST starts is
+dropped so too. From the second cycle of the hold,
 ``MARKER_ADDR`` reads 0 (bank 0, entry 0), ``SEED_COUNT`` reads 0,
 ``STATUS`` bit 3 reads 1 and ``STATUS`` bits 5:4 read 0. Reads of every
 register are served during BIST. Apart from the tile that it drops, BIST
