@@ -33,7 +33,7 @@ check-patterns:
 
 # FAULT CASES
 # One copy of the pattern set expects one unload bit flipped, and must give exactly that
-# mismatch. Another exchanges two cells of chain 0 that load different bits, and must fail.
+# mismatch. Another exchanges two cells of chain 0 that capture different new bits, and must fail.
 PATTERNS_BAD := $(PATTERNS_OUT)/bad
 
 check-patterns-faults:

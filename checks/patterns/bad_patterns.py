@@ -44,18 +44,33 @@ def main():
     flipped_line = f"unload {chain} " + target.unloads[chain][:position] + new + target.unloads[chain][position + 1:]
 
     # EXCHANGED CELLS
-    # The first cell of chain 0 and a cell near its end, with load bits that differ in the
-    # first capture patterns.
+    # Two cells of chain 0, one near each end, that a first capture pattern shows capturing new
+    # data: each unloads the opposite of its load bit, and the two unload different bits. An
+    # exchange of two cells that hold their loads, such as registers whose enable is off, reads
+    # back exactly what was loaded and cannot be seen.
     runs = capture[:SWAP_PATTERNS]
     cells = patterns.cells[0]
-    first = 0
-    second = next((other for other in range(len(cells) - 1, 0, -1)
-                   if all(pattern.loads[0][first] != pattern.loads[0][other] for pattern in runs)), None)
-    if second is None:
-        second = next((other for other in range(len(cells) - 1, 0, -1)
-                       if runs[0].loads[0][first] != runs[0].loads[0][other]), None)
-    if second is None:
-        fail("no two cells of chain 0 load different bits")
+
+    def shows_exchange(first, second):
+        for pattern in runs:
+            load = pattern.loads[0]
+            unload = pattern.unloads[0]
+            bits = (load[first], load[second], unload[first], unload[second])
+            if "X" in bits:
+                continue
+            if unload[first] != load[first] and unload[second] != load[second] and unload[first] != unload[second]:
+                return True
+        return False
+
+    pair = None
+    for first in range(len(cells) // 2):
+        second = next((other for other in range(len(cells) - 1, len(cells) // 2, -1) if shows_exchange(first, other)), None)
+        if second is not None:
+            pair = (first, second)
+            break
+    if pair is None:
+        fail("no two cells of chain 0 capture different new bits in the first capture patterns")
+    first, second = pair
     paths = (cells[first][2], cells[second][2])
 
     os.makedirs(args.out, exist_ok=True)
