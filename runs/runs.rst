@@ -5,7 +5,7 @@ One row per run that decided something, newest last. WNS, TNS and hold are
 at the slow corner (hold at the corner the stage times), in ns. Area is the
 standard-cell area in um2. Each record beside this table gives the paths,
 the diagnosis and the fix. ``signoff.csv`` is written by ``signoff run
---record`` (runs 7, 8, 15, 17 and 23 to 29) and holds the figures that later runs are held to.
+--record`` (runs 7, 8, 15, 17 and 23 to 30) and holds the figures that later runs are held to.
 From run 3 on, WNS and hold are the sign-off
 command's worst over every mode and corner where it was run (runs 3 to 5, 7, 8 and 11 to 17),
 and the flow's own figures otherwise.
@@ -35,7 +35,10 @@ sender that never drives ``pix_tlast`` (record "Release 1.3 run"). Release
 "Release 1.4 run"). For release 1.5, commit aeece61 mended the register
 port's seed list writes under BIST and a core reset, its confirmations
 after a capture, and the labeler's tile count at a BIST start, after three
-failing cases (design review R112 to R114, record "Release 1.5 run").
+failing cases (design review R112 to R114, record "Release 1.5 run"). For
+release 1.6, commit aef3232 made the register port drop seed list writes
+raised in the last ``reg_clk`` cycles of BIST, after a failing case (design
+review R118, record "Release 1.6 run").
 
 Table
 -----
@@ -505,3 +508,27 @@ Table
      - 0
      - 409,310
      - Release 1.5 run
+   * - 30
+     - c1e105f
+     - wse_stripe
+     - 1.2's layout unchanged, sign-off; release at 82f8a06 after a
+       failed fault case at c1e105f
+     - +0.105
+     - 0
+     - +0.105
+     - 0
+     - 0
+     - 729,928
+     - Release 1.6 run
+   * - 30
+     - c1e105f
+     - neiva_wse
+     - laid out anew from the mended RTL, sign-off; release at 82f8a06
+       after a failed fault case at c1e105f
+     - +0.185
+     - 0
+     - +0.047
+     - 0
+     - 0
+     - 411,715
+     - Release 1.6 run
