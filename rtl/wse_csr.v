@@ -165,9 +165,11 @@ module wse_csr (
   // A request raised late in the hold reaches the core side only after the hold has ended, so
   // the core side cannot tell it from one raised after BIST. The port marks a request seen
   // while its copy of the hold is high, and the core side drops a marked seed list write.
+  // The copy is cleared by the core reset, as the hold is, and not by the port's own reset, so
+  // it already shows the hold when the port leaves reset.
   wse_sync #(.RESET_VALUE(1'b0)) u_hold_sync (
     .clk      (register_clk),
-    .rst_n    (register_rst_n),
+    .rst_n    (core_reset_register_n),
     .data_in  (seed_list_hold_flop),
     .data_out (hold_seen)
   );

@@ -122,7 +122,7 @@ module wse_sequencer (
   // BIST hold
   // abort stops tiles and marker writes and holds the seed lists clear from the first edge that
   // sees mbist_en high to the fourth edge after it falls. The register port marks the seed list
-  // writes raised in it by its own synchronized copy of abort_hold.
+  // writes raised in it by its own synchronized copy of abort_hold, which reg_rst_n leaves running.
   always @(posedge reset_clk or negedge rst_n) begin
     if (!rst_n) begin
       abort_hold    <= 1'b0;
