@@ -111,6 +111,12 @@ fails = "bench"
 patch = "tests/faults/rtl_1_5.patch"
 fails = "bench"
 
+# The bench's test of a seed list write after a register port reset at the end of BIST fails on
+# release 1.6's register port.
+[[fault]]
+patch = "tests/faults/rtl_1_6.patch"
+fails = "bench"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
