@@ -70,7 +70,7 @@
       "+test=backpressure +seed=1",
       "+test=seeds",
       "+test=residue,uniform",
-      "+test=reset_core,reset_list_write,bist_late_write",
+      "+test=reset_core,reset_list_write,bist_late_write,bist_reset_write",
       "+test=reset_reg,framing_stray",
       "+test=mbist,bist_last_beat",
       "+test=registers,framing_switch",
