@@ -18,7 +18,9 @@ interface, the integration notes and the specification that the design did
 not meet. The fixes of R112 to R114 are in release 1.5 (commit aeece61),
 whose top is laid out anew for them. R118 is a gap in release 1.5's fix of
 R112, mended in release 1.6 (commit aef3232), whose top is laid out anew
-again.
+again. R119 is a case that the fix of R118 left, after a register port
+reset, mended in release 1.7 (commit 25629f7) with the top laid out anew
+once more.
 
 R87 to R101 came from a reading of release 1.4's manufacturing test at
 commit 83c701a with the later working changes of the chain test and the
@@ -1227,3 +1229,24 @@ closed by a sentence in the interface and R21 by one in the specification.
        each followed by the procedure and a checked tile, and a write
        first high at the third edge after the fall, which is served); each
        drop case fails alone on release 1.5's RTL
+   * - R119
+     - Release 1.6's copy of the seed list hold on the ``reg_clk`` side was
+       cleared by the register port's own reset, so after ``reg_rst_n`` it
+       read 0 for two ``reg_clk`` edges whatever the hold was. A seed list
+       write raised as the first request after the port left reset, in the
+       ``reg_clk`` cycle in which ``mbist_en`` fell and early enough in it
+       that the hold ended before the next edge, was not marked and was
+       served on the lists that BIST had cleared, with ``ERROR`` bit 3
+       clear. A ``MARKER_COMMIT`` so raised committed bank 0 empty, and the
+       next tile took the empty list.
+     - serious
+     - The synchronizer of the hold takes the core reset on the register
+       port's clock, as the hold itself is cleared by ``rst_n``, and keeps
+       running through ``reg_rst_n``. The interface adds that a request
+       already high while ``reg_rst_n`` is low or at its two release edges
+       counts as first high at the third edge after the rise.
+     - bench test ``bist_reset_write`` (a ``MARKER_COMMIT`` and a
+       ``MARKER_DATA`` raised 1 ns after the second release edge with
+       ``mbist_en`` falling 1.5 to 4 ns later, each followed by the
+       procedure and a checked tile); each case fails alone on release
+       1.6's RTL

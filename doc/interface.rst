@@ -318,7 +318,12 @@ second ``reg_clk`` edge after the fall is either dropped so or served, and
 one first high at the third edge or later is served normally. The counts
 after the fall hold whenever four ``clk`` periods are shorter than one
 ``reg_clk`` period, as at the nominal clocks. For slower ``clk``, count
-those edges from the end of the hold instead. A seed list write raised
+those edges from the end of the hold instead. A request that is already
+high while ``reg_rst_n`` is low, or at the first or second ``reg_clk`` edge
+after it rises, counts here as first high at the third edge after the rise,
+the first at which the register port takes a request. An edge counts as one
+after the rise only if ``reg_rst_n`` rises at least a flop setup time before
+it. A seed list write raised
 earlier and still waiting when BIST starts either takes effect before the
 lists are cleared, with no error bit, or is dropped so. A ``MARKER_DATA``
 write that is waiting for the marker table's write port when BIST starts is
