@@ -5,7 +5,7 @@ One row per run that decided something, newest last. WNS, TNS and hold are
 at the slow corner (hold at the corner the stage times), in ns. Area is the
 standard-cell area in um2. Each record beside this table gives the paths,
 the diagnosis and the fix. ``signoff.csv`` is written by ``signoff run
---record`` (runs 7, 8, 15, 17 and 23 to 30) and holds the figures that later runs are held to.
+--record`` (runs 7, 8, 15, 17 and 23 to 31) and holds the figures that later runs are held to.
 From run 3 on, WNS and hold are the sign-off
 command's worst over every mode and corner where it was run (runs 3 to 5, 7, 8 and 11 to 17),
 and the flow's own figures otherwise.
@@ -38,7 +38,10 @@ after a capture, and the labeler's tile count at a BIST start, after three
 failing cases (design review R112 to R114, record "Release 1.5 run"). For
 release 1.6, commit aef3232 made the register port drop seed list writes
 raised in the last ``reg_clk`` cycles of BIST, after a failing case (design
-review R118, record "Release 1.6 run").
+review R118, record "Release 1.6 run"). For release 1.7, commit 25629f7 gave
+that drop's synchronizer the core reset in place of the register port's,
+after a failing case after a register port reset (design review R119,
+record "Release 1.7 run").
 
 Table
 -----
@@ -532,3 +535,25 @@ Table
      - 0
      - 411,715
      - Release 1.6 run
+   * - 31
+     - 9e8462d
+     - wse_stripe
+     - 1.2's layout unchanged, sign-off and release
+     - +0.105
+     - 0
+     - +0.105
+     - 0
+     - 0
+     - 729,928
+     - Release 1.7 run
+   * - 31
+     - 9e8462d
+     - neiva_wse
+     - laid out anew from the mended RTL, sign-off and release
+     - +0.216
+     - 0
+     - +0.046
+     - 0
+     - 0
+     - 411,223
+     - Release 1.7 run
