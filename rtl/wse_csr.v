@@ -85,6 +85,7 @@ module wse_csr (
   reg        cross_request;              // to the core side, data held in the port registers
   reg [31:0] port_capture;
   reg        error_cut;                  // ERROR bit 2
+  reg        request_sampled;            // csr_req, sampled also in the port's reset
   reg        request_in_core_reset;      // the pending request was raised before rst_n ended
   reg        request_in_hold;            // the pending request was raised in the seed list hold
   reg        hold_in;                    // to the core side with the transfer
@@ -153,12 +154,12 @@ module wse_csr (
   // A request seen while the core reset is still on its way out of the synchronizer was raised
   // before rst_n rose. A seed list write among those would act on lists that the reset cleared
   // after it was issued, so it is dropped as a cut transfer once both sides are ready.
-  always @(posedge register_clk or negedge register_rst_n) begin
-    if (!register_rst_n) begin
-      request_in_core_reset <= 1'b0;
-    end else begin
-      request_in_core_reset <= request_in & (request_in_core_reset | ~core_reset_register_n);
-    end
+  // The mark and its own sample of csr_req have no reset, so they also run while reg_rst_n is
+  // low and a request raised in both resets is marked whichever reset ends first. Both are
+  // known two reg_clk edges after csr_req is.
+  always @(posedge register_clk) begin
+    request_sampled       <= csr_req;
+    request_in_core_reset <= request_sampled & (request_in_core_reset | ~core_reset_register_n);
   end
 
   // Seed list writes raised in BIST

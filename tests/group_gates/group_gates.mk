@@ -22,8 +22,8 @@ GROUP_GATES_SEED ?= 1
 # the same change, so that the comparison still judges the gates alone, and stops the target if
 # the edit finds nothing to change.
 # Release 1.3's ID goes into 1.0's register file too; CONFIG bit 1, which 1.0 lacks, stays clear
-# in the bench. Release 1.5's register port mends and then those of 1.6 and 1.7 go in as patches
-# written for 1.0's file, which must apply whole.
+# in the bench. Release 1.5's register port mends and then those of 1.6, 1.7 and 1.8 go in as
+# patches written for 1.0's file, which must apply whole.
 GROUP_GATES_ID_1_3 := s/32'h5753_0100/32'h5753_0103/
 GROUP_GATES_READY_1_2 := s/(beats_through + {11.d0, pix_tready}) < tile_beats/(beats_through + {11'd0, pix_tvalid \& pix_tready}) < tile_beats/
 group_gates_release = mkdir -p $(GROUP_GATES_OUT)/release; \
@@ -41,7 +41,9 @@ group_gates_release = mkdir -p $(GROUP_GATES_OUT)/release; \
   patch -s -F 0 $(GROUP_GATES_OUT)/release/wse_csr.v < tests/group_gates/csr_1_6.patch \
     || { echo "GROUP GATES FAIL the 1.6 register port mend does not apply to the 1.0 register file"; exit 1; }; \
   patch -s -F 0 $(GROUP_GATES_OUT)/release/wse_csr.v < tests/group_gates/csr_1_7.patch \
-    || { echo "GROUP GATES FAIL the 1.7 register port mend does not apply to the 1.0 register file"; exit 1; }
+    || { echo "GROUP GATES FAIL the 1.7 register port mend does not apply to the 1.0 register file"; exit 1; }; \
+  patch -s -F 0 $(GROUP_GATES_OUT)/release/wse_csr.v < tests/group_gates/csr_1_8.patch \
+    || { echo "GROUP GATES FAIL the 1.8 register port mend does not apply to the 1.0 register file"; exit 1; }
 
 # Run $1 on the units in $2 into log $3. Only a clean exit whose last line is GROUP GATES PASS
 # passes, so a compile error or a crash fails too.
