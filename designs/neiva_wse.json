@@ -71,7 +71,7 @@
       "+test=seeds",
       "+test=residue,uniform",
       "+test=reset_core,reset_list_write,bist_late_write,bist_reset_write",
-      "+test=reset_reg,framing_stray",
+      "+test=reset_reg,framing_stray,reset_both_write",
       "+test=mbist,bist_last_beat",
       "+test=registers,framing_switch",
       "+test=backpressure,bist_list_write +seed=2",
