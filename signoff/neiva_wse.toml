@@ -117,6 +117,12 @@ fails = "bench"
 patch = "tests/faults/rtl_1_6.patch"
 fails = "bench"
 
+# The bench's test of a seed list write held through both resets, with rst_n released first,
+# fails on release 1.7's register port.
+[[fault]]
+patch = "tests/faults/rtl_1_7.patch"
+fails = "bench"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
