@@ -46,7 +46,9 @@ set_input_delay {*}$core_arrival -min [expr {-$flat_input_margin}] [get_ports {p
 # MARKER BANK MEMORIES
 # Hold into the marker banks' SRAMs is repaired to 0.1 ns over the clock's 0.05 ns, against 0.03 ns at other
 # endpoints. A pin's uncertainty replaces the clock's, and the repair's own 0.03 ns comes on top: 0.05 + 0.1 - 0.03.
-set_clock_uncertainty -hold 0.12 [get_pins u_marker_table.u_marker_bank*.u_macro/A_CLK]
+# The BIST port has its own clock pin. With only A_CLK listed, A_BIST_DIN[1] was repaired to 0.03 ns on global
+# routes and missed by 0.036 ns once routed.
+set_clock_uncertainty -hold 0.12 [get_pins {u_marker_table.u_marker_bank*.u_macro/A_CLK u_marker_table.u_marker_bank*.u_macro/A_BIST_CLK}]
 
 # SCAN ENABLE AND TEST MODE
 # test_mode is static, and scan_en switches only between shift and capture at the tester's 40 ns shift period, so
