@@ -246,8 +246,8 @@ def write_stil(header, patterns, channel, source):
 
     # TIMING
     write("Timing {\n")
-    write("   // The constraints time the ports from the mean clock arrival at the block's port registers, 3.74 ns\n"
-          "   // after the clk pin at the slow corner and 1.66 ns at the fast one, with 0 to 3.5 ns for the inputs\n"
+    write("   // The constraints time the ports from the mean clock arrival at the block's port registers, 3.73 ns\n"
+          "   // after the clk pin at the slow corner and 1.67 ns at the fast one, with 0 to 3.5 ns for the inputs\n"
           f"   // at the least (the pixel stream). Inputs change at {INPUT_TIME} ns, after the slow arrival and before the\n"
           "   // fast one plus 3.5 ns, and outputs, which settle within 7.04 ns of the pin edge at the slow corner,\n"
           f"   // are strobed at {STROBE_TIME} ns. Each edge comes before the inputs of its vector and so acts on the\n"

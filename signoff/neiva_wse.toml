@@ -13,11 +13,11 @@ gds = "build/neiva_wse/final/neiva_wse.gds"
 # check-top-abstract holds the abstract to release 1.2's, antenna figures aside, so that the
 # chip's floorplan and routing still fit.
 [[rebuilt]]
-committed = "views/1.7/neiva_wse.lef"
+committed = "views/1.8/neiva_wse.lef"
 built = "build/neiva_wse/views/neiva_wse.lef"
 
 [[rebuilt]]
-committed = "views/1.7/neiva_wse_*.lib"
+committed = "views/1.8/neiva_wse_*.lib"
 built = "build/neiva_wse/views/neiva_wse_*.lib"
 
 # MODES
