@@ -563,7 +563,7 @@ gate opens in each cycle in which one of its registers can change, so those
 registers hold the same values as in 1.0 (``make group-gates``).
 
 On the synthesized netlists the own clock gating check (``make
-check-clock-gating``) counts 99.78% of 30,133 flops behind a gate. The 67
+check-clock-gating``) counts 99.77% of 30,134 flops behind a gate. The 68
 flops without a gate are all in the top.
 
 =============================================== ===== ===========================================
@@ -571,9 +571,9 @@ Flops without a gate                            Count Reason
 =============================================== ===== ===========================================
 Reset synchronizers (three)                     6     synchronizer stages
 Register port synchronizers (four)              8     synchronizer stages
-``u_csr`` ``request_in``,                       3     sample ``csr_req`` on every ``reg_clk``
-``request_in_core_reset``, ``request_in_hold``        edge and mark a request raised in a core
-                                                      reset or in the seed list hold
+``u_csr`` ``request_in``,                       4     sample ``csr_req`` on every ``reg_clk``
+``request_sampled``, ``request_in_core_reset``,       edge and mark a request raised in a core
+``request_in_hold``                                   reset or in the seed list hold
 ``u_loader`` ``valid_in``, ``ready_in``,        3     stream handshake, sampled or decided in
 ``pix_tready``                                        every cycle
 ``u_loader`` halo valid flags                   6     follow the partitions' halo valids in
