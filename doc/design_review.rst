@@ -396,11 +396,12 @@ closed by a sentence in the interface and R21 by one in the specification.
        by the layout tool) where the SRAMs' other inputs keep 0.108 ns. The
        partition constrains both clock pins.
      - minor
-     - Open for the next layout. The 1.2 layouts are 1.1's by ECO and keep
-       the 0.07 ns, which sign-off passes. The same uncertainty goes on
-       ``A_BIST_CLK`` when the top is laid out again.
+     - Fixed in 1.8: the same uncertainty is on ``A_BIST_CLK``. The new
+       layouts of 1.5 to 1.7 had not taken it up, and 1.8's first layout
+       kept 0.012 ns at bank 0's ``A_BIST_DIN[1]`` in sign-off and missed
+       hold there by 0.036 ns in flat timing.
      - a timing session at the fast corner on 1.1's top with sign-off's
-       parasitics (0.077 ns) and with the ECO's (0.070 ns)
+       parasitics (0.077 ns) and with the ECO's (0.070 ns); run 32
    * - R28
      - The marker-bank pin uncertainty in the top's flow constraints is given
        for hold alone. OpenSTA then times setup at those pins with no

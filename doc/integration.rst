@@ -7,12 +7,12 @@ Neiva-WSE integration
 banks. It has one supply pair (VDD, VSS), two clocks (``clk`` at 115 MHz and
 ``reg_clk`` at 25 MHz), and every signal pin is on the west edge.
 
-Release 1.7 keeps the floorplan, the pins and the supply grid of release 1.1
+Release 1.8 keeps the floorplan, the pins and the supply grid of release 1.1
 and the partition of release 1.2, and lays the top out anew from its RTL
-(section "ECO and spare cells"). The figures come from the 1.7 release build
-(run 31) unless they name another run. The few that run 31 does not give were
+(section "ECO and spare cells"). The figures come from the 1.8 release build
+(run 32) unless they name another run. The few that run 32 does not give were
 measured on the old top layout (that of releases 1.1 to 1.4), and their
-sections say so. Such a figure does not describe the release 1.7 top.
+sections say so. Such a figure does not describe the release 1.8 top.
 
 Port behaviour and the registers are in the interface description
 (Neiva-WSE interface), and the floorplan's reasoning is in the specification
@@ -36,25 +36,25 @@ with a gap of 11 rows (41.58 um) below the partitions for the port registers.
      - Source
    * - Die
      - 6,426.72 x 1,874.88 um (12.05 mm2)
-     - run 31
+     - run 32
    * - Aspect
      - 3.43 : 1
-     - run 31
+     - run 32
    * - Core
      - 6,417.12 x 1,867.32 um
-     - run 31
+     - run 32
    * - Margins, die to core
      - 4.80 um east and west, 3.78 um north and south
      - top floorplan script
    * - Partition (four placed, all R0)
      - 1,574.40 x 1,572.48 um
-     - run 31
+     - run 32
    * - Channels between partitions
      - 39.84 um
-     - run 31
+     - run 32
    * - Top's standard cells, placed
-     - 21,890 (21,818 in 1.2)
-     - run 31
+     - 21,965 (21,818 in 1.2)
+     - run 32
 
 All 298 signal pins are on the west edge, inside the spine's height, in the
 order of the table below. Pin shapes are 0.72 x 0.20 um, centred 0.36 um in
@@ -112,7 +112,7 @@ pin, at the southwest corner.
      - 133.14
      - Metal5
 
-Pin positions were read from the top's DEF of run 31 (``make
+Pin positions were read from the top's DEF of run 32 (``make
 report-layout-figures``), and they are the same as in 1.0. Within a group the
 bits follow the floorplan's port order.
 
@@ -123,7 +123,7 @@ Both levels route signals on Metal2 to TopMetal1. TopMetal2 carries power
 only, and no signal wire of either level uses it. The top's grid has Metal1
 rails in the spine, pairs of 5 um TopMetal1 stripes in the spine and the
 channels, and 17 pairs of horizontal TopMetal2 straps (20 um wide, 10 um apart,
-at a 112.95 um pitch in the layout of run 31) across the whole die.
+at a 112.95 um pitch in the layout of run 32) across the whole die.
 The clock trunk runs on Metal5 and TopMetal1 at double width and spacing.
 The wire lengths below are the routed centre lines of the signal nets in each
 level's final DEF, and the straps' pitch comes from the same report (``make
@@ -134,22 +134,22 @@ report-layout-figures``). Sign-off's routing check gives the same lengths.
    :widths: 28 36 36
 
    * - Layer
-     - Top's signal wire, um (run 31)
-     - Partition's signal wire, um (run 31)
+     - Top's signal wire, um (run 32)
+     - Partition's signal wire, um (run 32)
    * - Metal2
-     - 353,535
+     - 334,978
      - 578,832
    * - Metal3
-     - 1,684,866
+     - 1,618,233
      - 927,150
    * - Metal4
-     - 729,072
+     - 686,201
      - 788,770
    * - Metal5
-     - 2,110,433
+     - 2,127,949
      - 664,783
    * - TopMetal1
-     - 14,776
+     - 12,236
      - 83,152
    * - TopMetal2
      - 0
@@ -166,9 +166,9 @@ buffers every 600 um runs east along the spine to its middle, then an H-tree
 feeds the four partition clock gates, so all four partitions see the same wire
 length. The top's registers hang on a tap buffer beside each gate, most of
 them behind a register-group clock gate, and each branch is delayed to the
-middle of the partitions' register latency. ``reg_clk`` reaches 125 register
+middle of the partitions' register latency. ``reg_clk`` reaches 126 register
 clock pins of the register port through the test clock multiplexer (flat
-timing, run 31).
+timing, run 32).
 
 Each port budget counts from the mean clock arrival at the block's port
 registers, not from the clock pin. The chip's registers that talk to the
@@ -176,7 +176,7 @@ block must therefore be clocked at the same latency as the block's port
 registers, measured from the point where the chip's tree drives ``clk``. That
 arrival is the window the camera front end and the fabric balance to.
 
-All rows below are from run 31, on the release 1.7 top. The flat rows come
+All rows below are from run 32, on the release 1.8 top. The flat rows come
 from the flat timing check, and the rows at the port registers from the top's
 sign-off.
 
@@ -188,37 +188,37 @@ sign-off.
      - Slow
      - Typical
      - Fast
-   * - ``clk``, mean at the top's port registers (sign-off, run 31)
-     - 3.740
-     - 2.408
-     - 1.662
-   * - ``clk``, spread of port registers about that mean (sign-off, run 31)
-     - 0.185
-     - 0.162
-     - 0.135
-   * - ``clk``, all registers of both levels, flat (flat timing, run 31)
-     - 3.893 to 4.356, mean 4.084
-     - 2.456 to 2.816, mean 2.581
-     - 1.666 to 1.954, mean 1.731
-   * - ``clk``, skew over all registers, flat (flat timing, run 31)
-     - 0.464
-     - 0.360
-     - 0.288
-   * - ``reg_clk``, mean at the port registers (sign-off, run 31)
-     - 1.439
-     - 0.903
-     - 0.597
-   * - ``reg_clk``, all registers, flat (flat timing, run 31)
-     - 1.350 to 1.591, mean 1.532
-     - 0.845 to 1.001, mean 0.963
-     - 0.562 to 0.665, mean 0.639
+   * - ``clk``, mean at the top's port registers (sign-off, run 32)
+     - 3.730
+     - 2.409
+     - 1.671
+   * - ``clk``, spread of port registers about that mean (sign-off, run 32)
+     - 0.086
+     - 0.067
+     - 0.064
+   * - ``clk``, all registers of both levels, flat (flat timing, run 32)
+     - 3.894 to 4.268, mean 4.053
+     - 2.469 to 2.679, mean 2.561
+     - 1.656 to 1.849, mean 1.717
+   * - ``clk``, skew over all registers, flat (flat timing, run 32)
+     - 0.374
+     - 0.210
+     - 0.194
+   * - ``reg_clk``, mean at the port registers (sign-off, run 32)
+     - 1.966
+     - 1.223
+     - 0.803
+   * - ``reg_clk``, all registers, flat (flat timing, run 32)
+     - 1.962 to 2.158, mean 2.088
+     - 1.215 to 1.341, mean 1.298
+     - 0.801 to 0.884, mean 0.855
 
 The requirement bounds insertion at 5.1 ns and skew at 0.7 ns at the slow
 corner. The flat check measures both at every corner over the 29,962 ``clk``
-pins of the functional mode in run 31 and holds each corner to the same
+pins of the functional mode in run 32 and holds each corner to the same
 bounds. The per-level figures are the sign-off command's readings of the top
 with the partition's timing views, which leave out the registers inside the
-partitions. In the functional mode of run 31 they covered 163 ``clk`` and 75
+partitions. In the functional mode of run 32 they covered 163 ``clk`` and 76
 ``reg_clk`` port registers.
 
 On the old top layout, sign-off's earliest port register
@@ -230,11 +230,11 @@ extraction: sign-off extracts the layout again, while flat timing, the
 partition's views and the delivered parasitics use the layout tool's
 extraction. At that register the two gave 3.615 and 3.697 ns, and over all
 top registers 3.699 and 3.825 ns on average (design review R32). The
-delivered parasitics are therefore not the ones that sign-off times. Run 31's
-sign-off names only the port register farthest from the mean, here the latest
-(``u_marker_table.write_ack`` at 3.925 ns, slow). It gives no earliest port
-register to set against the flat minimum of that run (3.893 ns), and the gap
-was not measured again.
+delivered parasitics are therefore not the ones that sign-off times. Run 32's
+sign-off names only the port register farthest from the mean, here the earliest
+(``u_labeler.reserved[1]`` at 3.644 ns, slow). It still lies below the flat
+minimum of that run (3.894 ns), and the gap was not split into derate and
+extraction again.
 
 The flat skew is lower than in 1.0 (0.573 ns at the slow corner) because each
 SRAM's clock buffer now hangs among the partition's flops, where in 1.0 the
@@ -242,8 +242,8 @@ SRAMs were the latest sinks (record "Power and area recovery for release 1.1",
 Partition layout). ``reg_clk`` arrives later than in 1.0, because the
 register port's groups sit behind clock gates and delay cells bring its
 ungated flops up to them (same record, Register-group gates in the top and
-All together). In run 31 its flat arrival at the slow corner is about
-0.16 ns later than in run 24 (1.350 to 1.591 ns against 1.191 to 1.436 ns).
+All together). In run 32 its flat arrival at the slow corner is about
+0.75 ns later than in run 24 (1.962 to 2.158 ns against 1.191 to 1.436 ns).
 
 Inside the block the clocks carry 0.26 ns of setup and 0.05 ns of hold
 uncertainty and 5% early and late derates on cells and wires. The chip adds
@@ -254,10 +254,10 @@ Flat slack
 
 The flat timing check times both final netlists together, with the SPEF of
 each level, in every mode and at every corner. The table gives the worst
-slack of each, in ns, from the flat timing check of run 31, on the release
-1.7 top. No path fails. Against run 25, on the old top layout, the least
-setup and hold slacks are unchanged, and ``scan_capture`` setup at the slow
-corner rose from 5.437 to 5.468 ns.
+slack of each, in ns, from the flat timing check of run 32, on the release
+1.8 top. No path fails. Against run 25, on the old top layout, the least
+setup slack is unchanged, the least hold slack rose by 0.001 ns, and
+``scan_capture`` setup at the slow corner fell from 5.437 to 4.397 ns.
 
 .. list-table::
    :header-rows: 1
@@ -272,28 +272,28 @@ corner rose from 5.437 to 5.468 ns.
      - Fast hold
    * - ``func``, ``mbist``
      - 0.075
-     - 0.224
-     - 1.580
-     - 0.109
-     - 2.391
-     - 0.030
+     - 0.134
+     - 1.678
+     - 0.075
+     - 2.491
+     - 0.031
    * - ``scan_shift``
-     - 15.785
-     - 0.169
-     - 17.233
-     - 0.106
-     - 18.043
-     - 0.030
+     - 15.865
+     - 0.134
+     - 17.349
+     - 0.075
+     - 18.159
+     - 0.031
    * - ``scan_capture``
-     - 5.468
-     - 0.169
-     - 15.195
-     - 0.106
-     - 18.043
-     - 0.030
+     - 4.397
+     - 0.134
+     - 14.593
+     - 0.075
+     - 18.159
+     - 0.031
 
 The least setup slack of both levels together is therefore 0.075 ns at the
-slow corner in ``func`` and ``mbist``, and the least hold slack is 0.030 ns at
+slow corner in ``func`` and ``mbist``, and the least hold slack is 0.031 ns at
 the fast corner in every mode. Both are lower than in 1.0 (0.192 and
 0.091 ns). The partition no longer repairs setup at global route, only after
 placement, after the tree and in the ECO on extracted wires, whose own timing
@@ -407,7 +407,7 @@ is cut into ten equal slots, and each tap is centred in its slot and snapped
 to 10 nm, VDD in the even slots and VSS in the odd ones. VDD taps alternate
 north, south, north, south, north, and VSS taps the other way round. The
 sign-off configuration's sources are written from the layout's DEF by the tap
-script, and the table shows the positions of run 31.
+script, and the table shows the positions of run 32.
 
 .. list-table::
    :header-rows: 1
@@ -473,7 +473,7 @@ The requirement allows 2% of static drop at 1.25 times the jump-phase power.
 We split 1.6% of it between the levels, 0.9% for the top (taps to partition
 pins) and 0.7% for the partition (pins to cells). Both levels are judged at
 the heaviest full-load window of the workload (the IR window, 202.3 mW in the
-power check of run 31), which is 2.18 times 1.25 x jump, so the drop at
+power check of run 32), which is 2.18 times 1.25 x jump, so the drop at
 1.25 x jump is lower than the figures below.
 
 .. list-table::
@@ -488,7 +488,7 @@ power check of run 31), which is 2.18 times 1.25 x jump, so the drop at
      - 0.9%
      - VSS 0.860% (10.3 mV, at ``u_stripe0``), VDD 0.727% (8.73 mV, at
        ``u_stripe2``)
-     - run 31
+     - run 32
    * - Partition
      - 0.7%
      - VDD 0.028% (0.339 mV), VSS 0.041% (0.495 mV)
@@ -496,7 +496,7 @@ power check of run 31), which is 2.18 times 1.25 x jump, so the drop at
    * - Both
      - 1.6%
      - 0.90% (VSS)
-     - run 31
+     - run 32
 
 The drops assume ideal supplies at the ten taps. The chip's drop up to the
 taps is not in these figures, and no record assigns it a share of the 2%. The
@@ -510,7 +510,7 @@ Power by phase
 The power check simulates the final netlists of both levels through the
 workload, line-scan and idle runs of the bench, and reads each window at the
 typical corner with the final layouts' typical parasitics. The figures are
-from the power check of run 31, in mW. The clock column holds the clock
+from the power check of run 32, in mW. The clock column holds the clock
 tree's cells and nets with the clock gates, the flops and logic columns the
 internal and switching power of the flops and of the other cells, and the
 leakage column that of every cell and memory.
@@ -528,52 +528,52 @@ leakage column that of every cell and memory.
      - Logic
      - Leakage
    * - Full load, one whole 128-row tile interval
-     - 81.196
+     - 81.323
      - 18.782
-     - 99.978
-     - 23.233
-     - 49.295
-     - 8.640
+     - 100.105
+     - 23.371
+     - 49.301
+     - 8.623
      - 0.048
    * - IR window (plateau passes of a 128-row tile)
-     - 141.810
+     - 141.821
      - 60.522
-     - 202.332
-     - 35.665
-     - 88.065
-     - 18.057
+     - 202.343
+     - 35.675
+     - 88.066
+     - 18.056
      - 0.048
    * - Jump phase
-     - 60.140
+     - 60.330
      - 13.957
-     - 74.097
-     - 19.771
+     - 74.287
+     - 19.969
      - 34.806
-     - 5.522
+     - 5.515
      - 0.048
    * - Load and output
-     - 42.470
+     - 42.369
      - 8.351
-     - 50.821
-     - 13.165
-     - 23.384
-     - 5.877
+     - 50.720
+     - 13.162
+     - 23.472
+     - 5.691
      - 0.048
    * - One partition busy (32-row tiles)
-     - 23.657
+     - 23.658
      - 6.901
-     - 30.557
-     - 7.534
-     - 13.331
-     - 2.752
+     - 30.559
+     - 7.538
+     - 13.335
+     - 2.745
      - 0.047
    * - Idle, clocks running, no tile
-     - 2.299
+     - 2.331
      - 0.007
-     - 2.305
-     - 1.927
-     - 0.327
-     - 0.005
+     - 2.338
+     - 1.955
+     - 0.328
+     - 0.008
      - 0.046
    * - Memory BIST
      - not recorded
@@ -592,17 +592,17 @@ leakage column that of every cell and memory.
      - not recorded
      - not recorded
 
-For the SoC budget we suggest 99.98 mW as the average at full load and
-202.33 mW, about 169 mA at 1.20 V (our estimate from that figure), as the
-peak window. Idle cell power is 2.8% of full load (limit 15%), and one
-partition is 30.6% (limit 40%).
+For the SoC budget we suggest 100.11 mW as the average at full load and
+202.34 mW, about 169 mA at 1.20 V (our estimate from that figure), as the
+peak window. Idle cell power is 2.9% of full load (limit 15%), and one
+partition is 30.5% (limit 40%).
 
 Against release 1.0 (run 18, record "Power and added cells", Power by
 component), idle power fell from 9.58 mW because the top's register groups
 now sit behind clock gates that stay closed while idle. The flops also
-account for 4.71 of the 4.95 mW saved at full load.
+account for 4.70 of the 4.83 mW saved at full load.
 
-The top's sign-off in run 31 reads 198.71 mW over the same IR window (run 17,
+The top's sign-off in run 32 reads 198.76 mW over the same IR window (run 17,
 release 1.0: 201.85 mW). It counts each partition at the 48.91 mW of the
 partition's sign-off in the same run (48.13 mW in run 17), which is the power
 of stripe 1, the copy under test, while the power check annotates all four
@@ -694,19 +694,15 @@ the next segment takes the last bit half a cycle later.
      - 822
      - 475
      - 3,763
-   * - 2
-     - 823
-     - 475
-     - 3,767
-   * - 3 to 7
+   * - 2 to 7
      - 823
      - 476
      - 3,768
 
-The lengths are from the stitching reports of run 31: the partition's is
+The lengths are from the stitching reports of run 32: the partition's is
 release 1.1's, which 1.2 kept, and the top's is that of its own placement.
-The scan shift check of run 31 shifted a code through each chain at these
-lengths, at each level. The 8 chains hold 30,133 flops and differ by 0.13%.
+The scan shift check of run 32 shifted a code through each chain at these
+lengths, at each level. The 8 chains hold 30,134 flops and differ by 0.13%.
 No chain ends in the register port or its reset synchronizers, whose
 ``reg_clk`` flops would make ``scan_out`` a crossing in the functional modes.
 One load at the 40 ns shift period takes 3,768 cycles, or 150.72 us.
@@ -727,23 +723,23 @@ The tester must keep to these settings:
 
 The shift and capture periods are both 40 ns in the locked limits. Both
 levels passed sign-off's slack check in every mode, capture included, in
-run 31, and the capture mode's flat slack is given under Flat slack.
+run 32, and the capture mode's flat slack is given under Flat slack.
 
 Production test
 ~~~~~~~~~~~~~~~
 
-The stuck-at patterns of release 1.7 are in the hand-off as
-``test/neiva_wse.stil.gz`` (STIL, IEEE 1450). The test generator of run 31
+The stuck-at patterns of release 1.8 are in the hand-off as
+``test/neiva_wse.stil.gz`` (STIL, IEEE 1450). The test generator of run 32
 wrote them from the final netlists and DEFs, on the same 8 chains as the
-stitching reports (30,133 flops, the longest 3,768). They hold 2 chain
-patterns and 1,453 capture patterns, for a test coverage of 91.99% and a
+stitching reports (30,134 flops, the longest 3,768). They hold 2 chain
+patterns and 1,492 capture patterns, for a test coverage of 91.99% and a
 fault coverage of 90.17% on collapsed faults, or 95.72% test coverage
 without the faults that only the held inputs hide (the specification,
 Manufacturing test, gives the classes). ``test/fault_summary.txt`` gives the
 counts by class and unit, ``test/scan_chains.txt`` each chain's ports,
 length and flops in order from ``scan_in`` with their placement and
 inversions (there are none), and ``test/test_time.txt`` the test time. For
-run 31's patterns it is 5,487,662 cycles of 40 ns, or 219.5 ms at 25 MHz,
+run 32's patterns it is 5,634,653 cycles of 40 ns, or 225.4 ms at 25 MHz,
 counted as the hand-off counts it (one setup cycle, 3,768 shifts a load, one
 capture cycle a capture pattern and a last unload). The file is too large to
 keep in the repository, so ``make handoff`` writes it from the pattern set
@@ -753,50 +749,50 @@ of ``make signoff``, and the release record gives its SHA-256.
    :header-rows: 1
    :widths: 46 27 27
 
-   * - Class (run 31)
+   * - Class (run 32)
      - Collapsed
      - Uncollapsed
    * - All faults
-     - 940,822
-     - 1,363,090
+     - 940,794
+     - 1,363,258
    * - Detected
-     - 848,365
-     - 1,224,986
+     - 848,304
+     - 1,225,240
    * - Detected by the chain test
-     - 195,948
+     - 195,934
      - not given
    * - Redundant
-     - 495
-     - 956
+     - 514
+     - 978
    * - Redundant under the setup
-     - 35,936
-     - 41,953
+     - 35,924
+     - 41,926
    * - Tied
-     - 1,406
-     - 3,079
+     - 1,409
+     - 3,081
    * - Unused
-     - 16,718
-     - 21,988
+     - 16,730
+     - 22,012
    * - Blocked by a memory
-     - 28,749
-     - 58,970
+     - 28,756
+     - 58,896
    * - Undetected
-     - 9,090
-     - 11,067
+     - 9,098
+     - 11,049
    * - Undecided
-     - 63
-     - 91
+     - 59
+     - 76
    * - Test coverage
      - 91.99%
-     - 91.62%
+     - 91.63%
    * - Test coverage without the faults redundant under the setup
      - 95.72%
      - 94.59%
    * - Fault coverage
      - 90.17%
-     - 89.87%
+     - 89.88%
 
-The 487,142 fill and antenna diode cells have no logic pins and are left out
+The 486,950 fill and antenna diode cells have no logic pins and are left out
 of the fault list.
 
 The tester applies the patterns as follows:
@@ -815,14 +811,14 @@ The tester applies the patterns as follows:
 In each 40 ns cycle ``clk`` rises at 0 ns and falls at 20 ns, inputs change
 at 4.5 ns and outputs are strobed at 37 ns. The port budgets count from the
 mean clock arrival at the port registers (see Port budgets), which in the
-scan modes of run 31 is 3.744 ns after the pin edge at the slow corner and
-1.664 ns at the fast one (sign-off), and the pixel stream's inputs have
+scan modes of run 32 is 3.731 ns after the pin edge at the slow corner and
+1.669 ns at the fast one (sign-off), and the pixel stream's inputs have
 3.5 ns after it. On the old top layout of release 1.4, inputs at 4.5 ns
 kept +1.435 ns of hold at the slow corner, where 3 ns would miss by 0.065 ns
 on ``scan_in[3]``, and the outputs settled within 7.04 ns of the pin edge at
 the slow corner (``pix_tready``). These margins come from the timing
 runs of design review R87 on release 1.4's layout and were not measured
-again on release 1.7's.
+again on release 1.8's.
 
 Because an edge acts on the inputs of the cycle before it, the capture edge
 is the first pulse of the next load.
@@ -862,8 +858,9 @@ The SoC runs it as follows:
 
 A full run takes 23,082 ``clk`` cycles from the rise of ``mbist_en`` to
 ``mbist_done``, or 200.7 us at 8.695 ns. The figure is the first BIST of the
-bench's ``mbist`` run in run 31, with ``test_mode`` low, on the RTL and on
-the synthesized and final netlists of both levels. The three BISTs of that
+bench's ``mbist`` run in run 32, with ``test_mode`` low, on the RTL of both
+levels' sign-off, the synthesized netlists of both levels and the top's final
+netlist; the partition's final-netlist runs kept no log of it. The three BISTs of that
 run with a stuck bit take the same count, and its second fault-free BIST, in
 test mode, does not log its length. March C- has 10 operations an
 address, so the element count alone gives 10 x (4 x 512 + 256) = 23,040
@@ -879,7 +876,7 @@ The bench's ``mbist`` run makes one bit stuck in three memories in turn: a
 marker bank and a pointer memory in functional mode, and a height memory in
 test mode. Each of those BISTs must end with ``mbist_fail`` high and
 ``BIST_RESULT`` holding that memory's bit alone (record "Failing memories at
-the top"), and in run 31 all three did so at both levels, on the RTL and on
+the top"), and in run 32 all three did so at both levels, on the RTL and on
 both netlists. The other 15 memories were not made to fail at the top. The
 partition's collar fail bits are also checked by the partition-level bench
 of the collar.
@@ -887,7 +884,7 @@ of the collar.
 ECO and spare cells
 -------------------
 
-The top is synthesized from the release 1.7 RTL and laid out by the whole
+The top is synthesized from the release 1.8 RTL and laid out by the whole
 flow, on release 1.1's floorplan, pins and supply grid and against the
 partition's release 1.2 views. The partition is release 1.2's layout, which
 ``make base`` builds again from release 1.2's commit (fab8082) and holds to
@@ -983,7 +980,7 @@ patterns with their chain report, fault summary and test time (see
 Production test). ``mask_list.txt`` states that the top needs every mask,
 since it is laid out anew, and compares the partition's GDS with release
 1.2's layer by layer. No partition layer differs, because the partition's
-GDS equals release 1.2's (partition-unchanged check of run 31), so the
+GDS equals release 1.2's (partition-unchanged check of run 32), so the
 partition needs no new mask.
 
 The mode SDCs source a Tcl file of the sign-off command, whose
@@ -998,7 +995,7 @@ Top-level views
 
 ``make neiva_wse`` writes the top's abstract and its timing views at the
 three corners (``flow/top_views.tcl``, one run a corner, from
-``constraints/neiva_wse/views.sdc``). ``views/1.7/`` keeps this release's,
+``constraints/neiva_wse/views.sdc``). ``views/1.8/`` keeps this release's,
 which sign-off's ``rebuilt`` check holds equal to the build's, and
 ``views/1.2/`` keeps release 1.2's, which ``make top-views-1-2`` writes. The
 abstract is one macro of class BLOCK with every layer that the top uses
@@ -1012,14 +1009,14 @@ flat timing check does.
 
 The abstract equals release 1.2's in every line but the antenna figures of its
 pins, which follow the new wiring (``make check-top-abstract``, part of
-sign-off, passed in run 31). The chip keeps its floorplan and routing, but its
+sign-off, passed in run 32). The chip keeps its floorplan and routing, but its
 antenna check of the nets into the west pins must read the new figures.
 
 The timing views are those of a new layout, so almost every arc differs
 from release 1.2's, and the chip must time the block again at every corner.
-Run 31's views equal those in ``views/1.7/`` byte for byte.
-``flow/liberty_diff.py`` on ``views/1.7/`` against ``views/1.2/`` finds
-2,847, 2,849 and 2,836 figures that moved by more than 0.5 ps or 1% at the
+Run 32's views equal those in ``views/1.8/`` byte for byte.
+``flow/liberty_diff.py`` on ``views/1.8/`` against ``views/1.2/`` finds
+2,913, 2,906 and 2,902 figures that moved by more than 0.5 ps or 1% at the
 slow, typical and fast corners, over 483 arcs and 305 pins and buses. No arc
 or pin is new or gone. The largest changes:
 
@@ -1032,38 +1029,37 @@ or pin is new or gone. The largest changes:
      - Typical
      - Fast
    * - ``clk`` minimum period
-     - 7.923 to 8.227 ns
-     - 4.818 to 5.253 ns
-     - 3.101 to 3.632 ns
+     - 7.923 to 8.007 ns
+     - 4.818 to 4.792 ns
+     - 3.101 to 3.166 ns
    * - ``reg_clk`` minimum period
-     - 4.153 to 4.116 ns
-     - 2.547 to 2.470 ns
-     - 1.642 to 1.552 ns
+     - 4.153 to 4.055 ns
+     - 2.547 to 2.473 ns
+     - 1.642 to 1.597 ns
    * - Clock tree path, latest (``clk``, ``reg_clk``)
-     - +108 ps, +133 ps
-     - +141 ps, +82 ps
-     - +121 ps, +54 ps
+     - +35 ps, +373 ps
+     - +28 ps, +262 ps
+     - +21 ps, +190 ps
    * - Clock to output, later (most outputs)
-     - up to +2,730 ps (``scan_out[2]``, 5.080 to 7.810 ns)
-     - up to +1,677 ps
-     - up to +1,054 ps
-   * - Clock to output, earlier (``pix_tready``, ``csr_ack``, ``lab_tlast``
-       at the fast corner only, some bits of ``csr_rdata``, ``lab_tdata``
+     - up to +3,288 ps (``csr_rdata[19]``, 2.768 to 6.056 ns)
+     - up to +1,939 ps
+     - up to +1,152 ps
+   * - Clock to output, earlier (``lab_tlast``, some bits of ``lab_tdata``
        and ``scan_out``)
-     - up to -1,320 ps (``scan_out[4]``, 5.932 to 4.611 ns)
-     - up to -758 ps
-     - up to -428 ps
+     - up to -1,288 ps (``scan_out[4]``, 5.932 to 4.644 ns)
+     - up to -717 ps
+     - up to -392 ps
    * - Setup and hold of the inputs
-     - up to 1,246 ps (``pix_tvalid`` setup, -0.665 to 0.581 ns)
-     - up to 1,037 ps
-     - up to 919 ps
+     - up to 2,636 ps (``csr_req`` setup, 0.595 to 3.231 ns)
+     - up to 1,485 ps
+     - up to 843 ps
    * - Pin capacitance
-     - -6.3 to +17.4 fF (``rst_n``, ``lab_tready``), ``scan_en`` 86.1 to
-       37.1 fF, ``reg_clk`` 42.8 to 50.6 fF
-     - -6.7 to +18.3 fF, ``scan_en`` 77.3 to 33.5 fF, ``reg_clk`` 38.8 to
-       45.7 fF
-     - -7.4 to +19.6 fF, ``scan_en`` 68.5 to 30.0 fF, ``reg_clk`` 34.7 to
-       40.8 fF
+     - -5.3 to +7.9 fF (``rst_n``, ``lab_tdata[111]``), ``scan_en`` 86.1 to
+       179.5 fF, ``reg_clk`` 42.8 to 312.1 fF
+     - -5.8 to +7.0 fF, ``scan_en`` 77.3 to 160.6 fF, ``reg_clk`` 38.8 to
+       279.2 fF
+     - -6.5 to +6.1 fF, ``scan_en`` 68.5 to 141.9 fF, ``reg_clk`` 34.7 to
+       246.3 fF
 
 
 Checks on the chip side
