@@ -5,7 +5,7 @@ One row per run that decided something, newest last. WNS, TNS and hold are
 at the slow corner (hold at the corner the stage times), in ns. Area is the
 standard-cell area in um2. Each record beside this table gives the paths,
 the diagnosis and the fix. ``signoff.csv`` is written by ``signoff run
---record`` (runs 7, 8, 15, 17 and 23 to 31) and holds the figures that later runs are held to.
+--record`` (runs 7, 8, 15, 17 and 23 to 32) and holds the figures that later runs are held to.
 From run 3 on, WNS and hold are the sign-off
 command's worst over every mode and corner where it was run (runs 3 to 5, 7, 8 and 11 to 17),
 and the flow's own figures otherwise.
@@ -41,7 +41,10 @@ raised in the last ``reg_clk`` cycles of BIST, after a failing case (design
 review R118, record "Release 1.6 run"). For release 1.7, commit 25629f7 gave
 that drop's synchronizer the core reset in place of the register port's,
 after a failing case after a register port reset (design review R119,
-record "Release 1.7 run").
+record "Release 1.7 run"). For release 1.8, commit 6bce2ba gave the mark of
+a seed list write raised in a core reset its own sample of ``csr_req``, with
+no reset, after a failing case with both resets low and ``rst_n`` released
+first (record "Release 1.8 run").
 
 Table
 -----
@@ -557,3 +560,38 @@ Table
      - 0
      - 411,223
      - Release 1.7 run
+   * - 32, first layout
+     - 6bce2ba
+     - neiva_wse
+     - laid out anew from the mended RTL, sign-off timing checks and flat
+       timing only; flat hold missed by 0.036 ns at a marker bank's BIST
+       input, so the flow constraints changed (121f9bf)
+     - +0.175
+     - 0
+     - +0.012 (flat -0.036)
+     - not kept
+     - not run
+     - not kept
+     - Release 1.8 run
+   * - 32
+     - 26340aa
+     - wse_stripe
+     - 1.2's layout unchanged, sign-off and release
+     - +0.105
+     - 0
+     - +0.105
+     - 0
+     - 0
+     - 729,928
+     - Release 1.8 run
+   * - 32
+     - 26340aa
+     - neiva_wse
+     - laid out anew from the mended RTL, sign-off and release
+     - +0.262
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 412,488
+     - Release 1.8 run

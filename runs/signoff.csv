@@ -2,19 +2,19 @@ name,figure,value
 neiva_wse,bench_ir_window_end_ns,835082
 neiva_wse,bench_ir_window_start_ns,769348
 neiva_wse,bench_tile_cycles,40184
-neiva_wse,cell_area_um2,411223
+neiva_wse,cell_area_um2,412488
 neiva_wse,core_area_um2,1.89202e+06
 neiva_wse,die_area_um2,1.20493e+07
-neiva_wse,excepted_endpoints,484
+neiva_wse,excepted_endpoints,644
 neiva_wse,exceptions,16
-neiva_wse,hold_slack_ns,0.045593
+neiva_wse,hold_slack_ns,0.047642
 neiva_wse,max_delays_ns,8
 neiva_wse,period_ns,8.695
-neiva_wse,power_mw,198.712
-neiva_wse,setup_slack_ns,0.21607
-neiva_wse,synth_cells,13591
-neiva_wse,timed_endpoints,47909
-neiva_wse,wire_length_um,4.89268e+06
+neiva_wse,power_mw,198.764
+neiva_wse,setup_slack_ns,0.262052
+neiva_wse,synth_cells,13588
+neiva_wse,timed_endpoints,47916
+neiva_wse,wire_length_um,4.7796e+06
 wse_stripe,bench_ir_window_end_ns,835082
 wse_stripe,bench_ir_window_start_ns,769348
 wse_stripe,bench_tile_cycles,40184
